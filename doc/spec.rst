@@ -1,0 +1,256 @@
+Brackley-FRC specification
+==========================
+
+Brackley-FRC is the motion-compensated frame interpolator of a 4K TV SoC. It
+builds a frame at any phase between two decoded 10-bit 4:2:0 frames, one 8x8
+block at a time, in stripes 256 pixels wide. It runs at 1.188 GHz in ASAP7 as
+one flat level, ``frc``, with about 50,000 cells and 19 SRAM macros.
+
+The ports, words and registers are given in ``interface.rst``. This document
+defines the function exactly, so that the reference model in ``model/`` and
+the RTL agree bit for bit, and then describes the units, memories, clocks,
+budgets and floorplan.
+
+Notation
+--------
+
+- W and H are the luma width and height of the frame's PIC_SIZE. The picture
+  has ``NBX = W/8`` block columns and ``NBY = H/8`` block rows.
+- t is PHASE (0 to 255), the output position in 1/256 of the interval from the
+  earlier frame P0 to the later frame P1.
+- ``>>>`` is an arithmetic shift right (rounding toward minus infinity), and
+  ``&`` a bitwise AND on the two's-complement value.
+- ``clamp(a, lo, hi)`` is ``min(max(a, lo), hi)``. ``median3`` is the middle
+  of three values, taken separately for x and for y.
+- Vectors and displacements are in quarter luma pels. A vector v is the motion
+  from P0 to P1.
+
+Processing order
+----------------
+
+Stripe s holds block columns 32s to ``min(32s + 32, NBX) - 1``. Blocks are
+processed stripe by stripe from the left, each stripe row by row from the top,
+and each row from its first column to its last. Vectors arrive in this order
+and blocks leave in this order.
+
+In a stripe, a block is *first in row* at the stripe's first column and *last
+in row* at its last column. Neighbours across a stripe edge are never read:
+the rules below replace them.
+
+Vector front end
+----------------
+
+For each VECTOR word, the front end forms the block's vector v.
+
+1. Scale by the reference distance. With ``r = refdist`` (0 taken as 1) and
+   ``recip(r) = floor((65536 + floor(r/2)) / r)``, each component is
+   ``s = (mv x recip(r) + 32768) >>> 16``.
+
+   ====  =====  ====  =====  ====  =====
+   r     recip  r     recip  r     recip
+   ====  =====  ====  =====  ====  =====
+   1     65536  6     10923  11    5958
+   2     32768  7     9362   12    5461
+   3     21845  8     8192   13    5041
+   4     16384  9     7282   14    4681
+   5     13107  10    6554   15    4369
+   ====  =====  ====  =====  ====  =====
+
+2. Clamp to the frame's limits, so that both displacements stay within the
+   reach of 32 pels and 12 lines:
+   ``m = max(t, 256 - t)``, ``LX = floor(32768 / m)``, ``LY = floor(12288 / m)``,
+   ``v = (clamp(s.x, -LX, LX), clamp(s.y, -LY, LY))``.
+   The vector is *clipped* when v differs from s.
+3. An intra block ignores its motion fields and takes
+   ``v = median3(A, B, C)`` of the front end's own vectors of its left (A),
+   upper (B) and upper-right (C) neighbours. A neighbour that lies outside the
+   stripe or above the picture is replaced by (0, 0). An intra block is never
+   clipped.
+
+Clamping v, and not each displacement, keeps the two displacements on one
+straight motion path through the output pixel.
+
+Displacements
+-------------
+
+A vector v gives the displacement d0 into P0 and d1 into P1, each component
+alike:
+
+``p = t x v``, ``d0 = -((p + 128) >>> 8)``, ``d1 = v + d0``
+
+For any v within LX and LY, d0 and d1 lie within 128 quarter pels across and
+48 down. They are the only products on a candidate's path. A refinement of
+v by one quarter pel changes p by t, so it needs an addition only.
+
+Sampling
+--------
+
+Luma sample ``F(x, y)`` of a frame reads the plane at
+``(clamp(x, 0, W-1), clamp(y, 0, H-1))``. The interpolated luma value at
+output position (X, Y) with displacement d is
+
+::
+
+  ix = X + (d.x >>> 2)   fx = d.x & 3
+  iy = Y + (d.y >>> 2)   fy = d.y & 3
+  L(d) = ((4-fx)(4-fy) F(ix, iy) + fx(4-fy) F(ix+1, iy)
+          + (4-fx) fy F(ix, iy+1) + fx fy F(ix+1, iy+1) + 8) >> 4
+
+Chroma uses the same displacement in eighth chroma pels, on each of Cb and Cr,
+with chroma samples clamped to ``(W/2 - 1, H/2 - 1)``:
+
+::
+
+  ix = Xc + (d.x >>> 3)   fx = d.x & 7
+  iy = Yc + (d.y >>> 3)   fy = d.y & 7
+  C(d) = ((8-fx)(8-fy) G(ix, iy) + fx(8-fy) G(ix+1, iy)
+          + (8-fx) fy G(ix, iy+1) + fx fy G(ix+1, iy+1) + 32) >> 6
+
+Samples outside the picture repeat the border sample, as in "SDRAM interface
+design in an MPEG-4 SP decoder", section on padding: the fetch address is
+clamped inside the picture and the read-out replays the border samples by
+the distance the window left it. Nothing outside the picture is fetched or
+stored.
+
+Repair engine
+-------------
+
+The repair engine scores nine candidates for each block and keeps the best as
+the block's *repaired* vector.
+
+Candidates, in scoring order:
+
+==  =====  =============================================================
+#   Name   Vector
+==  =====  =============================================================
+1   D      the block's own front-end vector
+2   U      the repaired vector of the block above
+3   UR     the repaired vector of the block above and to the right
+4   L      the repaired vector of the block to the left
+5   B      the front-end vector of the block below
+6   Z      (0, 0)
+7   R1     ``(b.x - 1, b.y)``
+8   R2     ``(b.x + 1, b.y)``
+9   R3     ``(b.x, b.y + 1)`` when ``bx + by`` is even, else ``(b.x, b.y - 1)``
+==  =====  =============================================================
+
+A neighbour that does not exist is replaced by D. U and UR do not exist in a
+picture's first block row, UR not for the last in row, L not for the first in
+row, and B not in the last block row. Neighbours across stripes are replaced
+in the same way.
+
+b is the best of candidates 1 to 6, and (bx, by) is the block's position in
+blocks. R1 to R3 are clamped to ``(-LX, LX)`` and ``(-LY, LY)`` before they are
+scored, so no candidate leaves the reach.
+
+The predictor is ``p = median3(L, U, UR)`` after replacement. The cost of a
+candidate c is
+
+``cost(c) = SAD(c) + LAMBDA x (|c.x - p.x| + |c.y - p.y|)``
+
+where the bilateral SAD over the block's 64 luma pixels at (X, Y) is
+``SAD(c) = sum |L0(d0) - L1(d1)|``, with L0 sampling P0 and L1 sampling P1 at
+the candidate's displacements.
+
+The best candidate is the one of lowest cost. Among equal costs, stepping A0
+keeps the first scored and stepping A1 the last scored. The same rule picks b
+among candidates 1 to 6.
+
+The candidate list and its order do not depend on ``CANDS_PER_PASS``, which
+sets how many candidates the engine scores side by side.
+
+Compensator
+-----------
+
+The compensator builds the output block from the repaired vector v, its
+displacements d0 and d1, and its SAD (not the cost).
+
+1. Divergence: ``div = |v - L|1 + |v - U|1`` of the repaired left and upper
+   vectors, where ``|a|1 = |a.x| + |a.y|`` and a missing neighbour counts as v.
+2. Mismatch level: ``lvl = min(8, (SAD >> sad_shift) + (div >> div_shift))``.
+3. The nearer frame is ``near = 0`` (P0) when t < 128, else ``near = 256`` (P1).
+4. Weight of P1: ``w = near`` when ``lvl >= occ_level`` (the block is
+   occluded and takes one frame), else ``w = t + (((near - t) x lvl) >>> 3)``.
+5. Every luma sample is ``((256 - w) x L0(d0) + w x L1(d1) + 128) >> 8``, and
+   every Cb and Cr sample ``((256 - w) x C0(d0) + w x C1(d1) + 128) >> 8``.
+
+The output block's luma is at X = 8bx + j, Y = 8by + i for i, j in 0 to 7, and
+its chroma at Xc = 4bx + j, Yc = 4by + i for i, j in 0 to 3.
+
+Frame settings and the frame token
+----------------------------------
+
+FRAME_START copies the shadow registers into one of two frame slots, and every
+block carries its slot number. Each unit takes the frame's settings from the
+slot as the first block of the frame reaches it, so two frames can be in the
+pipeline at once with different settings. A FRAME_START waits at the decoder
+while both slots are in use. A slot is freed when its frame end word leaves
+the pixel stream.
+
+Throughput
+----------
+
+The figure ``cycles_per_block`` is the mean number of ``clk_core`` cycles
+between the last words of consecutive blocks on the pixel stream, with
+``pix_ready`` held at 1, from the first block of block row 2 to the last block
+of the frame. The bench prints it from its workload run of a 256x64 picture
+with 200 ns read latency. The limit is 80. At 3840x2160 and 120 Hz output,
+the block must average 95 cycles a block over the whole frame, stripe prefill
+included; the reference model reports that figure from the measured steady
+state.
+
+Units
+-----
+
+===============  ============  ================================================
+Unit             Clock         Function
+===============  ============  ================================================
+``frc_vin``      ``clk_fab``   vector stream port, writes the vector FIFO
+``frc_axi``      ``clk_fab``   AXI4 read master, bursts of up to 16 beats
+``frc_cdc``      both          the three macro FIFOs, the request FIFO, status
+                               crossings
+``frc_cfg``      ``clk_core``  decodes words, registers, frame slots, replies
+``frc_vfe``      ``clk_core``  vector front end, one block row ahead
+``frc_fetch``    ``clk_core``  band fill scheduler
+``frc_band``     ``clk_core``  band macros, repacking, clamped window reads
+``frc_rep``      ``clk_core``  repair engine with ``frc_sad`` lanes and ``frc_cmp``
+``frc_mc``       ``clk_core``  compensator and blend
+``frc_pix``      ``clk_core``  pixel stream port, places replies between blocks
+===============  ============  ================================================
+
+Memories
+--------
+
+===========================  =====================  =====================================
+Instances                    Macro                  Role
+===========================  =====================  =====================================
+``u_band_l0`` to ``l3``      fakeram_256x128        luma band, P0
+``u_band_l4`` to ``l7``      fakeram_256x128        luma band, P1
+``u_band_c0``, ``c1``        fakeram_256x128        chroma band, P0
+``u_band_c2``, ``c3``        fakeram_256x128        chroma band, P1
+``u_vrow0``                  fakeram7_64x28         front end: upper row vectors
+``u_vrow1``                  fakeram7_64x28         repair engine: upper row repaired vectors
+``u_vrow2``                  fakeram7_64x28         compensator: upper row repaired vectors
+``u_vrow3``                  fakeram7_64x28         front end: one-row lookahead
+``u_fifo_r0``, ``u_fifo_r1`` fakeregfile_64x64      AXI read data, low and high halves
+``u_fifo_v``                 fakeregfile_64x64      vector stream
+===========================  =====================  =====================================
+
+Each macro stands behind a wrapper, and each has a behavioural model of the
+project's own in ``rtl/models/``, because the kit ships a stub or a model
+whose ports differ from the LEF for two of the three.
+
+Band layout
+-----------
+
+A band holds the lines of one stripe that the current block row can reach:
+33 luma lines of 321 samples (256 + 2 x 32 + 1) for each frame, and 17 chroma
+lines of 161 CbCr pairs. In 16-bit containers a luma line is 41 words and 33
+lines need 1,353 words, which does not fit four macros of 256 words. The band
+therefore packs 12 samples of 10 bits into a word: 27 words a line, 891 words
+for 33 lines.
+
+Word w of band line y goes to macro ``2 x (y mod 2) + (w mod 2)`` of its frame,
+so rows y and y + 1 of a window read in one cycle, and a 9-sample span at any
+offset lies in two adjacent words. Lines that leave the top of the band are
+refilled from the left as the block row advances.
