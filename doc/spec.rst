@@ -180,7 +180,8 @@ its chroma at Xc = 4bx + j, Yc = 4by + i for i, j in 0 to 3.
 Frame settings and the frame token
 ----------------------------------
 
-FRAME_START copies the shadow registers into one of two frame slots, and every
+FRAME_START copies the shadow registers into one of two frame slots, together
+with the limits LX and LY that the decoder derives from the phase, and every
 block carries its slot number. Each unit takes the frame's settings from the
 slot as the first block of the frame reaches it, so two frames can be in the
 pipeline at once with different settings. A FRAME_START waits at the decoder
@@ -254,3 +255,81 @@ Word w of band line y goes to macro ``2 x (y mod 2) + (w mod 2)`` of its frame,
 so rows y and y + 1 of a window read in one cycle, and a 9-sample span at any
 offset lies in two adjacent words. Lines that leave the top of the band are
 refilled from the left as the block row advances.
+
+Cycle budget
+------------
+
+A block's nine candidates are scored in three passes. Pass 1 (D, U, UR) does
+not depend on the left block, so it is scored while the left block finishes,
+and its lambda terms are added once the predictor is known. Passes 2 and 3
+lie on the chain from one block to the next.
+
+The block-to-block loop runs from the last SAD row of a block through the
+cost compare, the next block's predictor and L, the clamped window address
+and the band read to registered window data. It must take at most 10 cycles:
+
+===========================  ======
+Step                         Cycles
+===========================  ======
+SAD final sum                1
+Cost add                     1
+Compare                      1
+Predictor and L select       1
+Clamp and address            2
+Address register to macro    1
+Macro read                   1
+Capture register             1
+Total                        9
+===========================  ======
+
+An assertion in the repair engine measures the loop in every simulation.
+
+Each candidate reads 9 rows of its two windows, two rows a cycle, in 5 band
+cycles. Nine candidates take 45 band cycles, and the compensator takes 8
+(5 luma, 3 chroma). The fill writes about 21 band words a block on average,
+packed two or more a cycle. The target is 76 cycles a block in steady state,
+5% under the limit of 80.
+
+Clocks and resets
+-----------------
+
+==========  ==========  =========  ==============================================
+Clock       Period      Shift      Domain
+==========  ==========  =========  ==============================================
+clk_core    841.75 ps   10 ns      every unit but the two below, the FIFO read sides
+clk_fab     1000 ps     10 ns      ``frc_vin``, ``frc_axi``, the FIFO write sides
+==========  ==========  =========  ==============================================
+
+The two clocks are asynchronous. Signals cross only at these places:
+
+- the vector FIFO and the read data FIFO, on the two-clock macros, with Gray
+  pointers through two-flop synchronizers
+- the line request FIFO from core to fabric, in flip-flops, with Gray pointers
+- the quiesce request and its acknowledgement, the RRESP error bit and its
+  clear, and the core-ready indication, each through a two-flop synchronizer
+- ``rst_n`` into each domain's reset synchronizer
+
+Every crossing is bounded in the constraints to one period of the receiving
+clock, and its hold check is removed.
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% on-chip variation on cells
+and nets and 10% on the macros, whose views are typical only. Hold is signed
+off at every corner. The uncertainty is 25 ps for setup on ``clk_core``,
+30 ps on ``clk_fab`` and 8 ps for hold.
+
+Test
+----
+
+Every flip-flop is a scan flip-flop. Scan flip-flops are swapped in after the
+floorplan and stitched by placement into 16 chains on ``clk_core`` and 2 on
+``clk_fab``, so no chain crosses a clock domain and no lock-up latch is needed.
+No chain ends on the first stage of a synchronizer. Clock gates are the kit's
+integrated clock gate cells, with their test enable on ``scan_en``.
+
+Spare cells stand in clusters of gates and scan flip-flops on existing
+``clk_core`` leaf nets, and on ``clk_fab`` in the fabric region, with their
+inputs tied. Every point of the standard-cell area lies within 40 um of a
+cluster, and the spares take under 3% of the cell area. The compare stage of
+``frc_cmp`` keeps a cluster within 20 um, and the CLIP register path exists at
+stepping A0, so the respin can change the tie rule and add the clip flag with
+metal alone.

@@ -81,6 +81,8 @@ package frc_pkg;
     logic [8:0]  width_blk;
     logic [8:0]  height_blk;
     logic [7:0]  phase;
+    logic [8:0]  limit_x;
+    logic [6:0]  limit_y;
     logic [7:0]  lambda;
     logic [3:0]  sad_shift;
     logic [3:0]  div_shift;

@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, and again
+later by reading alone. Each row gives the failing case that was shown, its
+severity, the fix in the specification, and the test or run that covers it.
+A row stays until its test or run exists and passes. The state column names
+that evidence.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-1
+     - A vector of 64 quarter pels at reference distance 1 and phase 0.4 was
+       scaled by the phase twice, giving -2.56 and +3.84 pels instead of
+       -6.4 and +9.6.
+     - serious
+     - The front end outputs v = mv / refdist. d0 and d1 are formed once
+       from v, and every vector row stores v (spec, Vector front end and
+       Displacements).
+     - bench run ``phases``: t = 64, 102, 128, 205 with refdist 1 to 3
+     - open
+   * - DR-2
+     - The frame-start word of frame N+1 reached the registers while 32 to
+       64 blocks of frame N were still in the pipeline, which then ran with
+       N+1's phase and lambda.
+     - serious
+     - Two frame slots. Every block carries its slot and every unit reads
+       the settings of that slot (spec, Frame settings and the frame token).
+     - bench run ``phases``: back-to-back frames with different settings
+     - open
+   * - DR-3
+     - Replies ordered against blocks deadlocked after two reads: the second
+       stalled decode, so the front end could not finish the row the first
+       reply waited for.
+     - serious
+     - Replies are answered at decode into a four-entry FIFO that the pixel
+       port drains between blocks. They are not ordered against blocks
+       (interface, Pixel stream words).
+     - bench run ``regs`` with the pixel stream stalled
+     - open
+   * - DR-4
+     - Bursts limited by the 64-beat read FIFO allowed 1,024 bytes in
+       flight. At a 200 ns round trip that gave 115 cycles a block.
+     - serious
+     - Bursts are issued against band space reserved by the fill
+       scheduler. RREADY falls only as a backstop.
+     - bench runs ``workload`` (200 ns) and ``latency400`` (400 ns, random
+       R gaps)
+     - open
+   * - DR-5
+     - A refinement at -32.25 pels and its window needed column -33, and
+       line -13 at -12 lines. The read wrapped into recycled words.
+     - serious
+     - Every candidate, refinements included, is clamped to the reach before
+       it is scored (spec, Repair engine). The band asserts that no read
+       leaves the resident window.
+     - bench run ``reach``; band residency assertion in every run
+     - open
+   * - DR-6
+     - At 56,000 cells for three candidates a pass and 50,500 for two, the
+       sizing rule picked two, at about 90 cycles a block.
+     - serious
+     - The parameter is chosen only among values whose measured steady
+       state is at most 76 cycles a block, then nearest 50,000 cells.
+     - first synthesis: cells and cycles for 3 and 4 (``runs/``)
+     - open
+   * - DR-7
+     - A reset with 64 beats outstanding and the interconnect not reset
+       delivered old beats as new lines, up to 128 beats into 64 entries.
+     - serious
+     - ``rst_n`` is the interface's ARESETn. Quiesce and axi_idle serve a
+       stop without reset (interface, Quiesce and idle; Reset).
+     - bench runs ``quiesce`` and ``reset``
+     - open
+   * - DR-8
+     - At 47,000 cells the 3:2 core was 257 to 263 um wide, but the row of
+       12 band macros with the keep-out needed 266 um.
+     - serious
+     - The north row holds the 8 luma macros (197 um). Chroma pairs go
+       outboard if the core allows, else to the south corners, chosen by a
+       fit check before placement.
+     - first floorplan: fit check output and layout picture
+     - open
+   * - DR-9
+     - 48 mW of macros on 19,374 um2 at the north edge, fed at single points
+       on a 50 um pitch, read about 4.2% static drop.
+     - serious
+     - Chroma leaves the row (32 mW remain). Dense M8 straps over it. The
+       SoC feed is modelled as 16 um sources at a 50 um pitch, and the drop
+       is estimated on the first floorplan.
+     - static IR estimate on the first floorplan, then the sign-off ir check
+     - open
+   * - DR-10
+     - The fallback of two columns of three 84 um macros on each side needed
+       252 um of height in a 186 um core.
+     - minor
+     - The fallback is two columns of two luma macros on each side (168 um),
+       chroma unchanged.
+     - used only if global route overflows in the pair channels
+     - open
+   * - DR-11
+     - Pass-1 costs depend on the left block through the predictor.
+     - minor
+     - Pass-1 SADs are held and their lambda terms added once the predictor
+       is known. Scoring order is pass, then lane.
+     - bench run ``workload`` against the model
+     - open
+   * - DR-12
+     - The left neighbour at a stripe's first column and the upper-right at
+       its last lie in other stripes.
+     - minor
+     - Missing neighbours are replaced, never read: by D in the repair
+       engine, by (0, 0) in the front end's intra median.
+     - bench run ``reach`` (two stripes)
+     - open
+   * - DR-13
+     - The RRESP sticky bit is set on ``clk_fab`` and read on ``clk_core``.
+     - minor
+     - It crosses by synchronizer and is listed among the crossings.
+     - bench run with RRESP errors; sign-off crossings check
+     - open
+   * - DR-14
+     - The plan counted 1,644 macro inputs.
+     - minor
+     - 12 x 138 = 1,656.
+     - none needed
+     - closed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - DR-15
+     - Quiesce written mid-frame while vectors kept coming: the front end
+       filled, a vector stuck at the head of the vector FIFO, and the status
+       read and the clearing write behind it were never decoded.
+     - serious
+     - From the quiesce write until it is cleared, the stream carries only
+       register words (interface, Quiesce and idle).
+     - bench run ``quiesce`` in mid-frame
+     - open
+   * - DR-16
+     - Clamping d0 and d1 apart at t = 0.2 and v = 100 pels gave a pair
+       that crossed the output frame 9.6 pels from the pixel, and left the
+       stored v undefined.
+     - serious
+     - v itself is clamped to limits that depend on the frame's phase, and
+       d0 and d1 follow from the clamped v (spec, Vector front end).
+     - bench run ``reach``; model self-test of the limits
+     - open
+   * - DR-17
+     - A status read directly after a quiesce write read "idle" while the
+       quiesce had not yet reached the fabric, which then issued a burst.
+     - serious
+     - axi_idle is a fabric acknowledgement of the latest CONTROL write and
+       reads 0 until it returns (interface, Quiesce and idle).
+     - bench run ``quiesce``: the read right after the write reads 0
+     - open
+   * - DR-18
+     - A read of the clip flag right after a frame's last vector was
+       answered before that vector reached the clamp, and the next frame
+       start cleared the flag, so the clip was never seen.
+     - serious
+     - A read of CLIP is held until all earlier vectors have passed the
+       clamp. axi_idle lives in STATUS, which is answered at once.
+     - bench run ``regs`` (the read follows a clipped last vector)
+     - open
