@@ -287,7 +287,7 @@ write the next frame's settings while a frame is still in progress. A read of a
 per-frame register returns the shadow.
 
 The frame planes in memory hold one 10-bit sample in the low bits of each
-16-bit little-endian container. Luma sample (x, y) lies at
+16-bit little-endian container. Bits 15 to 10 of a container are ignored. Luma sample (x, y) lies at
 ``P_LUMA + y x STRIDE + 2x``. The chroma plane holds Cb and Cr interleaved:
 Cb(x, y) at ``P_CHROMA + y x STRIDE + 4x`` and Cr(x, y) two bytes above it,
 for x below W/2 and y below H/2. The master reads only bytes inside these

@@ -166,7 +166,9 @@ The compensator builds the output block from the repaired vector v, its
 displacements d0 and d1, and its SAD (not the cost).
 
 1. Divergence: ``div = |v - L|1 + |v - U|1`` of the repaired left and upper
-   vectors, where ``|a|1 = |a.x| + |a.y|`` and a missing neighbour counts as v.
+   vectors, where ``|a|1 = |a.x| + |a.y|``. A neighbour that the repair engine
+   replaces (L at a stripe's first column, U in the picture's first block
+   row) counts as v.
 2. Mismatch level: ``lvl = min(8, (SAD >> sad_shift) + (div >> div_shift))``.
 3. The nearer frame is ``near = 0`` (P0) when t < 128, else ``near = 256`` (P1).
 4. Weight of P1: ``w = near`` when ``lvl >= occ_level`` (the block is
