@@ -134,7 +134,7 @@ package frc_pkg;
     logic [17:0] cost;
   } rep_item_t;
 
-  // Band window read request, picture coordinates of the window's top-left sample
+  // Band window read request, picture coordinates of the top-left sample of two rows
   typedef struct packed {
     logic                      chroma;
     logic signed [COORD_W-1:0] x0;
