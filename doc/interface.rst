@@ -48,7 +48,8 @@ Ports
      - out
      - 40
      - ``clk_fab``
-     - Byte address, always a multiple of 16
+     - Byte address, always a multiple of 16. At most one address is issued
+       every two ``clk_fab`` cycles.
    * - ``m_axi_arlen``
      - out
      - 8
@@ -325,9 +326,15 @@ Reset
 ``rst_n`` resets both clock domains. Each domain sees the reset through its
 own two-flop synchronizer, so it enters and leaves reset two cycles of its own
 clock after the pin. Hold ``rst_n`` low for at least four cycles of the slower
-clock with both clocks running. A domain whose clock is stopped while
-``rst_n`` is low is not reset, and the block must be reset again once both
-clocks run.
+clock with both clocks running.
+
+A domain whose clock is stopped while ``rst_n`` is low is not reset. If only
+one domain sees a reset, that domain returns to its reset state and every
+crossing is emptied on both sides: the other domain holds its side of each
+FIFO empty until both domains are up again, and beats of bursts issued before
+a core-domain reset are discarded. No stale word crosses, but the other
+domain's own state is kept, so the block must then be reset again with both
+clocks running before it is used.
 
 During reset and until both domains are out of it:
 

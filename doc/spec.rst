@@ -307,8 +307,10 @@ The two clocks are asynchronous. Signals cross only at these places:
 - the vector FIFO and the read data FIFO, on the two-clock macros, with Gray
   pointers through two-flop synchronizers
 - the line request FIFO from core to fabric, in flip-flops, with Gray pointers
-- the quiesce request and its acknowledgement, the RRESP error bit and its
-  clear, and the core-ready indication, each through a two-flop synchronizer
+- the quiesce request and its acknowledgement, the RRESP error request and
+  its acknowledgement, and a reset handshake each way (each domain's ready
+  flag and the other domain's view of it), each through a two-flop
+  synchronizer
 - ``rst_n`` into each domain's reset synchronizer
 
 Every crossing is bounded in the constraints to one period of the receiving
