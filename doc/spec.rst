@@ -286,9 +286,12 @@ Total                        9
 
 An assertion in the repair engine measures the loop in every simulation.
 
-Each candidate reads 9 rows of its two windows, two rows a cycle, in 5 band
-cycles. Nine candidates take 45 band cycles, and the compensator takes 8
-(5 luma, 3 chroma). The fill writes about 21 band words a block on average,
+Each of the first six candidates reads 9 rows of its two windows, two rows a
+cycle, in 5 band cycles. R1 to R3 lie one quarter pel from b, so their whole
+pel windows differ by at most one sample and one row, and they share one
+read of 10 rows and 10 samples. The repair engine takes 35 band cycles a
+block (40 with two candidates a pass), and the compensator takes 8 (5 luma,
+3 chroma). The fill writes about 21 band words a block on average,
 packed two or more a cycle. The target is 76 cycles a block in steady state,
 5% under the limit of 80.
 
