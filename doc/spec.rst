@@ -253,10 +253,21 @@ lines need 1,353 words, which does not fit four macros of 256 words. The band
 therefore packs 12 samples of 10 bits into a word: 27 words a line, 891 words
 for 33 lines.
 
-Word w of band line y goes to macro ``2 x (y mod 2) + (w mod 2)`` of its frame,
-so rows y and y + 1 of a window read in one cycle, and a 9-sample span at any
-offset lies in two adjacent words. Lines that leave the top of the band are
-refilled from the left as the block row advances.
+Band columns start 32 luma samples (16 chroma pairs) left of the stripe, and a
+line takes 28 words. Word w of band line y goes to luma macro
+``2 x (y mod 2) + (w mod 2)`` of its frame, in line slot ``(y >> 1) mod 17``,
+so rows y and y + 1 of a window read in one cycle, and a 10-sample span at
+any offset lies in two adjacent words. Chroma line y goes to macro
+``w mod 2`` in slot ``y mod 17``. Slot 16 uses the spare words 14 and 15 of
+slots 0 to 6.
+
+Lines that leave the top of the band are refilled from the left as the block
+row advances. The fill goes in chunks of 4 words (6 beats), and chunk k of
+block row r waits until the compensator has passed block column
+``min(6k + 5, last)`` of the row above. A block is announced to the repair
+engine once its whole reach is resident, and at most 8 blocks are live at
+once. The first block of a stripe waits until the compensator has finished
+the previous stripe, since a window read carries no stripe or frame.
 
 Cycle budget
 ------------

@@ -223,12 +223,20 @@ module frc
   );
 
   // Band fill scheduler and band buffers
-  logic       win_ready;
-  logic       mc_blk_done;
-  logic       seg_valid;
-  logic       seg_ready;
-  logic [31:0] seg_desc;
-  logic       seg_done;
+  logic        win_ready;
+  logic        mc_blk_done;
+  logic        seg_valid;
+  logic        seg_ready;
+  logic [44:0] seg_desc;
+  logic        seg_done;
+  logic        rd_slot;
+  logic [3:0]  rd_stripe;
+  logic [2:0]  rd_context;
+  logic        live_valid;
+  logic [4:0]  live_first_col;
+  logic [8:0]  live_first_row;
+  logic [4:0]  live_last_col;
+  logic [8:0]  live_last_row;
 
   frc_fetch u_fetch (
     .clk              (clk_core),
@@ -243,6 +251,14 @@ module frc
     .seg_ready        (seg_ready),
     .seg_desc         (seg_desc),
     .seg_done         (seg_done),
+    .rd_slot          (rd_slot),
+    .rd_stripe        (rd_stripe),
+    .rd_context       (rd_context),
+    .live_valid       (live_valid),
+    .live_first_col   (live_first_col),
+    .live_first_row   (live_first_row),
+    .live_last_col    (live_last_col),
+    .live_last_row    (live_last_row),
     .win_ready        (win_ready),
     .mc_blk_done      (mc_blk_done)
   );
@@ -265,6 +281,14 @@ module frc
     .seg_ready      (seg_ready),
     .seg_desc       (seg_desc),
     .seg_done       (seg_done),
+    .rd_slot        (rd_slot),
+    .rd_stripe      (rd_stripe),
+    .rd_context     (rd_context),
+    .live_valid     (live_valid),
+    .live_first_col (live_first_col),
+    .live_first_row (live_first_row),
+    .live_last_col  (live_last_col),
+    .live_last_row  (live_last_row),
     .fill_valid     (rf_rd_valid),
     .fill_ready     (rf_rd_ready),
     .fill_data      (rf_rd_data),
