@@ -3,7 +3,7 @@
 package frc_pkg;
 
   // Sizing
-  parameter int CANDS_PER_PASS = 3;
+  parameter int CANDS_PER_PASS = 2;
   parameter int NUM_CANDS      = 9;
   parameter int NUM_PASSES     = (NUM_CANDS + CANDS_PER_PASS - 1) / CANDS_PER_PASS;
 
