@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, and again
 later by reading alone. Each row gives the failing case that was shown, its
 severity, the fix in the specification, and the test or run that covers it.
 A row stays until its test or run exists and passes. The state column names
-that evidence.
+that evidence: "passes at" gives the commit at which the sign-off's bench
+check ran the named runs and passed them.
 
 First review
 ------------
@@ -29,7 +30,7 @@ First review
        from v, and every vector row stores v (spec, Vector front end and
        Displacements).
      - bench run ``phases``: t = 64, 102, 128, 205 with refdist 1 to 3
-     - open
+     - passes at 4aebf09
    * - DR-2
      - The frame-start word of frame N+1 reached the registers while 32 to
        64 blocks of frame N were still in the pipeline, which then ran with
@@ -38,7 +39,7 @@ First review
      - Two frame slots. Every block carries its slot and every unit reads
        the settings of that slot (spec, Frame settings and the frame token).
      - bench run ``phases``: back-to-back frames with different settings
-     - open
+     - passes at 4aebf09
    * - DR-3
      - Replies ordered against blocks deadlocked after two reads: the second
        stalled decode, so the front end could not finish the row the first
@@ -48,7 +49,7 @@ First review
        port drains between blocks. They are not ordered against blocks
        (interface, Pixel stream words).
      - bench run ``regs`` with the pixel stream stalled
-     - open
+     - passes at 4aebf09
    * - DR-4
      - Bursts limited by the 64-beat read FIFO allowed 1,024 bytes in
        flight. At a 200 ns round trip that gave 115 cycles a block.
@@ -57,7 +58,7 @@ First review
        scheduler. RREADY falls only as a backstop.
      - bench runs ``workload`` (200 ns) and ``latency400`` (400 ns, random
        R gaps)
-     - open
+     - passes at 4aebf09: 73 and 73 cycles
    * - DR-5
      - A refinement at -32.25 pels and its window needed column -33, and
        line -13 at -12 lines. The read wrapped into recycled words.
@@ -66,7 +67,7 @@ First review
        it is scored (spec, Repair engine). The band asserts that no read
        leaves the resident window.
      - bench run ``reach``; band residency assertion in every run
-     - open
+     - passes at 4aebf09
    * - DR-6
      - At 56,000 cells for three candidates a pass and 50,500 for two, the
        sizing rule picked two, at about 90 cycles a block.
@@ -74,7 +75,7 @@ First review
      - The parameter is chosen only among values whose measured steady
        state is at most 76 cycles a block, then nearest 50,000 cells.
      - first synthesis: cells and cycles for 3 and 4 (``runs/``)
-     - open
+     - done (``runs/cands-2.rst``)
    * - DR-7
      - A reset with 64 beats outstanding and the interconnect not reset
        delivered old beats as new lines, up to 128 beats into 64 entries.
@@ -82,7 +83,7 @@ First review
      - ``rst_n`` is the interface's ARESETn. Quiesce and axi_idle serve a
        stop without reset (interface, Quiesce and idle; Reset).
      - bench runs ``quiesce`` and ``reset``
-     - open
+     - passes at 4aebf09
    * - DR-8
      - At 47,000 cells the 3:2 core was 257 to 263 um wide, but the row of
        12 band macros with the keep-out needed 266 um.
@@ -115,7 +116,7 @@ First review
      - Pass-1 SADs are held and their lambda terms added once the predictor
        is known. Scoring order is pass, then lane.
      - bench run ``workload`` against the model
-     - open
+     - passes at 4aebf09
    * - DR-12
      - The left neighbour at a stripe's first column and the upper-right at
        its last lie in other stripes.
@@ -123,13 +124,13 @@ First review
      - Missing neighbours are replaced, never read: by D in the repair
        engine, by (0, 0) in the front end's intra median.
      - bench run ``reach`` (two stripes)
-     - open
+     - passes at 4aebf09
    * - DR-13
      - The RRESP sticky bit is set on ``clk_fab`` and read on ``clk_core``.
      - minor
      - It crosses by synchronizer and is listed among the crossings.
      - bench run with RRESP errors; sign-off crossings check
-     - open
+     - bench passes at 4aebf09; crossings check not yet run
    * - DR-14
      - The plan counted 1,644 macro inputs.
      - minor
@@ -158,7 +159,7 @@ Second review
      - From the quiesce write until it is cleared, the stream carries only
        register words (interface, Quiesce and idle).
      - bench run ``quiesce`` in mid-frame
-     - open
+     - passes at 4aebf09
    * - DR-16
      - Clamping d0 and d1 apart at t = 0.2 and v = 100 pels gave a pair
        that crossed the output frame 9.6 pels from the pixel, and left the
@@ -167,7 +168,7 @@ Second review
      - v itself is clamped to limits that depend on the frame's phase, and
        d0 and d1 follow from the clamped v (spec, Vector front end).
      - bench run ``reach``; model self-test of the limits
-     - open
+     - passes at 4aebf09
    * - DR-17
      - A status read directly after a quiesce write read "idle" while the
        quiesce had not yet reached the fabric, which then issued a burst.
@@ -175,7 +176,7 @@ Second review
      - axi_idle is a fabric acknowledgement of the latest CONTROL write and
        reads 0 until it returns (interface, Quiesce and idle).
      - bench run ``quiesce``: the read right after the write reads 0
-     - open
+     - passes at 4aebf09
    * - DR-18
      - A read of the clip flag right after a frame's last vector was
        answered before that vector reached the clamp, and the next frame
@@ -184,4 +185,4 @@ Second review
      - A read of CLIP is held until all earlier vectors have passed the
        clamp. axi_idle lives in STATUS, which is answered at once.
      - bench run ``regs`` (the read follows a clipped last vector)
-     - open
+     - unit benches of the decoder and front end pass at A1; the top-level run at A1 waits for the A1 configuration
