@@ -185,4 +185,4 @@ Second review
      - A read of CLIP is held until all earlier vectors have passed the
        clamp. axi_idle lives in STATUS, which is answered at once.
      - bench run ``regs`` (the read follows a clipped last vector)
-     - unit benches of the decoder and front end pass at A1; the top-level run at A1 waits for the A1 configuration
+     - passes at A0 and, with both respin switches set in a copy of the package, at A1

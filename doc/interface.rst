@@ -318,7 +318,8 @@ vector front end. A READ of CLIP is held until every vector word ahead of it
 has passed the front end's clamp, so a read placed after a frame's last
 vector reports that frame's flag, whatever follows it. Reads of other
 registers are answered at decode. At stepping A0, reads of CLIP take the
-same path and return 0.
+same path and return 0. The package switch ``CLIP_FLAG`` selects the A1
+behaviour.
 
 Reset
 -----

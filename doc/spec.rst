@@ -153,7 +153,8 @@ where the bilateral SAD over the block's 64 luma pixels at (X, Y) is
 the candidate's displacements.
 
 The best candidate is the one of lowest cost. Among equal costs, stepping A0
-keeps the first scored and stepping A1 the last scored. The same rule picks b
+keeps the first scored and stepping A1 the last scored (package switch
+``TIE_KEEP_LAST``). The same rule picks b
 among candidates 1 to 6.
 
 The candidate list and its order do not depend on ``CANDS_PER_PASS``, which

@@ -236,7 +236,7 @@ module frc_cfg
   logic        clip_value;
 
   // Stepping A1 returns the front end's flag, and A0 reads 0.
-  assign clip_value = (STEPPING != 0) ? clip_flag : 1'b0;
+  assign clip_value = CLIP_FLAG ? clip_flag : 1'b0;
 
   always_comb begin
     case (held_addr)

@@ -17,7 +17,7 @@ module frc_cmp
 
   // A later candidate beats an earlier one on a lower cost at A0, and also on an equal cost at A1
   function automatic logic beats(logic [17:0] later, logic [17:0] earlier);
-    return (STEPPING == 0) ? (later < earlier) : (later <= earlier);
+    return TIE_KEEP_LAST ? (later <= earlier) : (later < earlier);
   endfunction
 
   // First step: the best so far against input 0, and input 1 against input 2

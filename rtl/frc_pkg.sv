@@ -7,8 +7,9 @@ package frc_pkg;
   parameter int NUM_CANDS      = 9;
   parameter int NUM_PASSES     = (NUM_CANDS + CANDS_PER_PASS - 1) / CANDS_PER_PASS;
 
-  // Stepping: 0 is A0, 1 is A1
-  parameter int STEPPING = 0;
+  // Respin changes, both 0 at stepping A0
+  parameter bit TIE_KEEP_LAST = 1'b0;
+  parameter bit CLIP_FLAG     = 1'b0;
 
   // Picture geometry
   parameter int SAMPLE_W   = 10;

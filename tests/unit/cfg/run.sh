@@ -4,7 +4,7 @@ set -e
 cd "$(dirname "$0")/../../.."
 out=${BUILD:-build/unit}/cfg
 mkdir -p "$out/a1"
-sed 's/\(parameter int STEPPING *= *\)[0-9]*/\11/' rtl/frc_pkg.sv > "$out/a1/frc_pkg.sv"
+sed "s/\(parameter bit CLIP_FLAG *= *\)1'b0/\11'b1/" rtl/frc_pkg.sv > "$out/a1/frc_pkg.sv"
 for stepping in a0 a1; do
   echo "cfg: building stepping $stepping"
   if [ $stepping = a0 ]; then

@@ -155,7 +155,7 @@ module tb_cfg;
           care[0] = 1'b0;
         end
       end
-      REG_CLIP: data = {31'd0, (STEPPING != 0) && ref_clip};
+      REG_CLIP: data = {31'd0, CLIP_FLAG && ref_clip};
       default: begin
         if (addr >= REG_PIC_SIZE && addr <= REG_STRIDE) begin
           data = ref_shadow[addr];
@@ -540,7 +540,7 @@ module tb_cfg;
     ref_reset();
     control_writes = 0;
     status_clears = 0;
-    $display("stepping %0d", STEPPING);
+    $display("clip flag %0d", CLIP_FLAG);
 
     // Registers after reset, read first in the first cycle out of reset
     for (int a = 0; a < 20; a++) begin

@@ -214,7 +214,7 @@ module frc_rep_tb;
       if (best >= 0 && cost == best_cost) begin
         ties++;
       end
-      if (best < 0 || (STEPPING == 0 ? cost < best_cost : cost <= best_cost)) begin
+      if (best < 0 || (TIE_KEEP_LAST ? cost <= best_cost : cost < best_cost)) begin
         best = c;
         best_cost = cost;
         best_sad = sad;

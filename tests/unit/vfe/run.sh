@@ -20,7 +20,7 @@ if [ -f model/frc_model.py ]; then
   python3 tests/unit/vfe/check_model.py "$out/trace.log"
 fi
 
-sed 's/\(parameter int STEPPING *= *\)[0-9]*/\11/' rtl/frc_pkg.sv > "$out/a1/frc_pkg.sv"
+sed "s/\(parameter bit CLIP_FLAG *= *\)1'b0/\11'b1/" rtl/frc_pkg.sv > "$out/a1/frc_pkg.sv"
 for stepping in a0 a1; do
   if [ $stepping = a0 ]; then
     pkg=rtl/frc_pkg.sv

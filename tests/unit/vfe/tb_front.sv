@@ -114,7 +114,7 @@ module tb_front;
 
   task automatic w_read_clip(bit flag);
     words.push_back({4'h3, 20'd0, REG_CLIP, 32'd0});
-    want_replies.push_back({REG_CLIP, 31'd0, (STEPPING != 0) && flag});
+    want_replies.push_back({REG_CLIP, 31'd0, CLIP_FLAG && flag});
   endtask
 
   // A frame: settings, frame start, vectors with CLIP reads between them
@@ -279,7 +279,7 @@ module tb_front;
     word_valid = 1'b0;
     frame_done = 1'b0;
     frame_done_slot = 1'b0;
-    $display("stepping %0d", STEPPING);
+    $display("clip flag %0d", CLIP_FLAG);
     repeat (4) @(posedge clk);
     rst_n <= 1'b1;
 
