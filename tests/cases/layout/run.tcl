@@ -1,0 +1,261 @@
+# Layout check cases
+
+# A small layout meets every target, and one broken copy of it fails each check.
+
+set root [file normalize [file join [file dirname [info script]] .. .. ..]]
+set work [file normalize [expr {$argc ? [lindex $argv 0] : "$root/build/cases/layout"}]]
+file mkdir $work
+if {![info exists env(PLATFORM_DIR)]} {
+  set env(PLATFORM_DIR) $env(FLOW_HOME)/platforms/asap7
+}
+
+# Cell sizes from the kit
+set sizes [dict create]
+foreach lef [glob $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef] {
+  set channel [open $lef]
+  set macro ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} continue
+    if {$macro ne "" && [regexp {^\s+SIZE (\S+) BY (\S+)} $line -> width height]} {
+      dict set sizes $macro [expr {$width * $height}]
+      set macro ""
+    }
+  }
+  close $channel
+}
+
+# Outline: a 300 x 200 um core with a 2 um margin
+set margin 2.0
+set core_width 300.0
+set core_height 199.8
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+proc dbu {value} {
+  expr {round($value * 1000)}
+}
+
+# The good layout as lists that each case edits
+proc good_layout {} {
+  global margin core_width core_height die_width die_height sizes
+  set components {}
+  set pins {}
+  set nets {}
+  set netlist {}
+
+  # Macros: eight luma along the north edge beside the keep-out, the rest along the south edge
+  set top [expr {$margin + $core_height - 84.0}]
+  foreach index {0 1 2 3} x {10 30 50 70} {
+    lappend components [list u_band.u_band_l$index.u_macro fakeram_256x128 [expr {$margin + $x}] $top FN]
+  }
+  foreach index {4 5 6 7} x {210 230 250 270} {
+    lappend components [list u_band.u_band_l$index.u_macro fakeram_256x128 [expr {$margin + $x}] $top N]
+  }
+  foreach index {0 1 2 3} x {10 30 250 270} {
+    lappend components [list u_band.u_band_c$index.u_macro fakeram_256x128 [expr {$margin + $x}] $margin N]
+  }
+  foreach index {0 1 2 3} x {100 120 140 160} {
+    lappend components [list u_vrow$index.u_macro fakeram7_64x28 [expr {$margin + $x}] $margin N]
+  }
+  foreach name {u_fifo_r0 u_fifo_r1 u_fifo_v} x {190 205 220} {
+    lappend components [list $name.u_macro fakeregfile_64x64 [expr {$margin + $x}] $margin N]
+  }
+  foreach component $components {
+    lappend netlist [lindex $component 1]
+  }
+
+  # One scan flop a chain, and two compare registers
+  for {set chain 0} {$chain < 18} {incr chain} {
+    set flop u_chain$chain.data_reg
+    lappend components [list $flop SDFHx1_ASAP7_75t_R [expr {$margin + 110.0 + 4 * $chain}] [expr {$margin + 60.0}] N]
+    lappend nets [list scan_in_$chain [list [list PIN "scan_in\[$chain\]"] [list $flop SI]]]
+    lappend nets [list scan_out_$chain [list [list $flop QN] [list PIN "scan_out\[$chain\]"]]]
+    lappend pins [list "scan_in\[$chain\]" scan_in_$chain $margin [expr {$margin + 20.0 + 2 * $chain}]]
+    lappend pins [list "scan_out\[$chain\]" scan_out_$chain $margin [expr {$margin + 80.0 + 2 * $chain}]]
+    lappend netlist SDFHx1_ASAP7_75t_R
+  }
+  set core_clock {}
+  set fabric_clock {}
+  for {set chain 0} {$chain < 18} {incr chain} {
+    if {$chain < 16} {
+      lappend core_clock [list u_chain$chain.data_reg CLK]
+    } else {
+      lappend fabric_clock [list u_chain$chain.data_reg CLK]
+    }
+  }
+  foreach name {best_cost_reg best_index_reg} x {150 152} {
+    lappend components [list u_rep.u_cmp.$name DFFHQNx1_ASAP7_75t_R [expr {$margin + $x}] [expr {$margin + 100.0}] N]
+    lappend core_clock [list u_rep.u_cmp.$name CLK]
+    lappend netlist DFFHQNx1_ASAP7_75t_R
+  }
+
+  # Spare clusters on a 6 x 4 grid, one more at the compare registers
+  set kinds {nand2 NAND2x1 nor2 NOR2x1 xor2 XOR2x1 xnor2 XNOR2x1 aoi21 AOI21x1 oai21 OAI21x1 mux2 AO22x1
+             inv0 INVx1 buf0 BUFx2 tie TIELOx1}
+  set clusters {}
+  for {set row 0} {$row < 4} {incr row} {
+    for {set column 0} {$column < 6} {incr column} {
+      lappend clusters spare_${column}_$row [expr {$margin + 25.0 + 50.0 * $column}] [expr {$margin + 25.0 + 50.0 * $row}]
+    }
+  }
+  lappend clusters spare_compare [expr {$margin + 151.0}] [expr {$margin + 104.0}]
+  foreach {cluster x y} $clusters {
+    foreach {kind cell} $kinds {
+      lappend components [list ${cluster}_$kind ${cell}_ASAP7_75t_R $x $y N]
+    }
+  }
+
+  # Logic cells up to 52% of the core with the macros, one in ten SLVT
+  set area 0.0
+  foreach cell $netlist {
+    set area [expr {$area + [dict get $sizes [expr {[dict exists $sizes $cell] ? $cell : "BUFx2_ASAP7_75t_R"}]]}]
+  }
+  set macro_area [expr {12 * 16.72 * 84.0 + 4 * 14.63 * 6.0 + 3 * 8.36 * 28.0}]
+  set logic_area [expr {0.52 * $core_width * $core_height - $macro_area}]
+  set index 0
+  while {$area < $logic_area} {
+    set cell [expr {$index % 10 ? "BUFx24_ASAP7_75t_R" : "BUFx24_ASAP7_75t_SL"}]
+    set x [expr {$margin + 40.0 + 0.9 * ($index % 240)}]
+    set y [expr {$margin + 90.0 + 0.27 * ($index / 240)}]
+    lappend components [list u_logic.cell$index $cell $x $y N]
+    lappend netlist $cell
+    set area [expr {$area + [dict get $sizes $cell]}]
+    incr index
+  }
+
+  # Ports on their sides
+  lappend pins [list clk_core clk_core 150.0 0.0]
+  lappend pins [list clk_fab clk_fab 152.0 0.0]
+  lappend pins [list rst_n rst_n 154.0 0.0]
+  lappend pins [list m_axi_arvalid m_axi_arvalid 100.0 0.0]
+  lappend pins [list vec_valid vec_valid 130.0 0.0]
+  lappend pins [list pix_valid pix_valid $die_width 50.0]
+  lappend pins [list scan_en scan_en 0.0 10.0]
+  lappend nets [list clk_core [concat [list [list PIN clk_core]] $core_clock]]
+  lappend nets [list clk_fab [concat [list [list PIN clk_fab]] $fabric_clock]]
+
+  # One routed signal wire on M2 to M7 in the south
+  set routing [list "ROUTED M2 ( [dbu 20] [dbu 30] ) ( [dbu 60] * )" "NEW M7 ( [dbu 60] [dbu 30] ) ( * [dbu 50] )"]
+  lappend nets [list route [list [list u_logic.cell1 A] [list u_logic.cell2 Y]] $routing]
+
+  return [list $components $pins $nets $netlist]
+}
+
+# Write one case: DEF and netlist
+proc write_case {name layout} {
+  global work die_width die_height margin core_width core_height
+  lassign $layout components pins nets netlist
+  set def [open $work/$name.def w]
+  puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN frc ;\nUNITS DISTANCE MICRONS 1000 ;"
+  puts $def "DIEAREA ( 0 0 ) ( [dbu $die_width] [dbu $die_height] ) ;"
+  set rows [expr {round($core_height / 0.27)}]
+  for {set row 0} {$row < $rows} {incr row} {
+    puts $def "ROW ROW_$row asap7sc7p5t [dbu $margin] [dbu [expr {$margin + 0.27 * $row}]] [expr {$row % 2 ? "FS" : "N"}] DO [expr {round($core_width / 0.054)}] BY 1 STEP 54 0 ;"
+  }
+  puts $def "COMPONENTS [llength $components] ;"
+  foreach component $components {
+    lassign $component instance cell x y orient
+    puts $def "    - $instance $cell + PLACED ( [dbu $x] [dbu $y] ) $orient ;"
+  }
+  puts $def "END COMPONENTS\nPINS [llength $pins] ;"
+  foreach pin $pins {
+    lassign $pin pin_name net x y
+    puts $def "    - $pin_name + NET $net + DIRECTION INPUT + USE SIGNAL\n      + PORT\n        + LAYER M4 ( -12 -42 ) ( 12 42 )\n        + PLACED ( [dbu $x] [dbu $y] ) N ;"
+  }
+  puts $def "END PINS\nNETS [llength $nets] ;"
+  foreach net $nets {
+    lassign $net net_name terms routing
+    set text "    - $net_name"
+    foreach term $terms {
+      append text " ( [lindex $term 0] [lindex $term 1] )"
+    }
+    append text " + USE SIGNAL"
+    if {[llength $routing]} {
+      append text "\n      + [join $routing "\n      "]"
+    }
+    puts $def "$text ;"
+  }
+  puts $def "END NETS\nEND DESIGN"
+  close $def
+  set verilog [open $work/$name.v w]
+  puts $verilog "module frc ();"
+  set index 0
+  foreach cell $netlist {
+    puts $verilog "  $cell cell$index ();"
+    incr index
+  }
+  puts $verilog "endmodule"
+  close $verilog
+}
+
+# Edit helpers
+proc replace_component {layout instance script} {
+  lassign $layout components pins nets netlist
+  set index [lsearch -index 0 $components $instance]
+  set component [lindex $components $index]
+  lassign $component name cell x y orient
+  eval $script
+  lset components $index [list $name $cell $x $y $orient]
+  list $components $pins $nets $netlist
+}
+
+proc drop_components {layout pattern} {
+  lassign $layout components pins nets netlist
+  set components [lsearch -all -inline -not -glob -index 0 $components $pattern]
+  list $components $pins $nets $netlist
+}
+
+# Cases: name, expected failing check (none for the good one), edit
+set keepout_x [expr {$die_width / 2 - 5.0}]
+set keepout_y [expr {$die_height - 10.0}]
+set cases [list \
+  good {} {} \
+  utilization utilization {lset layout 3 [lrange [lindex $layout 3] 0 end-3000]} \
+  keepout-cell keep-out {set layout [replace_component $layout u_logic.cell5 {set x $::keepout_x; set y $::keepout_y}]} \
+  keepout-wire keep-out {lset layout 2 end 2 [list "ROUTED M3 ( [dbu [expr {$keepout_x - 30}]] [dbu $keepout_y] ) ( [dbu [expr {$keepout_x + 30}]] * )"]} \
+  pin-side pin-sides {lset layout 1 [lsearch -exact -index 0 [lindex $layout 1] pix_valid] [list pix_valid pix_valid 0.0 60.0]} \
+  macro-orient macros {set layout [replace_component $layout u_vrow0.u_macro {set orient S}]} \
+  macro-outside macros {set layout [replace_component $layout u_fifo_v.u_macro {set y -20.0}]} \
+  high-layer layers {lset layout 2 end 2 [list "ROUTED M8 ( [dbu 20] [dbu 30] ) ( [dbu 60] * )"]} \
+  broken-chain scan-chains {lset layout 2 [lsearch -index 0 [lindex $layout 2] scan_out_3] 1 [list [list u_chain3.data_reg QN]]} \
+  chain-count scan-chains {lset layout 1 [lsearch -exact -index 0 [lindex $layout 1] {scan_in[17]}] [list scan_extra scan_extra 0.0 90.0]} \
+  spare-gap spare-coverage {set layout [drop_components $layout spare_1_1_*]} \
+  spare-far spare-compare {set layout [drop_components $layout spare_compare_*]} \
+  spare-share spare-share {set layout [drop_components $layout u_logic.*]} \
+  slvt slvt {lset layout 0 [string map {_75t_R _75t_SL} [lindex $layout 0]]} \
+]
+
+set passed 0
+set failed 0
+foreach {name expected edit} $cases {
+  set layout [good_layout]
+  eval $edit
+  write_case $name $layout
+  set status [catch {exec tclsh $root/scripts/check_layout.tcl -netlist $work/$name.v $work/$name.def} output]
+  set failing [lmap line [lsearch -all -inline -regexp [split $output "\n"] {^FAIL }] { string trimright [lindex [split $line] 1] : }]
+  if {$expected eq ""} {
+    set right [expr {!$status && ![llength $failing]}]
+  } else {
+    set right [expr {$status && $failing eq [list $expected]}]
+  }
+  if {$right} {
+    incr passed
+    puts [format "layout case %-14s passes: %s" $name [expr {$expected eq "" ? "every check passes" : "only $expected fails"}]]
+  } else {
+    incr failed
+    puts [format "layout case %-14s FAILS: expected %s, got %s" $name [expr {$expected eq "" ? "no failure" : $expected}] [expr {[llength $failing] ? $failing : "no failure"}]]
+    puts $output
+  }
+}
+
+# A file that cannot be read fails the run
+set status [catch {exec tclsh $root/scripts/check_layout.tcl $work/missing.def} output]
+if {$status && [string match "*FAIL read*" $output]} {
+  incr passed
+  puts "layout case missing-file   passes: the check fails on a file it cannot read"
+} else {
+  incr failed
+  puts "layout case missing-file   FAILS: $output"
+}
+
+puts "$passed passed, $failed failed"
+exit [expr {$failed > 0}]
