@@ -1,0 +1,46 @@
+# Synthesis of frc
+
+set platform $::env(PLATFORM_DIR)
+set lib_dir $platform/lib/NLDM
+set out $::env(SYNTH_OUT)
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# Read the slow corner in three thresholds, macros last
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64} {
+  read_liberty $lib_dir/$macro.lib
+}
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+
+# Bar cells without a scan twin, weak cells and the scan cells themselves
+# DFFHQx4 has no scan equivalent, and the scan step swaps DFFHQN for SDFH after the floorplan.
+# FAx1 is barred too: its sum output took 208 ps at the slow corner on the first placed netlist.
+set_dont_use {DFFHQx4_* DFFASRHQN* DFFL* DHL* DLL* SDF* FAx1_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Keep every register of the RTL by name and polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Read the design
+read_rtl -top frc {*}$::env(SYNTH_RTL)
+
+# Apply the functional constraints
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Gate clocks with the kit's ICG; its test enable is tied low until the scan step
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
+synthesize -stages $out/stages
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_estimate > $out/estimate.txt
+report_checks -path_count 20 > $out/checks.txt
+write_netlist $out/frc.v
