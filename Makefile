@@ -1,0 +1,85 @@
+# Brackley-FRC build
+
+BLOCK := frc
+BUILD ?= build/$(BLOCK)
+
+# Sources
+PKG_CANDS := $(shell sed -n 's/.*CANDS_PER_PASS *= *\([0-9]*\);.*/\1/p' rtl/frc_pkg.sv)
+CANDS_PER_PASS ?= $(PKG_CANDS)
+ifeq ($(CANDS_PER_PASS),$(PKG_CANDS))
+PKG := rtl/frc_pkg.sv
+else
+PKG := $(BUILD)/rtl/frc_pkg.sv
+endif
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL := $(patsubst rtl/frc_pkg.sv,$(PKG),$(DESIGN_FILES))
+
+SDC_FUNC := constraints/frc_func.sdc
+SDC_SHIFT := constraints/frc_shift.sdc
+FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_SETUP := flow/frc/setup.tcl flow/frc/constraints.tcl
+
+# Rewrite a stage's stamp only when the content of its inputs changes
+# $(call stamp,files,settings)
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@D) changed"; fi
+endef
+
+.PHONY: all synth floorplan pdn place timing ir early check eqcheck slvt picture test clean FORCE
+
+all: place timing ir check slvt eqcheck picture
+
+include tools/flow.mk
+
+$(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
+	@mkdir -p $(@D)
+	sed 's/\(CANDS_PER_PASS *= *\)[0-9]*/\1$(CANDS_PER_PASS)/' $< > $@
+
+# Stage stamps
+$(BUILD)/synth/inputs.sha: $(RTL) FORCE
+	$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT),$(CANDS_PER_PASS))
+
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/frc.v FORCE
+	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/floorplan.tcl,)
+
+$(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/frc.odb FORCE
+	$(call stamp,$(BUILD)/floorplan/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/pdn.tcl,)
+
+$(BUILD)/place/inputs.sha: $(BUILD)/pdn/frc.odb FORCE
+	$(call stamp,$(BUILD)/pdn/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/place.tcl,)
+
+synth: $(BUILD)/synth/frc.v
+floorplan: $(BUILD)/floorplan/frc.odb
+pdn: $(BUILD)/pdn/frc.odb
+place: $(BUILD)/place/frc.odb
+timing: $(BUILD)/place/place.timing.rpt
+ir: $(BUILD)/place/ir.log
+eqcheck: $(BUILD)/eqcheck/pass
+
+# Project checks
+slvt: $(BUILD)/synth/frc.v $(BUILD)/place/frc.v
+	for netlist in $^; do tclsh scripts/slvt_share.tcl $$netlist || exit 1; done
+
+check: $(BUILD)/place/frc.def
+	CHECK_DEF=$(BUILD)/place/frc.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Layout picture of the placed design
+picture: $(BUILD)/place/frc_placed.png
+
+$(BUILD)/place/frc_placed.png: $(BUILD)/place/frc.def scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
+	test -s $@
+
+early: $(BUILD)/place/frc.def
+	signoff run signoff/frc.toml --early $(BUILD)/place/frc.def
+
+$(BUILD)/place/frc.def $(BUILD)/place/frc.v: $(BUILD)/place/frc.odb
+
+# Lint, unit benches and the top-level bench
+test:
+	sh scripts/run_tests.sh
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,85 @@
+# Brackley-FRC functional mode
+
+# Times in ps and loads in fF, the units of the cell libraries.
+
+# Clocks
+create_clock -name clk_core -period 841.75 [get_ports clk_core]
+create_clock -name clk_fab -period 1000 [get_ports clk_fab]
+
+set_clock_uncertainty -setup 25 [get_clocks clk_core]
+set_clock_uncertainty -setup 30 [get_clocks clk_fab]
+set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_fab}]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x28 */fakeregfile_64x64}]
+
+# Hold scan shift off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 20 [get_ports vec_ready]
+set_load 5 [get_ports {pix_valid pix_data*}]
+
+source /opt/signoff/sdc.tcl
+
+# AXI4 read master on clk_fab
+set fab_arrival [at_mean_arrival clk_fab]
+set axi_inputs [get_ports {m_axi_arready m_axi_rvalid m_axi_rdata* m_axi_rresp* m_axi_rlast}]
+set axi_outputs [get_ports {m_axi_arvalid m_axi_araddr* m_axi_arlen* m_axi_arsize* m_axi_arburst* m_axi_rready}]
+set_input_delay {*}$fab_arrival -max 450 $axi_inputs
+set_input_delay {*}$fab_arrival -min 0 $axi_inputs
+set_output_delay {*}$fab_arrival -max 450 $axi_outputs
+set_output_delay {*}$fab_arrival -min 0 $axi_outputs
+
+# Vector stream on clk_fab
+set vec_inputs [get_ports {vec_valid vec_data*}]
+set_input_delay {*}$fab_arrival -max 500 $vec_inputs
+set_input_delay {*}$fab_arrival -min 0 $vec_inputs
+set_output_delay {*}$fab_arrival -max 500 [get_ports vec_ready]
+set_output_delay {*}$fab_arrival -min 0 [get_ports vec_ready]
+
+# Pixel stream on clk_core
+set core_arrival [at_mean_arrival clk_core]
+set_input_delay {*}$core_arrival -max 300 [get_ports pix_ready]
+set_input_delay {*}$core_arrival -min 0 [get_ports pix_ready]
+set_output_delay {*}$core_arrival -max 300 [get_ports {pix_valid pix_data*}]
+set_output_delay {*}$core_arrival -min 0 [get_ports {pix_valid pix_data*}]
+
+# Crossings between clk_core and clk_fab
+# Every crossing is bounded to one period of its destination clock, and has no hold check.
+set sync_inputs [get_pins *u_sync*.stage1*/D]
+
+# Synchronizers into clk_core: single bits and gray pointers, each met by its own two-flop stage.
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_fab] -to $sync_inputs
+# Its first flop may take the change a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_fab] -to $sync_inputs
+
+# Synchronizers into clk_fab: single bits and gray pointers, each met by its own two-flop stage.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
+# Its first flop may take the change a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
+
+# Request FIFO entries are written on clk_core and read on clk_fab only after their gray pointer has crossed.
+set request_entries [get_cells u_cdc.u_rq.entry*]
+set_max_delay 1000 -ignore_clock_latency -from $request_entries -to [get_clocks clk_fab]
+# Its first flop may take the change a cycle early or late, so it has no hold check.
+set_false_path -hold -from $request_entries -to [get_clocks clk_fab]
+
+# Reset
+# rst_n is asynchronous at the pin and reaches only the first stage of each reset synchronizer.
+set_max_delay 841.75 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_core.u_sync.stage1*/D]
+# Its first flop may take the change a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rst_core.u_sync.stage1*/D]
+# rst_n also reaches the first stage of the clk_fab reset synchronizer.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_fab.u_sync.stage1*/D]
+# Its first flop may take the change a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rst_fab.u_sync.stage1*/D]

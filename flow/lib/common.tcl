@@ -1,0 +1,209 @@
+# Flow library
+
+# Find instances of macros whose names fit a pattern
+proc find_macros {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_names $found]
+}
+
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
+# Find the one macro of a unit's instance name, such as u_band_l0
+proc find_macro {name} {
+  set found [find_macros "*.$name.*"]
+  if {[llength $found] != 1} {
+    error "flow: $name matches [llength $found] macros"
+  }
+  return [lindex $found 0]
+}
+
+proc macro_width {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getWidth]
+}
+
+proc macro_height {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getHeight]
+}
+
+# Place a macro by its lower-left corner in core coordinates and fix it
+proc put_macro {inst x y orient} {
+  lassign [core_box] core_x core_y
+  set x [snap_down [expr {$core_x + $x}] 0.054]
+  # The macros' M4 pins lie on the 0.048 um grid of the M4 tracks, so the macro must too, or the router finds no access to them.
+  set y [snap_down [expr {$core_y + $y}] 0.048]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "flow: macro %-28s %-3s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+}
+
+proc snap {value step} {
+  expr {round($value / $step) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+# Core box in microns: x0 y0 x1 y1
+proc core_box {} {
+  set box [[ord::get_db_block] getCoreArea]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }
+}
+
+# Check that every macro lies in the core and overlaps no other
+proc check_macros {} {
+  lassign [core_box] x0 y0 x1 y1
+  set boxes {}
+  foreach inst [find_macros *] {
+    set box [$inst getBBox]
+    set rect [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+    lassign $rect a b c d
+    if {$a < $x0 - 1e-3 || $b < $y0 - 1e-3 || $c > $x1 + 1e-3 || $d > $y1 + 1e-3} {
+      error "flow: [$inst getName] lies outside the core"
+    }
+    foreach {other other_rect} $boxes {
+      lassign $other_rect e f g h
+      if {$a < $g && $e < $c && $b < $h && $f < $d} {
+        error "flow: [$inst getName] overlaps $other"
+      }
+    }
+    lappend boxes [$inst getName] $rect
+  }
+  puts "flow: [expr {[llength $boxes] / 2}] macros inside the core, none overlapping"
+}
+
+# Write the stage's databases: ODB for the next stage, DEF for sign-off and pictures
+proc save_stage {dir block} {
+  write_db $dir/$block.odb
+  write_def $dir/$block.def
+  write_verilog $dir/$block.v
+}
+
+# Report timing of both clocks
+proc report_stage_timing {dir name} {
+  set file $dir/$name.timing.rpt
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $file
+  report_checks -path_delay max -group_path_count 20 -format end -digits 1 >> $file
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $file
+  foreach clock {clk_core clk_fab} {
+    puts [format "flow: %s worst setup slack %s %.1f ps" $name $clock [worst_clock_slack $clock max]]
+  }
+  puts [format "flow: %s total negative slack %.1f ps" $name [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $dir/$name.drv.rpt
+}
+
+# Worst slack of paths that one clock captures
+proc worst_clock_slack {clock side} {
+  set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} { return 0.0 }
+  sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+# Cut the rows that cross a rectangle, keeping the parts on either side that are at least min_width wide
+proc cut_keepout_rows {x0 y0 x1 y1 min_width} {
+  set block [ord::get_db_block]
+  set bx0 [ord::microns_to_dbu $x0]
+  set by0 [ord::microns_to_dbu $y0]
+  set bx1 [ord::microns_to_dbu $x1]
+  set by1 [ord::microns_to_dbu $y1]
+  set min_sites [expr {int(ceil($min_width / 0.054))}]
+  set count 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $by0 || [$box yMin] >= $by1 || [$box xMax] <= $bx0 || [$box xMin] >= $bx1} continue
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set y [$box yMin]
+    set left [$box xMin]
+    set right [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($bx0 - $left) / $step}]
+    if {$west_sites >= $min_sites} {
+      odb::dbRow_create $block ${name}_w $site $left $y $orient HORIZONTAL $west_sites $step
+    }
+    set east_start [expr {$left + int(ceil(double($bx1 - $left) / $step)) * $step}]
+    set east_sites [expr {($right - $east_start) / $step}]
+    if {$east_sites >= $min_sites} {
+      odb::dbRow_create $block ${name}_e $site $east_start $y $orient HORIZONTAL $east_sites $step
+    }
+    incr count
+  }
+  puts "flow: $count rows cut by the keep-out"
+}
+
+# Lay straps of a supply net along every nth of its own rails, clear of the macros and placement blockages
+# A strap is narrower than two rail pitches, so it shadows only rails of its own net,
+# and the grid's via stacks to those rails join it where it crosses the net's vertical straps.
+proc add_rail_straps {net_name layer_name width every margin} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lassign [core_box] core_x0 core_y0 core_x1 core_y1
+
+  # Find the net's rails
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M1"} continue
+      lappend rails [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+  }
+  set rails [lsort -integer -unique $rails]
+
+  # Macro outlines with a margin
+  set keepouts {}
+  foreach inst [find_macros *] {
+    set box [$inst getBBox]
+    set pad [ord::microns_to_dbu $margin]
+    lappend keepouts [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+  }
+
+  # Blockages have no rails, so a strap there would join nothing
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+
+  set half [expr {[ord::microns_to_dbu $width] / 2}]
+  set x_min [ord::microns_to_dbu $core_x0]
+  set x_max [ord::microns_to_dbu $core_x1]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set count 0
+  foreach y [lmap {rail} $rails {set rail}] index [lsearch -all $rails *] {
+    if {$index % $every} continue
+
+    # Cut the strap where it would cross a macro
+    set pieces [list [list $x_min $x_max]]
+    foreach keepout $keepouts {
+      lassign $keepout a b c d
+      if {$y + $half <= $b || $y - $half >= $d} continue
+      set cut {}
+      foreach piece $pieces {
+        lassign $piece left right
+        if {$right <= $a || $left >= $c} {
+          lappend cut $piece
+          continue
+        }
+        if {$left < $a} { lappend cut [list $left $a] }
+        if {$right > $c} { lappend cut [list $c $right] }
+      }
+      set pieces $cut
+    }
+    foreach piece $pieces {
+      lassign $piece left right
+      if {$right - $left < [ord::microns_to_dbu 8.0]} continue
+      odb::dbSBox_create $swire $layer $left [expr {$y - $half}] $right [expr {$y + $half}] STRIPE
+      incr count
+    }
+  }
+  puts "flow: $count $layer_name straps of $net_name on every ${every}th rail"
+}

@@ -1,0 +1,231 @@
+# Floorplan check of a placed frc
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set def $::env(CHECK_DEF)
+set failures 0
+
+proc fail {text} {
+  global failures
+  puts "check: FAIL $text"
+  incr failures
+}
+
+proc pass {text} {
+  puts "check: pass $text"
+}
+
+# Read the layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64} {
+  read_lef $platform/lef/$macro.lef
+}
+read_def $def
+set block [ord::get_db_block]
+
+proc microns {value} { ord::dbu_to_microns $value }
+
+proc box_microns {box} {
+  list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
+}
+
+lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
+lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+
+# Check the outline: a 3:2 rectangle
+set ratio [expr {$core_width / $core_height}]
+if {abs($ratio - 1.5) > 0.01} {
+  fail [format "core %.3f x %.3f um is not 3:2 (%.3f)" $core_width $core_height $ratio]
+} else {
+  pass [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
+}
+
+# Measure utilization: cells, taps and macros over the core
+set cell_area 0.0
+set macro_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "check: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area $utilization]
+if {$unplaced} {
+  fail "$unplaced instances are not placed"
+}
+if {$utilization < 51.5 || $utilization > 70.0} {
+  fail [format "utilization %.1f%% lies outside 51.5%% to 70%%" $utilization]
+} else {
+  pass [format "utilization %.1f%%, from 52%% at the floorplan" $utilization]
+}
+
+# Check the keep-out: 35 x 35 um centred on the north edge, empty of cells and blocked on M1 to M7
+set keepout_x0 [expr {($die_x0 + $die_x1) / 2 - 17.5}]
+set keepout_x1 [expr {$keepout_x0 + 35.0}]
+set keepout_y0 [expr {$die_y1 - 35.0}]
+set keepout_y1 $die_y1
+set inside 0
+foreach inst [$block getInsts] {
+  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+  if {$x0 < $keepout_x1 - 0.06 && $x1 > $keepout_x0 + 0.06 && $y0 < $keepout_y1 && $y1 > $keepout_y0} {
+    incr inside
+  }
+}
+if {$inside} {
+  fail "$inside instances lie in the keep-out"
+} else {
+  pass [format "keep-out %.3f %.3f %.3f %.3f um holds no instance" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
+}
+set blocked {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  lassign [box_microns $box] x0 y0 x1 y1
+  if {$x0 <= $keepout_x0 + 0.06 && $x1 >= $keepout_x1 - 0.06 && $y0 <= $keepout_y0 + 0.06 && $y1 >= $keepout_y1 - 0.06} {
+    lappend blocked [[$box getTechLayer] getName]
+  }
+}
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  if {$layer ni $blocked} {
+    fail "the keep-out has no routing blockage on $layer"
+  }
+}
+if {[llength [lsort -unique $blocked]] >= 7} {
+  pass "the keep-out is blocked on [lsort -unique $blocked]"
+}
+
+# Check pin sides
+proc pin_side {bterm} {
+  global die_x0 die_y0 die_x1 die_y1
+  set box [$bterm getBBox]
+  lassign [box_microns $box] x0 y0 x1 y1
+  if {$y0 <= $die_y0 + 0.5} { return bottom }
+  if {$y1 >= $die_y1 - 0.5} { return top }
+  if {$x0 <= $die_x0 + 0.5} { return left }
+  if {$x1 >= $die_x1 - 0.5} { return right }
+  return inside
+}
+set sides {m_axi_* bottom vec_* bottom clk_* bottom rst_n bottom pix_* right scan_* left}
+set wrong 0
+set counted 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      incr counted
+      set actual [pin_side $bterm]
+      if {$actual ne $side} {
+        fail "pin $name is on the $actual side, not $side"
+        incr wrong
+      }
+      break
+    }
+  }
+}
+if {!$wrong} {
+  pass "$counted signal pins on their sides"
+}
+
+# Check macro orientations and the luma row
+set luma_west {}
+set luma_east {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set name [$inst getName]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    fail "$name stands in $orient, not N or FN"
+  }
+  if {[regexp {u_band_l([0-7])} $name -> index]} {
+    lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
+    if {$y1 < $core_y1 - 0.3} {
+      fail "$name is not on the north edge"
+    }
+    if {$index < 4 && $x1 > $keepout_x0} {
+      fail "$name of frame P0 is not west of the keep-out"
+    }
+    if {$index >= 4 && $x0 < $keepout_x1} {
+      fail "$name of frame P1 is not east of the keep-out"
+    }
+    set expected [expr {$index % 2 ? "R0" : "MY"}]
+    if {$orient ne $expected} {
+      fail "$name stands in $orient, so its pins do not face its pair's channel"
+    }
+  }
+}
+pass "macros checked for orientation and the luma row"
+
+# Check layers: signal pins up to M7, supply wires on M1, M8 and M9
+set high 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > 7} {
+        incr high
+      }
+    }
+  }
+}
+if {$high} {
+  fail "$high signal pin shapes lie above M7"
+} else {
+  pass "signal pins on M7 or below"
+}
+# Supply shapes on M2 to M7 may only be via stacks: landing pads under 1 um, or stacks onto a macro's pins
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [box_microns [$inst getBBox]]
+  }
+}
+set strap_layers {}
+set stray 0
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      lappend strap_layers $layer
+      if {$layer in {M1 M8 M9}} continue
+      lassign [box_microns $box] x0 y0 x1 y1
+      if {max($x1 - $x0, $y1 - $y0) <= 1.0} continue
+      set on_macro 0
+      foreach macro $macro_boxes {
+        lassign $macro a b c d
+        if {$x0 >= $a && $y0 >= $b && $x1 <= $c && $y1 <= $d} {
+          set on_macro 1
+          break
+        }
+      }
+      if {!$on_macro} {
+        incr stray
+      }
+    }
+  }
+}
+set strap_layers [lsort -unique $strap_layers]
+if {$stray} {
+  fail "$stray supply straps lie on M2 to M7"
+} else {
+  pass "supply straps on M1, M8 and M9; shapes on [lsort -unique $strap_layers] are via stacks"
+}
+
+if {$failures} {
+  puts "check: $failures failures"
+  exit 1
+}
+puts "check: PASS"
