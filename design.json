@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=stress +seed=3",
       "+test=case +case=phases +seed=4",
-      "+test=case +case=reach +seed=5",
+      "+test=case +case=reach,band +seed=5",
       "+test=case +case=regs +seed=6",
       "+test=case +case=tie +seed=7",
       "+test=case +case=narrow +seed=8",
@@ -94,8 +94,7 @@
   "flow": {
     "config": "flow/frc/setup.tcl",
     "sdc": [
-      "constraints/frc_func.sdc",
-      "constraints/frc_shift.sdc"
+      "constraints/frc_func.sdc"
     ]
   },
   "goal": {

@@ -56,8 +56,8 @@ First review
      - serious
      - Bursts are issued against band space reserved by the fill
        scheduler. RREADY falls only as a backstop.
-     - bench runs ``workload`` (200 ns) and ``latency400`` (400 ns, random
-       R gaps)
+     - bench runs ``workload`` (200 ns) and ``stress`` (400 ns, random R
+       gaps)
      - passes at 4aebf09: 73 and 73 cycles
    * - DR-5
      - A refinement at -32.25 pels and its window needed column -33, and
@@ -66,7 +66,7 @@ First review
      - Every candidate, refinements included, is clamped to the reach before
        it is scored (spec, Repair engine). The band asserts that no read
        leaves the resident window.
-     - bench run ``reach``; band residency assertion in every run
+     - bench run ``reach,band``; band residency assertion in every run
      - passes at 4aebf09
    * - DR-6
      - At 56,000 cells for three candidates a pass and 50,500 for two, the
@@ -123,7 +123,7 @@ First review
      - minor
      - Missing neighbours are replaced, never read: by D in the repair
        engine, by (0, 0) in the front end's intra median.
-     - bench run ``reach`` (two stripes)
+     - bench run ``reach,band`` (two stripes)
      - passes at 4aebf09
    * - DR-13
      - The RRESP sticky bit is set on ``clk_fab`` and read on ``clk_core``.
@@ -167,7 +167,7 @@ Second review
      - serious
      - v itself is clamped to limits that depend on the frame's phase, and
        d0 and d1 follow from the clamped v (spec, Vector front end).
-     - bench run ``reach``; model self-test of the limits
+     - bench run ``reach,band``; model self-test of the limits
      - passes at 4aebf09
    * - DR-17
      - A status read directly after a quiesce write read "idle" while the
@@ -175,7 +175,8 @@ Second review
      - serious
      - axi_idle is a fabric acknowledgement of the latest CONTROL write and
        reads 0 until it returns (interface, Quiesce and idle).
-     - bench run ``quiesce``: the read right after the write reads 0
+     - bench run ``quiesce``: the read right after the write reads 0, also
+       with ``clk_fab`` slowed to 20 ns
      - passes at 4aebf09
    * - DR-18
      - A read of the clip flag right after a frame's last vector was

@@ -586,6 +586,31 @@ def case_narrow():
     return case
 
 
+def case_band():
+    case = Case("band", 707)
+
+    # A tall picture 96 wide: the band ring wraps past line 64, and the clamp at the right
+    # edge falls on sample 10 of a band word, where the replay reaches the next word
+    width, height, stride = 96, 104, 224
+    scene = standard_scene(77, (-56, 2), [((30, 40, 28, 36), (-20, 14), (610, 450, 580))])
+    p0 = case.place(scene.picture(width, height, 0), 0x60000, 0x65B40, stride)
+    p1 = case.place(scene.picture(width, height, 1), 0x69000, 0x6EB50, stride)
+    case.settings(width, height, 96, 3, 0x0637, p0, p1, stride)
+    case.words.append(frame_start_word())
+    case.words += case.vectors(scene, 0, width, height, 96, [1, 2], 3, outliers=0.05, intra=0.05)
+
+    # Two stripes under fast motion to the left, so the later frame's windows at the first
+    # column of the second stripe start in the band's leftmost columns
+    width, height, stride = 304, 32, 640
+    scene = standard_scene(78, (-220, 4), [((120, 6, 40, 20), (-150, -20), (640, 430, 600))])
+    p0 = case.place(scene.picture(width, height, 0), 0x72000, 0x77010, stride)
+    p1 = case.place(scene.picture(width, height, 1), 0x7A000, 0x7F3A0, stride)
+    case.settings(width, height, 128, 2, 0x0546, p0, p1, stride)
+    case.words.append(frame_start_word())
+    case.words += case.vectors(scene, 0, width, height, 128, [1], 3, outliers=0.05, intra=0.05)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "phases": case_phases,
@@ -593,6 +618,7 @@ CASES = {
     "regs": case_regs,
     "tie": case_tie,
     "narrow": case_narrow,
+    "band": case_band,
 }
 
 

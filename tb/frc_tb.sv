@@ -77,11 +77,15 @@ module frc_tb;
   end
 
   // Fabric clock, offset against the core clock
+  // A test can slow it for a while, since the two clocks are asynchronous.
+  real fab_half_ns;
+
   initial begin
+    fab_half_ns = 0.5;
     clk_fab = 0;
     #0.137;
     forever begin
-      #0.5;
+      #(fab_half_ns);
       clk_fab = ~clk_fab;
     end
   end
@@ -489,17 +493,34 @@ module frc_tb;
     measure(limit);
   endtask
 
-  // One case with moderate stalls on every channel
+  // Cases with moderate stalls on every channel, a reset between two cases
   task automatic test_case();
+    string names [$];
+    int    first;
+
+    // Split the comma-separated list of cases
+    first = 0;
+    for (int i = 0; i <= case_name.len(); i++) begin
+      if (i == case_name.len() || case_name[i] == ",") begin
+        names.push_back(case_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+
     u_axi.latency_cycles = 120;
     u_axi.gap_percent = 10;
     u_axi.ar_stall_percent = 10;
     u_vec.gap_percent = 10;
     u_pix.ready_mode = 1;
     u_pix.ready_percent = 75;
-    start_case(case_name);
-    leave_reset();
-    wait_done();
+    foreach (names[i]) begin
+      if (i > 0) begin
+        enter_reset();
+      end
+      start_case(names[i]);
+      leave_reset();
+      wait_done();
+    end
   endtask
 
   // Bursts of reads beyond the reply FIFO with the pixel stream stalled
@@ -570,10 +591,29 @@ module frc_tb;
     $display("bench: %0d read errors injected, STATUS then %h", u_axi.errors_injected, data);
   endtask
 
+  // Read STATUS until axi_idle is 1
+  task automatic wait_idle(output bit ok);
+    int          polls;
+    logic [31:0] data;
+
+    polls = 0;
+    do begin
+      read_register(ADDR_STATUS, 32'h0, 32'h0, data);
+      polls++;
+    end while (!data[0] && polls < 400);
+    ok = data[0];
+    if (!ok) begin
+      fail($sformatf("axi_idle still 0 after %0d polls", polls));
+      return;
+    end
+    $display("bench: axi_idle after %0d polls at %0.1f ns, %0d beats outstanding",
+             polls, $realtime, u_axi.outstanding_beats);
+  endtask
+
   // Quiesce mid-frame, then resume or reset
   task automatic test_quiesce(input bit with_reset);
     int          point;
-    int          polls;
+    bit          ok;
     logic [31:0] data;
 
     u_axi.latency_cycles = 200;
@@ -590,17 +630,10 @@ module frc_tb;
     read_register(ADDR_STATUS, 32'h0, 32'h1, data);
 
     // Poll until idle
-    polls = 0;
-    do begin
-      read_register(ADDR_STATUS, 32'h0, 32'h0, data);
-      polls++;
-    end while (!data[0] && polls < 400);
-    if (!data[0]) begin
-      fail($sformatf("axi_idle still 0 after %0d polls", polls));
+    wait_idle(ok);
+    if (!ok) begin
       return;
     end
-    $display("bench: axi_idle after %0d polls at %0.1f ns, %0d beats outstanding",
-             polls, $realtime, u_axi.outstanding_beats);
     if (u_axi.outstanding_beats != 0 || u_axi.bursts.size() != 0) begin
       fail($sformatf("axi_idle with %0d beats in flight", u_axi.outstanding_beats));
     end
@@ -612,6 +645,19 @@ module frc_tb;
     u_axi.forbid_ar = 1;
     #2000;
     read_register(ADDR_STATUS, 32'h1, 32'h1, data);
+
+    // Write quiesce again with the fabric clock slowed
+    // The acknowledgement needs at least two fabric edges, so the read right behind the write reads
+    // axi_idle 0 although nothing has moved since.
+    @(negedge clk_fab);
+    fab_half_ns = 10.0;
+    send_write(ADDR_CONTROL, 32'h1);
+    read_register(ADDR_STATUS, 32'h0, 32'h1, data);
+    fab_half_ns = 0.5;
+    wait_idle(ok);
+    if (!ok) begin
+      return;
+    end
 
     if (with_reset) begin
       enter_reset();
