@@ -4,7 +4,10 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/bench/verilator
+# Build folder, build/bench unless BENCH_BUILD names another
+build=${BENCH_BUILD:-build/bench}
+out=$build/verilator
+mkdir -p "$out"
 
 # Runs whose plusargs match the first argument, else all
 pattern=${1:-.}
@@ -16,20 +19,19 @@ import json
 d = json.load(open("design.json"))
 for f in d["files"]:
     print(f)
-' > build/bench/rtl.f
-ls rtl/models/*.sv >> build/bench/rtl.f
+' > "$build/rtl.f"
+ls rtl/models/*.sv >> "$build/rtl.f"
 python3 -c '
 import json
 d = json.load(open("design.json"))
 for f in d["bench"]["files"]:
     print(f)
-' >> build/bench/rtl.f
+' >> "$build/rtl.f"
 
 # Build
 echo "bench: building in $out"
-mkdir -p "$out"
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
-  --top-module frc_tb --Mdir "$out" -f build/bench/rtl.f > "$out/build.log" 2>&1 || {
+  --top-module frc_tb --Mdir "$out" -f "$build/rtl.f" > "$out/build.log" 2>&1 || {
   grep -E "%Error" "$out/build.log" | head -20
   exit 1
 }

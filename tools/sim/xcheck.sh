@@ -4,7 +4,8 @@
 set -e
 cd "$(dirname "$0")/../.."
 
-out=build/bench/poppy
+# Build folder, build/bench unless BENCH_BUILD names another
+out=${BENCH_BUILD:-build/bench}/poppy
 mkdir -p "$out"
 # The bench itself fails on an unknown control output after reset
 args=${*:-+test=case +case=regs}
