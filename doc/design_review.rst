@@ -101,7 +101,9 @@ First review
        SoC feed is modelled as 16 um sources at a 50 um pitch, and the drop
        is estimated on the first floorplan.
      - static IR estimate on the first floorplan, then the sign-off ir check
-     - open
+     - estimate 1.80% (VDD) and 1.79% (VSS) on the placed design
+       (``runs/pdn-2-grid.rst``); the sign-off ir check waits for a routed
+       design
    * - DR-10
      - The fallback of two columns of three 84 um macros on each side needed
        252 um of height in a 186 um core.

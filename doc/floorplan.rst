@@ -111,23 +111,55 @@ Pins are on M5 on the south edge and on M4 on the east and west edges.
 Power grid
 ----------
 
-``flow/frc/pdn.tcl`` builds the grid. Supply straps use M1, M8 and M9 only;
-M2 to M7 carry only via stacks.
+``flow/frc/pdn.tcl`` builds the grid. Supply straps use M1, M8 and M9 only,
+and M2 to M7 carry only via stacks. The grid is sized for the way the SoC
+feeds the block: each rail enters at 16 x 16 um pads of M9 at a 50 um
+pitch, VDD from (25, 25) um and VSS from (50, 50) um. Current must
+therefore run up to 17 um sideways from a pad (half of 50 - 16 um) and,
+on VSS, 49 um from the top pad row at y = 150 um to the north edge. The
+north row is the densest load: 48 mW of band macros on 84 um x 295 um
+(1.9 W/mm2) at the specification's 4 mW each, against 32 mW of cells on the
+rest of the core (about 1 W/mm2, the timer's estimate at an activity of
+0.1, run ``pdn-2``).
+
+M8 and M9 have 0.34 and 0.36 ohm per square in the flow (8.4 and 8.9 ohm
+per um at their 0.04 um minimum width). A layer that covers a share s of
+the area with straps of one net spreads that net's current at that sheet
+resistance over s. The grid therefore gives both layers as much metal as
+the spacing rules allow: below 0.5 um of width two straps need 0.04 um of
+space, from 0.5 um they need 0.5 um.
 
 - M1 rails follow the rows.
-- M9 straps of 0.4 um run north to south at a 2.7 um pitch, alternating VDD
-  and VSS, with via stacks down to every rail they cross. The pitch puts
-  straps of both nets over every row between two macros.
-- Core M8 straps of 0.36 um run east to west along every fourth rail of
-  their own net (2.16 um apart per net). A strap is narrower than two rail pitches,
-  so it covers only rails of its own net, and the M9 via stacks join it where
-  it crosses its net's M9 straps. The flow lays them after the grid builder,
-  because the builder reports every rail under an M8 strap of the other net
-  as an unconnected channel.
-- Over each luma macro, M8 straps of 0.8 um at a 2.7 um pitch join the
-  macro's M4 supply pins to M9. Over the other macros the M8 pitch is
-  5.4 um.
+- M9 straps run north to south, alternating VDD and VSS, each net at a
+  2.7 um pitch, so that both nets cross every row between two macros. The
+  grid builder lays them 0.4 um wide with a via stack down to every rail
+  of their net they cross. The flow then widens them to 0.8 um, which
+  leaves 0.55 um between nets and gives each net 30% of M9. The stacks
+  keep their 0.4 um, so the widening costs no routing track. A strap that
+  the builder adds to repair a channel stands closer than 1.35 um to
+  another, so it and its neighbours keep the width the builder gave them.
+- M8 straps of 0.22 um run east to west on every rail, each over a rail of
+  its own net, with 0.05 um between nets: 41% of M8 for each net. The M9
+  stacks join each strap where they cross it. The straps run across the
+  whole core, over the band macros and the keep-out, so that current
+  crosses the north row sideways from the pads. They stop 1 um short of
+  the vector-row and FIFO macros, which have M8 straps of their own. The
+  flow lays them after the grid builder, which would report the rails
+  under them as unconnected channels.
+- Over each band macro (fakeram_256x128) the M8 straps follow the same
+  rail grid. A via stack joins each M4 supply stripe of the macro that an
+  M8 strap of its net covers: 104 of the 220 stripes of a macro. The
+  builder leaves out the stripes that a strap covers only in part, and
+  reports them (PDN-0110, PDN-0195).
+- Over each vector-row and FIFO macro an M8 strap lies on every M4 supply
+  stripe, 0.344 um wide over a fakeram7_64x28 and 0.48 um over a
+  fakeregfile_64x64, so that every stripe has a stack.
+- The stacks from M4 to M8 are 8 cuts (about 0.5 um) long, at the centre
+  of each stripe, so that M5 and M7 stay open for routing over the macros.
 - M9 carries the block's supply pins.
+
+Run ``pdn-2`` measures the grid: a static drop of 1.80% on VDD and 1.79%
+on VSS, against 2.5%.
 
 Static IR estimate
 ------------------
@@ -145,20 +177,54 @@ Placement
 ---------
 
 ``flow/frc/place.tcl`` runs timing-driven global placement at a target
-density of 0.60, repairs drivers and setup, legalizes and joins the supplies
-of the cells that repair added. ``make timing`` times the saved placement in
-a fresh session at the slow corner with the functional constraints (5%
-derates, 10% on the macros, the specification's uncertainty and ideal
-clocks), and stops on an unconstrained endpoint or an illegal placement.
-The target after placement is a worst setup slack of at least -42 ps on
-``clk_core`` and -50 ps on ``clk_fab``.
+density of 0.60, lays the spare clusters and stitches the scan chains on
+the placed flip-flops (``doc/test.rst``), repairs drivers (which buffers
+``scan_en``) and setup, legalizes and joins the supplies of the cells that
+repair added. ``make timing`` times the saved placement in a fresh session
+at the slow corner with the functional constraints (5% derates, 10% on the
+macros, the specification's uncertainty and ideal clocks), and stops on an
+unconstrained endpoint or an illegal placement. The target after placement
+is a worst setup slack of at least -42 ps on ``clk_core`` and -50 ps on
+``clk_fab``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Worst setup slack, ``clk_core``
+     - +24.5 ps
+     - run ``place-9``
+   * - Worst setup slack, ``clk_fab``
+     - +297.7 ps
+     - run ``place-9``
+   * - Total negative slack
+     - 0 ps
+     - run ``place-9``
+   * - Utilization after placement
+     - 54.9%
+     - run ``place-9``
+
+Two measures keep the scan flip-flops' larger setup inside the clock.
+Synthesis times with a late derate 5% over the layout's, and the band
+registers the located repair request before the macros, so that no cycle
+runs from the repair engine's request register to a macro address pin. Run
+record ``runs/place-9-scan.rst`` gives the paths before and after.
+
+``make picture`` draws the placed design, 1,200 pixels wide, into
+``build/frc/place/frc_placed.png``. The supply wires are left out of the
+picture, since the M8 and M9 straps would cover every cell.
 
 Checks
 ------
 
-``make check`` reads the placed DEF and checks the outline ratio, the
-utilization, that the keep-out holds no instance and is blocked on M1 to
-M7, that every signal pin is on its edge and at M7 or below, that every
-macro stands in N or FN with the luma pairs facing their channels, and that
-supply straps lie on M1, M8 and M9 only. ``make slvt`` counts the SLVT
-share of each netlist against the specification's 32%.
+``make check`` reads the placed DEF twice. The layout check
+(``scripts/check_layout.tcl``) holds it to the starting utilization, the
+keep-out's contents, the pin sides, macro orientation, routing layers, scan
+chains, spare clusters and SLVT share (``doc/test.rst``). The floorplan
+check (``scripts/check_floorplan.tcl``) checks the outline ratio, that the
+keep-out is blocked on M1 to M7, that the luma row stands in its two frame
+groups with each pair facing its channel, that every signal pin is at M7 or
+below, and that supply straps lie on M1, M8 and M9 only. ``make slvt``
+counts the SLVT share of each netlist against the specification's 32%.
