@@ -35,6 +35,17 @@ read_rtl -top frc {*}$::env(SYNTH_RTL)
 # Apply the functional constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Late derate 5% over the layout's
+# The scan flops swapped in after the floorplan take up to 20 ps more setup than the DFFHQN cells mapped here,
+# and placement buffers the wide fan-outs, so synthesis keeps a margin for both.
+set_timing_derate -late 1.10 -cell_delay
+set_timing_derate -late 1.10 -net_delay
+
+# Keep the clip event and the register read data for the metal-only respin
+# Both respin switches are 0 at A0: nothing reads the clip net, and the CLIP arm of the read data is a constant 0.
+# Synthesis would remove the first and merge the second into the reply FIFO's logic, leaving the respin no net to join.
+set_dont_touch [get_nets {u_vfe.clip u_cfg.read_data[0]}]
+
 # Gate clocks with the kit's ICG; its test enable is tied low until the scan step
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
