@@ -27,11 +27,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place timing ir early check eqcheck slvt picture test clean FORCE
+.PHONY: all synth floorplan pdn place timing ir early check layout-cases scan-flush eqcheck slvt picture test clean FORCE
 
 all: place timing ir check slvt eqcheck picture
 
 include tools/flow.mk
+-include tools/route.mk
 
 $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 	@mkdir -p $(@D)
@@ -42,13 +43,13 @@ $(BUILD)/synth/inputs.sha: $(RTL) FORCE
 	$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT),$(CANDS_PER_PASS))
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/frc.v FORCE
-	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/floorplan.tcl,)
+	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/floorplan.tcl flow/frc/scan_swap.tcl,)
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/frc.odb FORCE
 	$(call stamp,$(BUILD)/floorplan/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/pdn.tcl,)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/frc.odb FORCE
-	$(call stamp,$(BUILD)/pdn/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/place.tcl,)
+	$(call stamp,$(BUILD)/pdn/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/place.tcl flow/frc/spares.tcl flow/frc/scan_stitch.tcl,)
 
 synth: $(BUILD)/synth/frc.v
 floorplan: $(BUILD)/floorplan/frc.odb
@@ -62,8 +63,21 @@ eqcheck: $(BUILD)/eqcheck/pass
 slvt: $(BUILD)/synth/frc.v $(BUILD)/place/frc.v
 	for netlist in $^; do tclsh scripts/slvt_share.tcl $$netlist || exit 1; done
 
-check: $(BUILD)/place/frc.def
+# Floorplan, scan and spare targets of the placed design
+check: $(BUILD)/synth/frc.v $(BUILD)/place/frc.def
+	tclsh scripts/check_layout.tcl -netlist $(BUILD)/synth/frc.v $(BUILD)/place/frc.def
 	CHECK_DEF=$(BUILD)/place/frc.def openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The layout check on small layouts, each broken in one target
+layout-cases:
+	tclsh tests/cases/layout/run.tcl $(BUILD)/cases/layout
+
+# Shift through every chain of the placed netlist, then again with one scan input tied low
+# The second run must fail on exactly that chain and pass the other 17.
+scan-flush: $(BUILD)/place/frc.v $(BUILD)/place/frc.def
+	SCAN_OUT=$(BUILD)/scan sh tools/sim/scan_flush.sh $(BUILD)/place/frc.v $(BUILD)/place/frc.def
+	! SCAN_OUT=$(BUILD)/scan_break sh tools/sim/scan_flush.sh $(BUILD)/place/frc.v $(BUILD)/place/frc.def --break
+	grep "scan: 17 passed, 1 failed" $(BUILD)/scan_break/flush.log
 
 # Layout picture of the placed design
 picture: $(BUILD)/place/frc_placed.png

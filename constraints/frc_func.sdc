@@ -54,6 +54,16 @@ set_input_delay {*}$core_arrival -min 0 [get_ports pix_ready]
 set_output_delay {*}$core_arrival -max 300 [get_ports {pix_valid pix_data*}]
 set_output_delay {*}$core_arrival -min 0 [get_ports {pix_valid pix_data*}]
 
+# Scan ports
+# In functional mode scan_in is held and scan_out is not sampled, so each scan port is bounded to one core period.
+set_max_delay 841.75 -ignore_clock_latency -from [get_ports scan_in*]
+# A held input has no hold requirement.
+set_false_path -hold -from [get_ports scan_in*]
+# The last flop of each chain drives its scan output, which shift mode times against the scan clock.
+set_max_delay 841.75 -ignore_clock_latency -to [get_ports scan_out*]
+# An output that is not sampled has no hold requirement.
+set_false_path -hold -to [get_ports scan_out*]
+
 # Crossings between clk_core and clk_fab
 # Every crossing is bounded to one period of its destination clock, and has no hold check.
 set sync_inputs [get_pins *u_sync*.stage1*/D]

@@ -290,11 +290,17 @@ Cost add                     1
 Compare                      1
 Predictor and L select       1
 Clamp and address            2
+Located request register     1
 Address register to macro    1
 Macro read                   1
 Capture register             1
-Total                        9
+Total                        10
 ===========================  ======
+
+The located request register was added after placement: the band's window
+locator and port multiplexer took over 700 ps from the repair engine's
+request register to the macro address pins. The loop now stands exactly at
+its limit.
 
 An assertion in the repair engine measures the loop in every simulation.
 

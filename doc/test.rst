@@ -49,21 +49,32 @@ cells that the RTL puts on ``scan_out`` by the last flip-flop of each chain.
 Each SDFH inverts from SI to QN. A chain of L flip-flops therefore returns
 the scan input inverted when L is odd, unless the repair adds inverters.
 
-Measured after detailed placement of the first synthesized netlist (85,732
-cells, 17,235 registers), with global placement at a density of 0.60 and the
-spare flip-flops included:
+Measured on run ``place-9`` (80,848 cells and 15,939 registers after
+synthesis), with global placement at a density of 0.60 and the 60 spare
+flip-flops included:
 
 =============  =======  ===================
 Domain         Chains   Flip-flops a chain
 =============  =======  ===================
-``clk_core``   16       1,022 to 1,023
+``clk_core``   16       941 to 942
 ``clk_fab``    2        471
 =============  =======  ===================
 
 The 46 synchronizer first stages all stand inside their chains. Shift runs at
-10 ns on both clocks, so the longest chain shifts in about 10.2 us. Fifteen
-core chains have an even length and do not invert, and the other three
-invert.
+10 ns on both clocks, so the longest chain shifts in about 9.4 us. Chain 15
+has an even length and does not invert, and the other 17 invert.
+
+The flow runs the three steps in this order: ``scan_swap.tcl`` as the last
+step of ``flow/frc/floorplan.tcl``; then, in ``flow/frc/place.tcl``, global
+placement, ``spares.tcl``, ``scan_stitch.tcl`` and the repair of drivers,
+which gives ``scan_en`` its buffer tree, then the repair of setup and
+legalization. Each script is part of its stage's inputs, so a change to it
+runs the stage again.
+
+In functional mode ``scan_in`` is held and ``scan_out`` is not sampled. The
+functional constraints bound both to one ``clk_core`` period
+(``set_max_delay`` with no hold check), so that no endpoint is left
+unconstrained. Shift mode times them 2 ns from the scan clock.
 
 Spare cells
 -----------
@@ -105,7 +116,7 @@ centre of its domain. Where the macros and the keep-out leave a row point over
 36 um from every cluster, a cluster is added there. The margin of 4 um under
 the 40 um target covers the moves of legalization.
 
-Measured on the same placement, after legalization:
+Measured on run ``place-9``, after legalization:
 
 ===============================  ============  ============
 Figure                           Measured      Target
@@ -113,9 +124,9 @@ Figure                           Measured      Target
 Clusters                         30            none
 Clusters on ``clk_fab``          1             at least 1
 Spare area                       71.3 um2      none
-Share of the cell area           0.50%         under 3%
-Worst distance to a cluster      35.9 um       40 um
-Compare registers to a cluster   1.2 um        20 um
+Share of the cell area           0.51%         under 3%
+Worst distance to a cluster      35.8 um       40 um
+Compare registers to a cluster   1.3 um        20 um
 ===============================  ============  ============
 
 Distances are straight lines between a point of a row and the centre of a
@@ -131,7 +142,13 @@ with 1 when a check fails or cannot run, and with 0 otherwise.
 
 ::
 
-  tclsh scripts/check_layout.tcl -netlist build/frc/synth/frc.v build/frc/place/frc.def
+  make check
+
+runs it on the placed design as
+``tclsh scripts/check_layout.tcl -netlist build/frc/synth/frc.v build/frc/place/frc.def``,
+followed by the floorplan check (``scripts/check_floorplan.tcl``), which
+covers the outline ratio, the keep-out's routing blockages, the luma row's
+frame groups and pair orientation, signal pin layers and the supply layers.
 
 ==============  ===============================================================
 Check           Passes when
@@ -163,7 +180,9 @@ wrong verdict.
 
 ::
 
-  tclsh tests/cases/layout/run.tcl
+  make layout-cases
+
+It takes about 3 minutes, and passed 15 of 15 cases on run ``place-9``.
 
 Scan flush simulation
 ---------------------
@@ -179,12 +198,19 @@ and inversion that its output shows, if any fits.
 
 ::
 
+  make scan-flush
+
+runs both of these on the placed design:
+
+::
+
   tools/sim/scan_flush.sh build/frc/place/frc.v build/frc/place/frc.def
   tools/sim/scan_flush.sh build/frc/place/frc.v build/frc/place/frc.def --break
 
-The second run ties the first scan input of the netlist low and must fail.
-On the placed netlist above, the first run passed all 18 chains and the
-second failed chain 1, in about 2.5 minutes each.
+The second run ties the first scan input of the netlist low. It must fail,
+with 17 chains passing and 1 failing, or the target fails. On run
+``place-9`` the first run passed all 18 chains and the second failed
+chain 1, in about 1.5 minutes for both.
 The cells come from the kit's Verilog models, copied at run time for each
 threshold with a 10 ps clock-to-output. Without that delay a flip-flop on a
 later clock branch could take its neighbour's new value at the same edge.

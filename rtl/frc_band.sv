@@ -222,9 +222,27 @@ module frc_band
   logic   chroma_second;
   place_t chroma_place [2];
 
-  // A repair request goes to the macros in the cycle it is valid, to meet the fixed latency.
+  // Register the located repair request
+  // The locator and the port multiplexer together took over 700 ps from the repair engine's request register,
+  // so the request reaches the macros one cycle after it is valid, with the band state of its own cycle.
+  logic   rep_issue;
+  place_t rep_issue_place [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rep_issue <= 1'b0;
+    end else begin
+      rep_issue <= rep_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rep_issue_place <= rep_place;
+  end
+
+  // A repair request goes to the macros in the cycle after it is valid, to meet the fixed latency.
   // The compensator takes the other cycles, a chroma read in two of them.
-  assign mc_issue   = mc_held && !rep_valid && !chroma_second;
+  assign mc_issue   = mc_held && !rep_issue && !chroma_second;
   assign mc_advance = mc_in_valid && !mc_held;
   assign mc_ready   = !mc_in_valid || !mc_held;
 
@@ -246,7 +264,7 @@ module frc_band
       end
       if (mc_issue && mc_held_chroma) begin
         chroma_second <= 1'b1;
-      end else if (!rep_valid) begin
+      end else if (!rep_issue) begin
         chroma_second <= 1'b0;
       end
     end
@@ -336,8 +354,8 @@ module frc_band
 
   assign wait_pair    = !first.marker && !first.word[0] && !first.end_of_line && !pair &&
                         queue_count != 3'(QUEUE);
-  assign luma_busy    = rep_valid || (mc_issue && !mc_held_chroma);
-  assign chroma_busy  = (mc_issue && mc_held_chroma) || (chroma_second && !rep_valid);
+  assign luma_busy    = rep_issue || (mc_issue && !mc_held_chroma);
+  assign chroma_busy  = (mc_issue && mc_held_chroma) || (chroma_second && !rep_issue);
   assign write_luma   = (queue_count != '0) && !first.marker && !first.chroma && !luma_busy && !wait_pair;
   assign write_chroma = (queue_count != '0) && !first.marker && first.chroma && !chroma_busy && !wait_pair;
 
@@ -405,7 +423,7 @@ module frc_band
   logic   luma_read;
 
   assign luma_read  = luma_busy;
-  assign luma_place = rep_valid ? rep_place : mc_held_place;
+  assign luma_place = rep_issue ? rep_issue_place : mc_held_place;
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
@@ -581,7 +599,7 @@ module frc_band
   end
 
   always_ff @(posedge clk) begin
-    macro_mc     <= !rep_valid;
+    macro_mc     <= !rep_issue;
     macro_chroma <= chroma_busy;
     macro_row    <= chroma_row;
     for (int f = 0; f < 2; f++) begin

@@ -27,7 +27,7 @@ package frc_pkg;
   parameter int SCAN_CHAINS      = SCAN_CORE_CHAINS + SCAN_FAB_CHAINS;
 
   // Band read port
-  parameter int BAND_RD_LAT  = 3;
+  parameter int BAND_RD_LAT  = 4;
   parameter int BAND_RD_SAMPLES = 10;
 
   // Vector stream word types

@@ -47,8 +47,9 @@ module frc_rep
   // Cycles from the start of a chain read to the start of the next one.
   // Reads for the next block may not start in the four cycles before, so that
   // the block-to-block loop never waits for the port.
-  localparam int NEXT_AFTER_L  = 22;
-  localparam int NEXT_AFTER_R3 = 19;
+  // Each span holds one band read latency.
+  localparam int NEXT_AFTER_L  = 19 + BAND_RD_LAT;
+  localparam int NEXT_AFTER_R3 = 16 + BAND_RD_LAT;
 
   localparam int LOOP_LIMIT = 10;
 

@@ -16,26 +16,47 @@ place-2   85,732       placement   +19.4 ps      +220.4 ps    0            --   
 place-3   82,573       placement   -189.9 ps     +288.2 ps    not kept     --    --        --    31,389       ``place-3-fax1.rst``
 place-4   93,789       placement   +35.0 ps      +278.7 ps    0            --    --        --    32,746       ``pdn-1-grid.rst``
 place-5   80,444       placement   -6.6 ps       +286.6 ps    -13.2 ps     --    --        --    30,908       two candidates a pass
+place-6   80,780       placement   -54.8 ps      +296.3 ps    -1,057.7 ps  --    --        --    32,209       ``place-9-scan.rst``
+place-7   81,954       placement   -137.0 ps     +314.9 ps    -4,345.8 ps  --    --        --    32,171       ``place-9-scan.rst``
+place-8   80,690       placement   -1.2 ps       +267.7 ps    -1.2 ps      --    --        --    32,244       ``place-9-scan.rst``
+place-9   80,848       placement   +24.5 ps      +297.7 ps    0            --    --        --    32,238       ``place-9-scan.rst``
+place-10  80,848       placement   +30.2 ps      +248.4 ps    0            --    --        --    32,248       CI run, ``pdn-2-grid.rst``
 ========  ===========  ==========  ============  ===========  ===========  ====  ========  ====  ===========  ==========================
 
 Runs ``place-1`` to ``place-4`` had three candidates a pass and
-``place-5`` two. The worst paths of ``place-5`` end on the luma macros'
-address pins (``u_band_l2`` and ``l3``, ``addr_in[7]``, -6.6 ps), within
-the -42 ps that placement may leave before the clock tree.
+``place-5`` onwards two. From ``place-6`` on, every flip-flop is a scan
+flip-flop, stitched into 18 chains, and 30 spare clusters stand in the
+rows. ``place-7`` and ``place-8`` each tried one of the two fixes of
+``place-9``: a late derate of 1.10 in synthesis, and a register on the
+band's repair port.
 
-Checks on ``place-5``:
+``place-10`` is ``place-9``'s netlist on the rebuilt power grid of
+``pdn-2-grid.rst``, placed by a full CI run
+(``CI=true HOME=$(mktemp -d) bash .ci/run``). That run passed every step
+in 23.4 minutes of wall time on the shared machine: tests 5.7, sign-off
+lock, design, bench and mutants 6.1 (mutants 362 s, 4 survivors), flow
+through placement 0.7, equivalence 1.1, early sign-off 6.3, layout checks
+0.9 and layout cases 2.8 minutes. Its layout check passed every target,
+with SLVT at 5.3% of 87,582 cells.
 
-- Floorplan check: PASS (core 295.272 x 197.100 um, ratio 1.498,
-  utilization 53.1%, keep-out empty and blocked on M1 to M7, 424 signal pins
-  on their edges, macros in N or FN, chroma outboard).
-- SLVT share: 6.9% of 80,425 cells after synthesis, 3.6% of 86,774 after
-  placement (limit 32%).
-- Equivalence of the placed netlist with the RTL: EQUIVALENT, in
-  ``eqcheck-1.rst``.
-- Early sign-off (``--early`` on the placed DEF): lock, placement (taps),
-  constrained, exceptions and sdc pass in both modes, SIGNOFF PARTIAL; the
-  first run's shift-mode failures are in ``early-1-shift.rst``.
-- Crossings (``--only crossings -D layout=build/frc/place/frc.def``): 9 of 9
-  pass. The reset entry of shift mode is taken on its reason alone.
-- Static IR estimate: 10.87% on VDD and 10.26% on VSS against 2.5%, in
-  ``pdn-1-grid.rst``. Open.
+Checks on ``place-9``:
+
+- Layout check (``make check``): every check passes. Starting utilization
+  52.0%, 54.9% after placement; keep-out empty; 424 pins on their sides;
+  19 macros in N or FN; 18 chains holding all 15,999 flip-flops, 941 to 942
+  on ``clk_core`` and 471 on ``clk_fab``; 30 spare clusters, worst row point
+  35.8 um from one, 1.3 um from the compare registers, 0.51% of the cell
+  area; SLVT 5.7% of 87,398 cells.
+- Floorplan check (also ``make check``): PASS (core 295.596 x 197.100 um,
+  ratio 1.500, keep-out blocked on M1 to M7, luma row in two frame groups,
+  supply straps on M1, M8 and M9).
+- Layout check cases (``make layout-cases``): 15 passed, 0 failed.
+- Scan flush (``make scan-flush``): 18 of 18 chains pass; with the first
+  scan input tied low, chain 1 fails and the other 17 pass.
+- Equivalence of the placed netlist with the RTL (``make eqcheck``):
+  EQUIVALENT, with ``scan_en`` at 0 and ``scan_out`` removed from both
+  sides.
+- Early sign-off (``--early`` on the placed DEF, with the chains
+  stitched): lock, placement (taps), exceptions, constrained (19 of 19) and
+  sdc (21 of 21) pass in both modes, SIGNOFF PARTIAL, in 6.3 minutes.
+- Top-level bench: 12 of 12 runs pass, 74 cycles a block in the workload.

@@ -1,5 +1,8 @@
 # Floorplan check of a placed frc
 
+# The layout check (check_layout.tcl) covers utilization, keep-out contents, pin sides,
+# macro orientation, routing layers, scan and spares; this script covers the rest of the floorplan.
+
 set platform $::env(FLOW_HOME)/platforms/asap7
 set def $::env(CHECK_DEF)
 set failures 0
@@ -44,50 +47,11 @@ if {abs($ratio - 1.5) > 0.01} {
   pass [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
 }
 
-# Measure utilization: cells, taps and macros over the core
-set cell_area 0.0
-set macro_area 0.0
-set unplaced 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-  if {![$inst isPlaced]} {
-    incr unplaced
-  }
-}
-set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "check: cells %.1f um2, macros %.1f um2, utilization %.1f%%" $cell_area $macro_area $utilization]
-if {$unplaced} {
-  fail "$unplaced instances are not placed"
-}
-if {$utilization < 51.5 || $utilization > 70.0} {
-  fail [format "utilization %.1f%% lies outside 51.5%% to 70%%" $utilization]
-} else {
-  pass [format "utilization %.1f%%, from 52%% at the floorplan" $utilization]
-}
-
-# Check the keep-out: 35 x 35 um centred on the north edge, empty of cells and blocked on M1 to M7
+# Check the keep-out: 35 x 35 um centred on the north edge and blocked on M1 to M7
 set keepout_x0 [expr {($die_x0 + $die_x1) / 2 - 17.5}]
 set keepout_x1 [expr {$keepout_x0 + 35.0}]
 set keepout_y0 [expr {$die_y1 - 35.0}]
 set keepout_y1 $die_y1
-set inside 0
-foreach inst [$block getInsts] {
-  lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-  if {$x0 < $keepout_x1 - 0.06 && $x1 > $keepout_x0 + 0.06 && $y0 < $keepout_y1 && $y1 > $keepout_y0} {
-    incr inside
-  }
-}
-if {$inside} {
-  fail "$inside instances lie in the keep-out"
-} else {
-  pass [format "keep-out %.3f %.3f %.3f %.3f um holds no instance" $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1]
-}
 set blocked {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
@@ -105,49 +69,11 @@ if {[llength [lsort -unique $blocked]] >= 7} {
   pass "the keep-out is blocked on [lsort -unique $blocked]"
 }
 
-# Check pin sides
-proc pin_side {bterm} {
-  global die_x0 die_y0 die_x1 die_y1
-  set box [$bterm getBBox]
-  lassign [box_microns $box] x0 y0 x1 y1
-  if {$y0 <= $die_y0 + 0.5} { return bottom }
-  if {$y1 >= $die_y1 - 0.5} { return top }
-  if {$x0 <= $die_x0 + 0.5} { return left }
-  if {$x1 >= $die_x1 - 0.5} { return right }
-  return inside
-}
-set sides {m_axi_* bottom vec_* bottom clk_* bottom rst_n bottom pix_* right scan_* left}
-set wrong 0
-set counted 0
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
-  foreach {pattern side} $sides {
-    if {[string match $pattern $name]} {
-      incr counted
-      set actual [pin_side $bterm]
-      if {$actual ne $side} {
-        fail "pin $name is on the $actual side, not $side"
-        incr wrong
-      }
-      break
-    }
-  }
-}
-if {!$wrong} {
-  pass "$counted signal pins on their sides"
-}
-
-# Check macro orientations and the luma row
-set luma_west {}
-set luma_east {}
+# Check the luma row: frame groups beside the keep-out, pairs facing their channels
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set orient [$inst getOrient]
-  if {$orient ni {R0 MY}} {
-    fail "$name stands in $orient, not N or FN"
-  }
   if {[regexp {u_band_l([0-7])} $name -> index]} {
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
     if {$y1 < $core_y1 - 0.3} {
@@ -165,7 +91,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-pass "macros checked for orientation and the luma row"
+pass "luma row checked"
 
 # Check layers: signal pins up to M7, supply wires on M1, M8 and M9
 set high 0

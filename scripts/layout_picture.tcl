@@ -1,4 +1,4 @@
-# Layout picture of a placed frc
+# Layout picture of a placed or routed frc
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -10,13 +10,18 @@ foreach macro {fakeram_256x128 fakeram7_64x28 fakeregfile_64x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros, pins and blockages; hide the supply straps, which cover the die
-gui::set_display_controls "Layers/M9" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/V8" visible false
-gui::set_display_controls "Layers/M1" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Blockages/*" visible true
+# Remove the supply wires from the picture's copy
+# The M8 and M9 straps cover the whole core, and the display controls that hide layers exist only in the GUI.
+set block [ord::get_db_block]
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+}
+puts "picture: supply wires removed"
+
+# Draw about 1200 pixels wide
 save_image -width 1200 $::env(PICTURE_PNG)
+puts "picture: $::env(PICTURE_PNG)"

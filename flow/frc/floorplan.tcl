@@ -45,8 +45,10 @@ set band_width [macro_width [lindex $luma 0]]
 set band_height [macro_height [lindex $luma 0]]
 set channel 5.0
 set keepout_gap 4.0
+# Pairs stand back to back with a gap, since abutting macros break M4 spacing between their supply pins.
+set back_gap 1.08
 set pair_width [expr {2 * $band_width + $channel}]
-set group_width [expr {2 * $pair_width}]
+set group_width [expr {2 * $pair_width + $back_gap}]
 set row_y [expr {$core_height - $band_height}]
 set west_x [expr {$keepout_x0 - $keepout_gap - $group_width}]
 set east_x [expr {$keepout_x1 + $keepout_gap}]
@@ -61,9 +63,9 @@ proc place_pair {left right x y} {
 }
 
 place_pair [lindex $luma 0] [lindex $luma 1] $west_x $row_y
-place_pair [lindex $luma 2] [lindex $luma 3] [expr {$west_x + $pair_width}] $row_y
+place_pair [lindex $luma 2] [lindex $luma 3] [expr {$west_x + $pair_width + $back_gap}] $row_y
 place_pair [lindex $luma 4] [lindex $luma 5] $east_x $row_y
-place_pair [lindex $luma 6] [lindex $luma 7] [expr {$east_x + $pair_width}] $row_y
+place_pair [lindex $luma 6] [lindex $luma 7] [expr {$east_x + $pair_width + $back_gap}] $row_y
 
 # Chroma pairs: outboard of the row if the core is wide enough, else in the south corners
 set chroma [lmap name {u_band_c0 u_band_c1 u_band_c2 u_band_c3} { find_macro $name }]
@@ -139,3 +141,6 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$margin + $clock
 set_io_pin_constraint -region [format "right:%.2f-%.2f" 5.0 [expr {$margin + $row_y - 5.0}]] -pin_names [get_ports pix_*]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" 5.0 [expr {$margin + $row_y - 5.0}]] -pin_names [get_ports scan_*]
 place_pins -hor_layers M4 -ver_layers M5
+
+# Swap every flop for its scan twin
+source $block_dir/scan_swap.tcl

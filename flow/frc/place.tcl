@@ -3,7 +3,12 @@
 # Global placement, timing-driven, at the floorplan's density
 global_placement -timing_driven -density 0.60
 
+# Spare clusters and scan chains on the placed flops
+source $block_dir/spares.tcl
+source $block_dir/scan_stitch.tcl
+
 # Repair drivers and timing on the placed wires
+# repair_design also builds the buffer tree of scan_en.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0

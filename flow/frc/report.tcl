@@ -11,7 +11,11 @@ set missing {}
 foreach line [split $unconstrained \n] {
   set pin [string trim $line]
   if {$pin eq "" || [string match Warning* $pin]} continue
-  if {![llength [find_timing_paths -to [get_pins $pin]]]} {
+  set objects [get_pins -quiet $pin]
+  if {![llength $objects]} {
+    set objects [get_ports -quiet $pin]
+  }
+  if {![llength $objects] || ![llength [find_timing_paths -to $objects]]} {
     lappend missing $pin
   }
 }

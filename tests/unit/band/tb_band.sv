@@ -366,7 +366,7 @@ module tb_band;
         end else begin
           read_t rd;
           rd = rep_pending.pop_front();
-          if (cycle - rd.issued != 3) begin
+          if (cycle - rd.issued != BAND_RD_LAT) begin
             $error("rep latency %0d", cycle - rd.issued);
             errors++;
           end
