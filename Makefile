@@ -27,9 +27,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place timing ir early check layout-cases scan-flush eqcheck slvt picture test clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final clocks timing ir early check layout-cases scan-flush eqcheck slvt picture test signoff clean FORCE
 
-all: place timing ir check slvt eqcheck picture
+all: place timing ir check slvt eqcheck final clocks picture
 
 include tools/flow.mk
 -include tools/route.mk
@@ -80,11 +80,22 @@ scan-flush: $(BUILD)/place/frc.v $(BUILD)/place/frc.def
 	grep "scan: 17 passed, 1 failed" $(BUILD)/scan_break/flush.log
 
 # Layout picture of the placed design
-picture: $(BUILD)/place/frc_placed.png
+picture: $(BUILD)/place/frc_placed.png $(BUILD)/final/frc_routed.png
 
 $(BUILD)/place/frc_placed.png: $(BUILD)/place/frc.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
+
+# Clock tree, routing, ECO and the final layout
+cts: $(BUILD)/cts/frc.odb
+route: $(BUILD)/route/frc.odb
+eco: $(BUILD)/eco/frc.odb
+final: $(BUILD)/final/frc.gds $(BUILD)/final/frc.def
+clocks: $(BUILD)/final/clock.rpt
+
+# Whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
+signoff: final clocks check scan-flush slvt eqcheck
+	signoff run signoff/frc.toml
 
 early: $(BUILD)/place/frc.def
 	signoff run signoff/frc.toml --early $(BUILD)/place/frc.def
