@@ -80,7 +80,10 @@ scan-flush: $(BUILD)/place/frc.v $(BUILD)/place/frc.def
 	grep "scan: 17 passed, 1 failed" $(BUILD)/scan_break/flush.log
 
 # Layout picture of the placed design
-picture: $(BUILD)/place/frc_placed.png $(BUILD)/final/frc_routed.png
+picture: $(BUILD)/place/frc_placed.png $(BUILD)/final/frc_routed.png $(BUILD)/route/congestion.png
+
+$(BUILD)/route/congestion.png: $(BUILD)/route/frc.def $(BUILD)/route/congestion.rpt scripts/congestion_picture.py
+	python3 scripts/congestion_picture.py $(BUILD)/route/frc.def $(BUILD)/route/congestion.rpt $@ $(PLATFORM_DIR)/lef
 
 $(BUILD)/place/frc_placed.png: $(BUILD)/place/frc.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/picture.log 2>&1

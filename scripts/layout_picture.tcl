@@ -23,5 +23,5 @@ foreach name {VDD VSS} {
 puts "picture: supply wires removed"
 
 # Draw about 1200 pixels wide
-save_image -width 1200 $::env(PICTURE_PNG)
+save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1200}] $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
