@@ -92,7 +92,8 @@ First review
        outboard if the core allows, else to the south corners, chosen by a
        fit check before placement.
      - first floorplan: fit check output and layout picture
-     - open
+     - chroma outboard at 295.6 um against 283.8 um needed (run ``full-1``,
+       ``doc/floorplan.rst``; picture ``runs/full-1-placed.png``)
    * - DR-9
      - 48 mW of macros on 19,374 um2 at the north edge, fed at single points
        on a 50 um pitch, read about 4.2% static drop.
@@ -111,7 +112,7 @@ First review
      - The fallback is two columns of two luma macros on each side (168 um),
        chroma unchanged.
      - used only if global route overflows in the pair channels
-     - open
+     - not needed: no gcell edge over full capacity (run ``full-1``)
    * - DR-11
      - Pass-1 costs depend on the left block through the predictor.
      - minor

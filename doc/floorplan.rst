@@ -25,20 +25,20 @@ between core and die so that the pins stay clear of the rows' end caps.
      - Value
      - Source
    * - Cell area of the synthesized netlist
-     - 14,111.7 um2
-     - run ``place-4``
+     - 12,374.6 um2
+     - run ``full-1``
    * - Macro area (12 x 1,404.5, 4 x 87.8, 3 x 234.1)
      - 17,907.1 um2
      - macro LEFs
    * - Core
-     - 303.912 x 202.770 um
-     - run ``place-4``
+     - 295.596 x 197.100 um
+     - run ``full-1``
    * - Die
-     - 308.232 x 207.090 um
-     - run ``place-4``
+     - 299.916 x 201.420 um
+     - run ``full-1``
    * - Chroma arrangement
-     - outboard (303.912 um against 281.64 um)
-     - run ``place-4``
+     - outboard (295.596 um against 283.80 um)
+     - run ``full-1``
 
 Macros
 ------
@@ -52,14 +52,18 @@ Luma row
    ``u_band_l0`` to ``l3`` (frame P0) west of the keep-out and ``u_band_l4``
    to ``l7`` (P1) east of it, each group 4 um from the keep-out. Each group is
    two pairs; in a pair the west macro is FN and the east one N, so both pin
-   edges face a 5 um channel. The pairs stand back to back. The row is
-   4 x 38.44 + 35 + 8 = 196.8 um wide.
+   edges face a 5 um channel. The pairs stand back to back, 1.08 um apart,
+   since abutting macros break the M4 spacing between their supply pins. The
+   row is 4 x 38.44 + 2 x 1.08 + 35 + 8 = 198.96 um wide.
 
 Chroma pairs
    The floorplan script checks the fit before it places them. Outboard of
    the luma row, at the west (P0, ``u_band_c0`` and ``c1``) and east (P1,
-   ``c2`` and ``c3``) core edges, the row needs 196.8 + 2 x (38.44 + 4) =
-   281.64 um. In a narrower core the pairs go to the south-west and
+   ``c2`` and ``c3``) core edges, the row needs 198.96 + 2 x (38.44 + 4) =
+   283.80 um. Run ``full-1`` printed::
+
+     flow: chroma fit: core 295.596 um wide, outboard row needs 283.800 um, chroma placed outboard
+ In a narrower core the pairs go to the south-west and
    south-east corners, and the script stops if they come within 5 um of the
    luma row. The line it prints is kept in the run record.
 
