@@ -57,7 +57,7 @@ pdn: $(BUILD)/pdn/frc.odb
 place: $(BUILD)/place/frc.odb
 timing: $(BUILD)/place/place.timing.rpt
 ir: $(BUILD)/place/ir.log
-eqcheck: $(BUILD)/eqcheck/pass
+eqcheck: $(BUILD)/eqcheck-$(EQ_STAGE)/pass
 
 # Project checks
 slvt: $(BUILD)/synth/frc.v $(BUILD)/place/frc.v
@@ -98,6 +98,7 @@ clocks: $(BUILD)/final/clock.rpt
 
 # Whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
 signoff: final clocks check scan-flush slvt eqcheck
+	$(MAKE) eqcheck EQ_STAGE=final
 	signoff run signoff/frc.toml
 
 early: $(BUILD)/place/frc.def

@@ -23,6 +23,22 @@ model = ["rtl/models/fakeram7_64x28.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
+# Ports that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["m_axi_arburst", "m_axi_arsize"]
+reason = "the master issues only INCR bursts of 16-byte beats, so ARBURST and ARSIZE are fixed by the interface"
+
+[[allow]]
+what = "unread_input"
+names = ["m_axi_rlast"]
+reason = "the master counts the beats of each burst itself, so RLAST carries nothing it needs"
+
+# Registers that synthesis joins
+[[retimed]]
+registers = ["u_band.*"]
+reason = "synthesis joins band registers that are equal from reset on (a bit of the replay select and of the located repair request), which the register pairing cannot follow; the equivalence prover shows the final netlist equal to the RTL (make eqcheck EQ_STAGE=final)"
+
 # Modes
 [[mode]]
 name = "func"
@@ -70,12 +86,6 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is asynchronous at the pin and enters each domain through its own two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift mode the reset synchronizers shift like every other flop"
 
 [[crossing]]
 scheme = "synchroniser"
