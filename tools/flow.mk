@@ -54,14 +54,15 @@ $(BUILD)/place/ir.log: $(BUILD)/place/frc.odb flow/frc/ir.tcl
 # Equivalence of the placed netlist with the RTL
 # eqcheck refuses a path through a symbolic link and inputs in its own folder, so it runs in the real folder with inputs one below.
 # The chains drive scan_out only in the netlist, so it leaves the reference and a copy of the netlist; scan_en is held at 0.
+EQ_STAGE ?= place
 SS_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-$(BUILD)/eqcheck/pass: $(BUILD)/place/frc.v $(BUILD)/synth/frc.v
+$(BUILD)/eqcheck-$(EQ_STAGE)/pass: $(BUILD)/$(EQ_STAGE)/frc.v $(BUILD)/synth/frc.v
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	set -e; dir=$$(cd $(@D) && pwd -P); \
 	gatesyn ref --top frc $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out --threads $(SYNTH_THREADS) -o $$dir/in/ref.v $(RTL) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
-	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[[0-9]*:0\] scan_out;$$/ wire [17:0] scan_out;/' $(BUILD)/place/frc.v > $$dir/in/net.v; \
+	sed -e '/^ *scan_out,$$/d' -e 's/^ *output \[[0-9]*:0\] scan_out;$$/ wire [17:0] scan_out;/' $(BUILD)/$(EQ_STAGE)/frc.v > $$dir/in/net.v; \
 	if grep -q "output.*scan_out" $$dir/in/net.v; then echo "make: scan_out is still a port of the netlist copy"; exit 1; fi; \
 	cp -r $(BUILD)/synth/stages $$dir/in/stages; \
 	{ echo "input_paths:"; \
