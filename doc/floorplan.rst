@@ -118,13 +118,15 @@ Power grid
 ``flow/frc/pdn.tcl`` builds the grid. Supply straps use M1, M8 and M9 only,
 and M2 to M7 carry only via stacks. The grid is sized for the way the SoC
 feeds the block: each rail enters at 16 x 16 um pads of M9 at a 50 um
-pitch, VDD from (25, 25) um and VSS from (50, 50) um. Current must
+pitch, VDD near (25, 25) um and VSS near (50, 50) um. Current must
 therefore run up to 17 um sideways from a pad (half of 50 - 16 um) and,
-on VSS, 49 um from the top pad row at y = 150 um to the north edge. The
-north row is the densest load: 48 mW of band macros on 84 um x 295 um
-(1.9 W/mm2) at the specification's 4 mW each, against 32 mW of cells on the
-rest of the core (about 1 W/mm2, the timer's estimate at an activity of
-0.1, run ``pdn-2``).
+on VSS, 49 um from the top pad row at y = 150 um to the north edge and
+48 um from the bottom row at y = 50 um to the south edge. The north row is
+the densest load: 48 mW of band macros on 84 um x 295 um (1.9 W/mm2) at
+the specification's 4 mW each, against 32 mW of cells on the rest of the
+core (about 1 W/mm2, the timer's estimate at an activity of 0.1, run
+``pdn-2``). The FIFOs and vector rows on the south edge are the other
+dense load, since the sign-off draws their Liberty power (run ``pdn-3``).
 
 M8 and M9 have 0.34 and 0.36 ohm per square in the flow (8.4 and 8.9 ohm
 per um at their 0.04 um minimum width). A layer that covers a share s of
@@ -146,24 +148,36 @@ space, from 0.5 um they need 0.5 um.
   its own net, with 0.05 um between nets: 41% of M8 for each net. The M9
   stacks join each strap where they cross it. The straps run across the
   whole core, over the band macros and the keep-out, so that current
-  crosses the north row sideways from the pads. They stop 1 um short of
-  the vector-row and FIFO macros, which have M8 straps of their own. The
-  flow lays them after the grid builder, which would report the rails
-  under them as unconnected channels.
+  crosses the north row sideways from the pads. The flow lays them after
+  the grid builder, which would report the rails under them as
+  unconnected channels.
 - Over each band macro (fakeram_256x128) the M8 straps follow the same
   rail grid. A via stack joins each M4 supply stripe of the macro that an
   M8 strap of its net covers: 104 of the 220 stripes of a macro. The
   builder leaves out the stripes that a strap covers only in part, and
   reports them (PDN-0110, PDN-0195).
 - Over each vector-row and FIFO macro an M8 strap lies on every M4 supply
-  stripe, 0.344 um wide over a fakeram7_64x28 and 0.48 um over a
-  fakeregfile_64x64, so that every stripe has a stack.
+  stripe, so that every stripe has a stack. A strap is at most as wide as
+  leaves 0.3 um to the strap of the other net: 0.468 um over a
+  fakeregfile_64x64 and 0.2 um over a fakeram7_64x28.
+- A core M8 strap that overlaps such a macro strap of its own net runs
+  0.1 um onto its end, so that the macro's current spreads into the core's
+  M8. It must keep 0.04 um from every macro strap of the other net and
+  leave no edge shorter than M8's minimum step of 0.04 um. The other core
+  straps stop 1 um short of the macro. 15 of the 19 VSS stripes and 13 of
+  the 18 VDD stripes of a FIFO are joined on both sides, and 2 or 3 of the
+  8 stripes of each net of a vector row.
 - The stacks from M4 to M8 are 8 cuts (about 0.5 um) long, at the centre
   of each stripe, so that M5 and M7 stay open for routing over the macros.
+  The kit's M5-M6 via rule gives a stack one V5 cut. The flow adds three
+  more on each side at the 0.058 um cut pitch (0.034 um of space, against
+  the 0.033 um that the kit's rules ask), so every macro stack has 7.
 - M9 carries the block's supply pins.
 
-Run ``pdn-2`` measures the grid: a static drop of 1.80% on VDD and 1.79%
-on VSS, against 2.5%.
+Run ``pdn-3`` measures the grid. The flow's estimate gives 0.89% on VDD
+and 1.41% on VSS against 2.5%, and 2.79% and 3.97% with the macros' Liberty
+power, which the sign-off draws. The sign-off's own check on the routed
+design gives 2.59% on VDD and 4.18% on VSS, both at the vector rows.
 
 Static IR estimate
 ------------------
@@ -171,11 +185,27 @@ Static IR estimate
 ``make ir`` estimates the static drop on the placed design before routing.
 Macros draw the specification's power: 4 mW for each fakeram_256x128, 1 mW
 for each fakeram7_64x28 and 1.5 mW for each fakeregfile_64x64. Cells take the
-timer's estimate at an activity of 0.1 and the slow corner. Each rail is fed
-where the SoC's grid would feed it: 16 x 16 um pads of M9 at a 50 um pitch,
-VDD from (25, 25) um and VSS from (50, 50) um. The limit is 2.5% of 0.63 V,
-15.75 mV. The figures are estimates, because the macros have only an
-abstract view. Their values are in the run records.
+timer's estimate at an activity of 0.1 and the slow corner. The limit is
+2.5% of 0.63 V, 15.75 mV. The figures are estimates, because the macros
+have only an abstract view. Their values are in the run records.
+
+Each rail is fed where the SoC's grid would feed it: 16 x 16 um pads of M9
+at a 50 um pitch. A VDD pad is centred on the full-height VDD strap of M9
+nearest to (25 + 50 i, 25 + 50 j) um, and a VSS pad on the VSS strap
+nearest to (50 + 50 i, 50 + 50 j) um. Full-height straps lie on a fixed
+2.7 um pitch from the core's edge, so the pads do not move when a macro
+does. The straps that the grid builder adds to repair a channel move with
+the macros, and no pad feeds them. Each pad covers five straps of its net.
+
+The sign-off's static IR check takes its feed as points (``sources`` of
+``[power]`` in ``signoff/frc.toml``): one point on each of the five straps
+under a pad, on the pad's centre line. ``make ir`` writes these lists for
+the present die into ``place/ir/VDD.sources.toml`` and
+``place/ir/VSS.sources.toml`` of the build folder. It then checks each
+point in ``signoff/frc.toml`` against the placed grid, and stops with an
+error if any point lies on no M9 wire of its net. It also prints how many
+points of the present die the file lacks, which must be 0 for the
+committed floorplan.
 
 Placement
 ---------

@@ -103,9 +103,51 @@ from = ["u_cdc.u_rq.entry"]
 reason = "request FIFO entries are read on clk_fab only after their write pointer has crossed"
 
 # Static IR drop, fed where the SoC's grid would feed it: 16 um pads of M9 at a 50 um pitch,
-# VDD from (25, 25) um and VSS from (50, 50) um. Each point is an M9 strap of the net under a pad.
-# make ir writes these lists again for the present die (build/frc/place/ir/*.sources.toml).
+# VDD near (25, 25) um and VSS near (50, 50) um, each pad centred on a full-height M9 strap of its net.
+# Each point is one of the five full-height straps of the net under a pad, at the pad's centre line.
+# make ir writes these lists for the present die (build/frc/place/ir/*.sources.toml) and stops when a point here is off its net.
 [power]
 mode = "func"
-sources.VDD = [["M9", 20.385, 25.000], ["M9", 31.185, 25.000], ["M9", 28.485, 25.000], ["M9", 25.785, 25.000], ["M9", 23.085, 25.000], ["M9", 17.685, 25.000], ["M9", 20.385, 75.000], ["M9", 31.185, 75.000], ["M9", 28.485, 75.000], ["M9", 25.785, 75.000], ["M9", 23.085, 75.000], ["M9", 17.685, 75.000], ["M9", 21.156, 125.000], ["M9", 20.385, 125.000], ["M9", 31.185, 125.000], ["M9", 28.485, 125.000], ["M9", 25.785, 125.000], ["M9", 23.085, 125.000], ["M9", 17.685, 125.000], ["M9", 21.156, 175.000], ["M9", 20.385, 175.000], ["M9", 31.185, 175.000], ["M9", 28.485, 175.000], ["M9", 25.785, 175.000], ["M9", 23.085, 175.000], ["M9", 17.685, 175.000], ["M9", 71.685, 25.000], ["M9", 82.485, 25.000], ["M9", 79.785, 25.000], ["M9", 77.085, 25.000], ["M9", 74.385, 25.000], ["M9", 68.985, 25.000], ["M9", 71.685, 75.000], ["M9", 82.485, 75.000], ["M9", 79.785, 75.000], ["M9", 77.085, 75.000], ["M9", 74.385, 75.000], ["M9", 68.985, 75.000], ["M9", 70.916, 125.000], ["M9", 71.685, 125.000], ["M9", 82.485, 125.000], ["M9", 79.785, 125.000], ["M9", 77.085, 125.000], ["M9", 74.385, 125.000], ["M9", 68.985, 125.000], ["M9", 70.916, 175.000], ["M9", 71.685, 175.000], ["M9", 82.485, 175.000], ["M9", 79.785, 175.000], ["M9", 77.085, 175.000], ["M9", 74.385, 175.000], ["M9", 68.985, 175.000], ["M9", 131.085, 25.000], ["M9", 128.385, 25.000], ["M9", 125.685, 25.000], ["M9", 122.985, 25.000], ["M9", 120.285, 25.000], ["M9", 117.585, 25.000], ["M9", 131.085, 75.000], ["M9", 128.385, 75.000], ["M9", 125.685, 75.000], ["M9", 122.985, 75.000], ["M9", 120.285, 75.000], ["M9", 117.585, 75.000], ["M9", 131.085, 125.000], ["M9", 128.385, 125.000], ["M9", 125.685, 125.000], ["M9", 122.985, 125.000], ["M9", 120.285, 125.000], ["M9", 117.585, 125.000], ["M9", 131.085, 175.000], ["M9", 128.385, 175.000], ["M9", 125.685, 175.000], ["M9", 122.985, 175.000], ["M9", 120.285, 175.000], ["M9", 117.585, 175.000], ["M9", 182.385, 25.000], ["M9", 179.685, 25.000], ["M9", 176.985, 25.000], ["M9", 174.285, 25.000], ["M9", 171.585, 25.000], ["M9", 168.885, 25.000], ["M9", 182.385, 75.000], ["M9", 179.685, 75.000], ["M9", 176.985, 75.000], ["M9", 174.285, 75.000], ["M9", 171.585, 75.000], ["M9", 168.885, 75.000], ["M9", 182.385, 125.000], ["M9", 179.685, 125.000], ["M9", 176.985, 125.000], ["M9", 174.285, 125.000], ["M9", 171.585, 125.000], ["M9", 168.885, 125.000], ["M9", 182.385, 175.000], ["M9", 179.685, 175.000], ["M9", 176.985, 175.000], ["M9", 174.285, 175.000], ["M9", 171.585, 175.000], ["M9", 168.885, 175.000], ["M9", 228.285, 25.000], ["M9", 230.985, 25.000], ["M9", 225.585, 25.000], ["M9", 222.885, 25.000], ["M9", 220.185, 25.000], ["M9", 217.485, 25.000], ["M9", 228.285, 75.000], ["M9", 230.985, 75.000], ["M9", 225.585, 75.000], ["M9", 222.885, 75.000], ["M9", 220.185, 75.000], ["M9", 217.485, 75.000], ["M9", 228.996, 125.000], ["M9", 228.285, 125.000], ["M9", 230.985, 125.000], ["M9", 225.585, 125.000], ["M9", 222.885, 125.000], ["M9", 220.185, 125.000], ["M9", 217.485, 125.000], ["M9", 228.996, 175.000], ["M9", 228.285, 175.000], ["M9", 230.985, 175.000], ["M9", 225.585, 175.000], ["M9", 222.885, 175.000], ["M9", 220.185, 175.000], ["M9", 217.485, 175.000], ["M9", 279.585, 25.000], ["M9", 282.285, 25.000], ["M9", 276.885, 25.000], ["M9", 274.185, 25.000], ["M9", 271.485, 25.000], ["M9", 268.785, 25.000], ["M9", 279.585, 75.000], ["M9", 282.285, 75.000], ["M9", 276.885, 75.000], ["M9", 274.185, 75.000], ["M9", 271.485, 75.000], ["M9", 268.785, 75.000], ["M9", 278.756, 125.000], ["M9", 279.585, 125.000], ["M9", 282.285, 125.000], ["M9", 276.885, 125.000], ["M9", 274.185, 125.000], ["M9", 271.485, 125.000], ["M9", 268.785, 125.000], ["M9", 278.756, 175.000], ["M9", 279.585, 175.000], ["M9", 282.285, 175.000], ["M9", 276.885, 175.000], ["M9", 274.185, 175.000], ["M9", 271.485, 175.000], ["M9", 268.785, 175.000]]
-sources.VSS = [["M9", 56.835, 50.000], ["M9", 54.135, 50.000], ["M9", 51.435, 50.000], ["M9", 48.735, 50.000], ["M9", 46.035, 50.000], ["M9", 43.335, 50.000], ["M9", 56.835, 100.000], ["M9", 54.135, 100.000], ["M9", 51.435, 100.000], ["M9", 48.735, 100.000], ["M9", 46.035, 100.000], ["M9", 43.335, 100.000], ["M9", 56.835, 150.000], ["M9", 54.135, 150.000], ["M9", 51.435, 150.000], ["M9", 48.735, 150.000], ["M9", 46.035, 150.000], ["M9", 43.335, 150.000], ["M9", 105.435, 50.000], ["M9", 102.735, 50.000], ["M9", 100.035, 50.000], ["M9", 97.335, 50.000], ["M9", 94.635, 50.000], ["M9", 105.435, 100.000], ["M9", 102.735, 100.000], ["M9", 100.035, 100.000], ["M9", 97.335, 100.000], ["M9", 94.635, 100.000], ["M9", 105.435, 150.000], ["M9", 102.735, 150.000], ["M9", 100.035, 150.000], ["M9", 97.335, 150.000], ["M9", 94.635, 150.000], ["M9", 156.735, 50.000], ["M9", 154.035, 50.000], ["M9", 151.335, 50.000], ["M9", 148.635, 50.000], ["M9", 145.935, 50.000], ["M9", 143.235, 50.000], ["M9", 156.735, 100.000], ["M9", 154.035, 100.000], ["M9", 151.335, 100.000], ["M9", 148.635, 100.000], ["M9", 145.935, 100.000], ["M9", 143.235, 100.000], ["M9", 156.735, 150.000], ["M9", 154.035, 150.000], ["M9", 151.335, 150.000], ["M9", 148.635, 150.000], ["M9", 145.935, 150.000], ["M9", 143.235, 150.000], ["M9", 205.335, 50.000], ["M9", 202.635, 50.000], ["M9", 199.935, 50.000], ["M9", 197.235, 50.000], ["M9", 194.535, 50.000], ["M9", 205.335, 100.000], ["M9", 202.635, 100.000], ["M9", 199.935, 100.000], ["M9", 197.235, 100.000], ["M9", 194.535, 100.000], ["M9", 205.335, 150.000], ["M9", 202.635, 150.000], ["M9", 199.935, 150.000], ["M9", 197.235, 150.000], ["M9", 194.535, 150.000], ["M9", 256.635, 50.000], ["M9", 253.935, 50.000], ["M9", 251.235, 50.000], ["M9", 248.535, 50.000], ["M9", 245.835, 50.000], ["M9", 243.135, 50.000], ["M9", 256.635, 100.000], ["M9", 253.935, 100.000], ["M9", 251.235, 100.000], ["M9", 248.535, 100.000], ["M9", 245.835, 100.000], ["M9", 243.135, 100.000], ["M9", 256.635, 150.000], ["M9", 253.935, 150.000], ["M9", 251.235, 150.000], ["M9", 248.535, 150.000], ["M9", 245.835, 150.000], ["M9", 243.135, 150.000]]
+sources.VDD = [
+  ["M9", 20.385, 25.000], ["M9", 23.085, 25.000], ["M9", 25.785, 25.000], ["M9", 28.485, 25.000], ["M9", 31.185, 25.000],
+  ["M9", 20.385, 75.000], ["M9", 23.085, 75.000], ["M9", 25.785, 75.000], ["M9", 28.485, 75.000], ["M9", 31.185, 75.000],
+  ["M9", 20.385, 125.000], ["M9", 23.085, 125.000], ["M9", 25.785, 125.000], ["M9", 28.485, 125.000], ["M9", 31.185, 125.000],
+  ["M9", 20.385, 175.000], ["M9", 23.085, 175.000], ["M9", 25.785, 175.000], ["M9", 28.485, 175.000], ["M9", 31.185, 175.000],
+  ["M9", 68.985, 25.000], ["M9", 71.685, 25.000], ["M9", 74.385, 25.000], ["M9", 77.085, 25.000], ["M9", 79.785, 25.000],
+  ["M9", 68.985, 75.000], ["M9", 71.685, 75.000], ["M9", 74.385, 75.000], ["M9", 77.085, 75.000], ["M9", 79.785, 75.000],
+  ["M9", 68.985, 125.000], ["M9", 71.685, 125.000], ["M9", 74.385, 125.000], ["M9", 77.085, 125.000], ["M9", 79.785, 125.000],
+  ["M9", 68.985, 175.000], ["M9", 71.685, 175.000], ["M9", 74.385, 175.000], ["M9", 77.085, 175.000], ["M9", 79.785, 175.000],
+  ["M9", 120.285, 25.000], ["M9", 122.985, 25.000], ["M9", 125.685, 25.000], ["M9", 128.385, 25.000], ["M9", 131.085, 25.000],
+  ["M9", 120.285, 75.000], ["M9", 122.985, 75.000], ["M9", 125.685, 75.000], ["M9", 128.385, 75.000], ["M9", 131.085, 75.000],
+  ["M9", 120.285, 125.000], ["M9", 122.985, 125.000], ["M9", 125.685, 125.000], ["M9", 128.385, 125.000], ["M9", 131.085, 125.000],
+  ["M9", 120.285, 175.000], ["M9", 122.985, 175.000], ["M9", 125.685, 175.000], ["M9", 128.385, 175.000], ["M9", 131.085, 175.000],
+  ["M9", 168.885, 25.000], ["M9", 171.585, 25.000], ["M9", 174.285, 25.000], ["M9", 176.985, 25.000], ["M9", 179.685, 25.000],
+  ["M9", 168.885, 75.000], ["M9", 171.585, 75.000], ["M9", 174.285, 75.000], ["M9", 176.985, 75.000], ["M9", 179.685, 75.000],
+  ["M9", 168.885, 125.000], ["M9", 171.585, 125.000], ["M9", 174.285, 125.000], ["M9", 176.985, 125.000], ["M9", 179.685, 125.000],
+  ["M9", 168.885, 175.000], ["M9", 171.585, 175.000], ["M9", 174.285, 175.000], ["M9", 176.985, 175.000], ["M9", 179.685, 175.000],
+  ["M9", 220.185, 25.000], ["M9", 222.885, 25.000], ["M9", 225.585, 25.000], ["M9", 228.285, 25.000], ["M9", 230.985, 25.000],
+  ["M9", 220.185, 75.000], ["M9", 222.885, 75.000], ["M9", 225.585, 75.000], ["M9", 228.285, 75.000], ["M9", 230.985, 75.000],
+  ["M9", 220.185, 125.000], ["M9", 222.885, 125.000], ["M9", 225.585, 125.000], ["M9", 228.285, 125.000], ["M9", 230.985, 125.000],
+  ["M9", 220.185, 175.000], ["M9", 222.885, 175.000], ["M9", 225.585, 175.000], ["M9", 228.285, 175.000], ["M9", 230.985, 175.000],
+  ["M9", 268.785, 25.000], ["M9", 271.485, 25.000], ["M9", 274.185, 25.000], ["M9", 276.885, 25.000], ["M9", 279.585, 25.000],
+  ["M9", 268.785, 75.000], ["M9", 271.485, 75.000], ["M9", 274.185, 75.000], ["M9", 276.885, 75.000], ["M9", 279.585, 75.000],
+  ["M9", 268.785, 125.000], ["M9", 271.485, 125.000], ["M9", 274.185, 125.000], ["M9", 276.885, 125.000], ["M9", 279.585, 125.000],
+  ["M9", 268.785, 175.000], ["M9", 271.485, 175.000], ["M9", 274.185, 175.000], ["M9", 276.885, 175.000], ["M9", 279.585, 175.000],
+]
+sources.VSS = [
+  ["M9", 43.335, 50.000], ["M9", 46.035, 50.000], ["M9", 48.735, 50.000], ["M9", 51.435, 50.000], ["M9", 54.135, 50.000],
+  ["M9", 43.335, 100.000], ["M9", 46.035, 100.000], ["M9", 48.735, 100.000], ["M9", 51.435, 100.000], ["M9", 54.135, 100.000],
+  ["M9", 43.335, 150.000], ["M9", 46.035, 150.000], ["M9", 48.735, 150.000], ["M9", 51.435, 150.000], ["M9", 54.135, 150.000],
+  ["M9", 94.635, 50.000], ["M9", 97.335, 50.000], ["M9", 100.035, 50.000], ["M9", 102.735, 50.000], ["M9", 105.435, 50.000],
+  ["M9", 94.635, 100.000], ["M9", 97.335, 100.000], ["M9", 100.035, 100.000], ["M9", 102.735, 100.000], ["M9", 105.435, 100.000],
+  ["M9", 94.635, 150.000], ["M9", 97.335, 150.000], ["M9", 100.035, 150.000], ["M9", 102.735, 150.000], ["M9", 105.435, 150.000],
+  ["M9", 145.935, 50.000], ["M9", 148.635, 50.000], ["M9", 151.335, 50.000], ["M9", 154.035, 50.000], ["M9", 156.735, 50.000],
+  ["M9", 145.935, 100.000], ["M9", 148.635, 100.000], ["M9", 151.335, 100.000], ["M9", 154.035, 100.000], ["M9", 156.735, 100.000],
+  ["M9", 145.935, 150.000], ["M9", 148.635, 150.000], ["M9", 151.335, 150.000], ["M9", 154.035, 150.000], ["M9", 156.735, 150.000],
+  ["M9", 194.535, 50.000], ["M9", 197.235, 50.000], ["M9", 199.935, 50.000], ["M9", 202.635, 50.000], ["M9", 205.335, 50.000],
+  ["M9", 194.535, 100.000], ["M9", 197.235, 100.000], ["M9", 199.935, 100.000], ["M9", 202.635, 100.000], ["M9", 205.335, 100.000],
+  ["M9", 194.535, 150.000], ["M9", 197.235, 150.000], ["M9", 199.935, 150.000], ["M9", 202.635, 150.000], ["M9", 205.335, 150.000],
+  ["M9", 245.835, 50.000], ["M9", 248.535, 50.000], ["M9", 251.235, 50.000], ["M9", 253.935, 50.000], ["M9", 256.635, 50.000],
+  ["M9", 245.835, 100.000], ["M9", 248.535, 100.000], ["M9", 251.235, 100.000], ["M9", 253.935, 100.000], ["M9", 256.635, 100.000],
+  ["M9", 245.835, 150.000], ["M9", 248.535, 150.000], ["M9", 251.235, 150.000], ["M9", 253.935, 150.000], ["M9", 256.635, 150.000],
+]

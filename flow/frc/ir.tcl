@@ -8,30 +8,97 @@ foreach inst [find_macros *] {
 set_power_activity -global -activity 0.1
 report_power > $out_dir/power.rpt
 
-# Write the points of a rail's M9 straps under each pad, for the sign-off's power sources
-proc write_source_points {net start pitch pad die_x1 die_y1 file} {
-  set straps {}
-  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+# Find the centres of the M9 straps of a net that run the height of the core
+# The straps that the grid builder adds to repair a channel move with the macros, so no pad feeds them.
+proc full_straps {net} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set reach [ord::microns_to_dbu 1.0]
+  set centres {}
+  foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-      lappend straps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMin]] [ord::dbu_to_microns [$box yMax]]]
+      if {[$box yMin] > [$core yMin] + $reach || [$box yMax] < [$core yMax] - $reach} continue
+      lappend centres [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     }
   }
-  set points {}
+  lsort -real -unique $centres
+}
+
+# Centre each pad on the full strap of its net nearest to its place on the pitch
+# A pad then covers the same straps wherever the die ends, and each point lies on the middle of a strap.
+proc pad_centres {straps start pitch pad die_x1 die_y1} {
+  set pads {}
   for {set x $start} {$x + $pad / 2 <= $die_x1} {set x [expr {$x + $pitch}]} {
+    set nearest [lindex $straps 0]
+    foreach centre $straps {
+      if {abs($centre - $x) < abs($nearest - $x)} {
+        set nearest $centre
+      }
+    }
     for {set y $start} {$y + $pad / 2 <= $die_y1} {set y [expr {$y + $pitch}]} {
-      foreach strap $straps {
-        lassign $strap x0 x1 y0 y1
-        set centre [expr {($x0 + $x1) / 2}]
-        if {abs($centre - $x) <= $pad / 2 && $y >= $y0 && $y <= $y1} {
-          lappend points [format {["M9", %.3f, %.3f]} $centre $y]
-        }
+      lappend pads [list $nearest $y]
+    }
+  }
+  return $pads
+}
+
+# List the points of the full straps under each pad, as the sign-off's power sources take them
+proc source_points {straps pads pad} {
+  set points {}
+  foreach centre_y $pads {
+    lassign $centre_y x y
+    foreach centre $straps {
+      if {abs($centre - $x) <= $pad / 2} {
+        lappend points [format {["M9", %.3f, %.3f]} $centre $y]
       }
     }
   }
-  set handle [open $file w]
-  puts $handle "sources.$net = \[[join $points {, }]\]"
+  return $points
+}
+
+# Find the points of a net's sources in the sign-off's configuration that lie on no M9 wire of the net
+proc check_sources {toml net points} {
+  set handle [open $toml]
+  set text [read $handle]
   close $handle
+  if {![regexp "sources\\.$net = \\\[(.*?)\\\]\n" $text -> list]} {
+    error "flow: $toml holds no sources.$net"
+  }
+  set boxes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set committed {}
+  set off {}
+  foreach {point x y} [regexp -all -inline {\["M9", ([-0-9.]+), ([-0-9.]+)\]} $list] {
+    lappend committed $point
+    set px [ord::microns_to_dbu $x]
+    set py [ord::microns_to_dbu $y]
+    set found 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      lappend off "($x, $y)"
+    }
+  }
+  set differ 0
+  foreach point $points {
+    if {$point ni $committed} {
+      incr differ
+    }
+  }
+  puts "flow: $toml holds [llength $committed] sources of $net, [llength $off] of them off its wires; $differ of the [llength $points] on this die are not among them"
+  return $off
 }
 
 # Find the largest current of each layer and via layer in the analyzer's segment file
@@ -134,19 +201,33 @@ set pitch 50.0
 lassign [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]] die_x0 die_y0 die_x1 die_y1
 set limit_pct 2.5
 set limit [expr {$supply * $limit_pct / 100}]
+set toml $::env(FLOW_ROOT)/signoff/frc.toml
+set off_wires {}
 foreach net {VDD VSS} start {25.0 50.0} volts [list $supply 0.0] {
+  set straps [full_straps $net]
+  set pads [pad_centres $straps $start $pitch $pad $die_x1 $die_y1]
   set file $out_dir/$net.vsrc
   set handle [open $file w]
-  set count 0
-  for {set x $start} {$x + $pad / 2 <= $die_x1} {set x [expr {$x + $pitch}]} {
-    for {set y $start} {$y + $pad / 2 <= $die_y1} {set y [expr {$y + $pitch}]} {
-      puts $handle [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad $volts]
-      incr count
-    }
+  foreach centre_y $pads {
+    lassign $centre_y x y
+    puts $handle [format "%.3f, %.3f, %.1f, %.3f" $x $y $pad $volts]
   }
   close $handle
-  puts "flow: $net fed by $count pads of $pad um at $pitch um"
-  write_source_points $net $start $pitch $pad $die_x1 $die_y1 $out_dir/$net.sources.toml
+  puts "flow: $net fed by [llength $pads] pads of $pad um at $pitch um, each centred on a strap of $net"
+
+  # Write the sources for the sign-off, one line per pad, and check the committed ones
+  set points [source_points $straps $pads $pad]
+  set handle [open $out_dir/$net.sources.toml w]
+  puts $handle "sources.$net = \["
+  foreach centre_y $pads {
+    puts $handle "  [join [source_points $straps [list $centre_y] $pad] {, }],"
+  }
+  puts $handle "\]"
+  close $handle
+  foreach point [check_sources $toml $net $points] {
+    lappend off_wires "$net $point"
+  }
+
   analyze_power_grid -net $net -vsrc $file -voltage_file $out_dir/$net.voltage.csv -enable_em -em_outfile $out_dir/$net.current.csv
   report_layer_currents $out_dir/$net.current.csv $out_dir/$net.layers.rpt
 
@@ -177,4 +258,9 @@ foreach net {VDD VSS} start {25.0 50.0} volts [list $supply 0.0] {
   set drop [expr {max([dict get $worst macro], [dict get $worst cell])}]
   puts [format "flow: IR estimate %s worst drop %.2f mV, %.2f%% of %.2f V (limit %.1f%%)" $net [expr {1000 * $drop}] [expr {100.0 * $drop / $supply}] $supply $limit_pct]
   write_drop_map $out_dir/$net.voltage.csv $volts $limit $out_dir/$net.drop.png
+}
+
+# Stop when a committed source lies off its net, since the sign-off then fails
+if {[llength $off_wires] > 0} {
+  error "flow: sources in $toml on no M9 wire of their net: [join $off_wires {; }]"
 }

@@ -45,7 +45,8 @@ proc pin_stripes {master pin_name} {
 # Join each macro's M4 supply stripes to M8 and M9
 # The band macros take M8 straps on the rail grid, so that the core's M8 straps run on across the
 # north row and carry current sideways from the pads. A stack forms where a strap covers a stripe
-# of its net. The vector rows and FIFOs lie among the logic and take an M8 strap over each stripe.
+# of its net. The vector rows and FIFOs lie among the logic and take an M8 strap over each stripe,
+# at most as wide as leaves 0.3 um between nets, so that a core strap of 0.22 um can run onto its end.
 # Stacks are 8 cuts long at the stripe centre, so that M5 and M7 stay open for routing over the macros.
 set stripe_macros {}
 foreach inst [find_macros *] {
@@ -58,7 +59,7 @@ foreach inst [find_macros *] {
     add_pdn_stripe -grid $name -layer M8 -width 0.22 -pitch $rail_pitch -spacing 0.05 -offset $offset -starts_with GROUND
   } else {
     lassign [pin_stripes $master VSS] offset pitch
-    set width [expr {min($pitch / 2 - 0.04, 0.48)}]
+    set width [expr {min(max($pitch / 2 - 0.3, 0.2), 0.48)}]
     add_pdn_stripe -grid $name -layer M8 -width $width -pitch $pitch -spacing [expr {$pitch / 2 - $width}] -offset $offset -starts_with GROUND
     lappend stripe_macros $inst
   }
@@ -68,9 +69,64 @@ foreach inst [find_macros *] {
 
 pdngen -failed_via_report $out_dir/failed_vias.rpt
 
+# Put three more V5 cuts on each side of the one cut of every macro stack
+# The kit's M5-M6 via rule gives a stack one cut, which carries most of the stack's resistance. The M5
+# and M6 of a stack 8 cuts long are about 0.45 um long, so six more cuts fit at the 0.058 um cut pitch.
+proc add_stack_cuts {} {
+  set block [ord::get_db_block]
+  set boxes [lmap inst [find_macros *] {$inst getBBox}]
+  set pitch [ord::microns_to_dbu 0.058]
+  set added 0
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      set cuts {}
+      foreach wire [$swire getWires] {
+        if {![$wire isVia]} continue
+        set via [$wire getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M5" || [[$via getTopLayer] getName] ne "M6"} continue
+        set x [expr {([$wire xMin] + [$wire xMax]) / 2}]
+        set y [expr {([$wire yMin] + [$wire yMax]) / 2}]
+        foreach box $boxes {
+          if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+            lappend cuts [list $via $x $y [$wire getWireShapeType]]
+            break
+          }
+        }
+      }
+      foreach cut $cuts {
+        lassign $cut via x y shape
+        foreach step {-3 -2 -1 1 2 3} {
+          odb::dbSBox_create $swire $via [expr {$x + $step * $pitch}] $y $shape
+          incr added
+        }
+      }
+    }
+  }
+  puts "flow: $added V5 cuts added to the macro stacks"
+}
+add_stack_cuts
+
+# Find the M8 straps of a net that the grid builder laid over a macro, as {yMin yMax xMin xMax}
+proc macro_straps {net inst} {
+  set box [$inst getBBox]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M8"} continue
+      if {[$wire xMax] <= [$box xMin] || [$wire xMin] >= [$box xMax] || [$wire yMax] <= [$box yMin] || [$wire yMin] >= [$box yMax]} continue
+      lappend straps [list [$wire yMin] [$wire yMax] [$wire xMin] [$wire xMax]]
+    }
+  }
+  return $straps
+}
+
 # Lay an M8 strap of a net along each of its rails, across the whole core and the keep-out
-# A strap covers only its own rail, so the M9 stacks to that rail join it. Straps stop 1 um short of
-# the macros that have straps of their own, and a piece too short to cross an M9 strap of its net is dropped.
+# A strap covers only its own rail, so the M9 stacks to that rail join it. Over a macro that has
+# straps of its own, a strap that overlaps one of them of its net runs 0.1 um onto its end, so that the
+# macro's current spreads into the core's M8 and not only up the few M9 straps over the macro.
+# A join that would leave an edge shorter than M8's minimum step of 0.04 um is not made.
+# Every other strap stops 1 um short of such a macro. A piece too short to cross an M9 strap of its
+# net is dropped, unless it joins a macro's strap.
 proc lay_rail_straps {net_name first_y width skip} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -78,35 +134,71 @@ proc lay_rail_straps {net_name first_y width skip} {
   set core [$block getCoreArea]
   set half [expr {[ord::microns_to_dbu $width] / 2}]
   set margin [ord::microns_to_dbu 1.0]
+  set overlap [ord::microns_to_dbu 0.1]
   set shortest [ord::microns_to_dbu 5.4]
   set step [ord::microns_to_dbu 0.54]
+  set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
+  set space [ord::microns_to_dbu 0.04]
+  set min_step [ord::microns_to_dbu 0.04]
+  set own [dict create]
+  set foreign [dict create]
+  foreach inst $skip {
+    dict set own $inst [macro_straps $net $inst]
+    dict set foreign $inst [macro_straps $other $inst]
+  }
   set swire [odb::dbSWire_create $net ROUTED]
   set count 0
+  set joined 0
   for {set y [ord::microns_to_dbu $first_y]} {$y <= [$core yMax]} {incr y $step} {
-    set pieces [list [list [$core xMin] [$core xMax]]]
+    set pieces [list [list [$core xMin] [$core xMax] 0 0]]
     foreach inst $skip {
       set box [$inst getBBox]
       if {$y + $half <= [$box yMin] - $margin || $y - $half >= [$box yMax] + $margin} continue
+
+      # Cut out the macro, or only the length of its strap of this net that the piece overlaps
+      set cut_left [expr {[$box xMin] - $margin}]
+      set cut_right [expr {[$box xMax] + $margin}]
+      set joins 0
+      set clear 1
+      foreach strap [dict get $foreign $inst] {
+        lassign $strap strap_y0 strap_y1
+        if {$y + $half + $space > $strap_y0 && $y - $half - $space < $strap_y1} {
+          set clear 0
+        }
+      }
+      foreach strap [dict get $own $inst] {
+        lassign $strap strap_y0 strap_y1 strap_x0 strap_x1
+        set step_low [expr {abs($y - $half - $strap_y0)}]
+        set step_high [expr {abs($y + $half - $strap_y1)}]
+        if {($step_low > 0 && $step_low < $min_step) || ($step_high > 0 && $step_high < $min_step)} continue
+        if {$clear && $y + $half > $strap_y0 && $y - $half < $strap_y1} {
+          set cut_left [expr {$strap_x0 + $overlap}]
+          set cut_right [expr {$strap_x1 - $overlap}]
+          set joins 1
+          break
+        }
+      }
       set cut {}
       foreach piece $pieces {
-        lassign $piece left right
-        if {$right <= [$box xMin] - $margin || $left >= [$box xMax] + $margin} {
+        lassign $piece left right left_joined right_joined
+        if {$right <= $cut_left || $left >= $cut_right} {
           lappend cut $piece
           continue
         }
-        if {$left < [$box xMin] - $margin} { lappend cut [list $left [expr {[$box xMin] - $margin}]] }
-        if {$right > [$box xMax] + $margin} { lappend cut [list [expr {[$box xMax] + $margin}] $right] }
+        if {$left < $cut_left} { lappend cut [list $left $cut_left $left_joined $joins] }
+        if {$right > $cut_right} { lappend cut [list $cut_right $right $joins $right_joined] }
       }
       set pieces $cut
     }
     foreach piece $pieces {
-      lassign $piece left right
-      if {$right - $left < $shortest} continue
+      lassign $piece left right left_joined right_joined
+      if {$right - $left < $shortest && !$left_joined && !$right_joined} continue
       odb::dbSBox_create $swire $layer $left [expr {$y - $half}] $right [expr {$y + $half}] STRIPE
       incr count
+      incr joined [expr {$left_joined + $right_joined}]
     }
   }
-  puts "flow: $count M8 straps of $net_name, $width um wide"
+  puts "flow: $count M8 straps of $net_name, $width um wide, $joined ends joined to a macro's straps"
 }
 lay_rail_straps VSS $vss_rail_y 0.22 $stripe_macros
 lay_rail_straps VDD [expr {$vss_rail_y + $row_height}] 0.22 $stripe_macros
