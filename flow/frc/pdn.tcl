@@ -11,7 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 0.4 -pitch 2.7 -offset 0.675
-add_pdn_connect -grid core -layers {M1 M9}
+# Cut pitches keep the deck's spacing of 45 nm on V6 and V7 and 57 nm on V8, which the default via arrays break.
+add_pdn_connect -grid core -layers {M1 M9} -cut_pitch 0.1
 
 # Find the lowest VSS rail
 # A row in N has VSS at its foot, and one in FS at its head.
@@ -63,7 +64,7 @@ foreach inst [find_macros *] {
     add_pdn_stripe -grid $name -layer M8 -width $width -pitch $pitch -spacing [expr {$pitch / 2 - $width}] -offset $offset -starts_with GROUND
     lappend stripe_macros $inst
   }
-  add_pdn_connect -grid $name -layers {M4 M8} -max_columns 8
+  add_pdn_connect -grid $name -layers {M4 M8} -max_columns 8 -cut_pitch 0.078
   add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
 
