@@ -25,6 +25,8 @@ route-3    --         routed     +15.2 ps      +232.2 ps    0            +10.4 p
 route-4    80,848     routed     +45.4 ps      +256.3 ps    0            +10.5 ps  0         2       33,750      ``route-4-scan.rst``
 full-1     80,848     routed     +25.0 ps      +257.1 ps    0            +10.8 ps  0         0       33,642      ``signoff-1.rst``
 signoff-1  80,848     sign-off   +37.2 ps      met          0            +11.1 ps  --        75,769  33,642      ``signoff-1.rst``
+full-3     80,848     routed     +35.8 ps      +244.8 ps    0            +10.7 ps  0         0       --          ``signoff-2-drc.rst``
+so_2       80,848     sign-off   --            --           --           --        --        12      --          ``signoff-2-drc.rst``
 =========  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the

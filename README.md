@@ -6,11 +6,13 @@ block at a time in stripes 256 pixels wide, and runs at 1.188 GHz in ASAP7 as
 one flat level, `frc`, with 19 SRAM macros.
 
 **The design is not signed off.** Revision A0 has been taken from RTL to GDS
-and through one whole run of the sign-off command (`signoff-1`), which
-failed on static IR drop, DRC in the power grid's via arrays, the
-register-by-register RTL comparison and the missing record. Those items
-stand in `signoff/pending` and below. Revision A1, the metal-only respin, is
-not started.
+and through one whole run of the sign-off command (`signoff-1`), then a run
+of the checks that the grid's fixes could move (`so_2`). Open are static IR
+drop, which the command judges at the macros' Liberty power rather than the
+specification's (see below), 12 DRC markers, the register-by-register RTL
+comparison, not yet rerun, and the missing record. They stand in
+`signoff/pending` and below. Revision A1, the metal-only respin, is not
+started.
 
 ![Routed layout of frc](doc/layout.png)
 
@@ -20,9 +22,10 @@ keep-out, chroma macros outboard, FIFO and vector-row macros south.
 
 ## Targets and results
 
-Figures come from run `full-1`, the whole flow at commit 997480b, and from
-the sign-off run `signoff-1` on its layout (`runs/signoff-1.rst`), unless
-the row names another source.
+Figures come from the sign-off run `signoff-1` on the layout of run `full-1`
+(commit 997480b, `runs/signoff-1.rst`), unless the row names the later run
+`so_2` on the layout of `full-3` (commit 3ebe672, `runs/signoff-2-drc.rst`),
+which changed only the power grid.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -40,9 +43,10 @@ the row names another source.
 | Outline | 3:2, 52% starting utilization | 295.6 x 197.1 um core, 52.0% | `make check` |
 | Keep-out 35 x 35 um, mid-north | no cell, no M1 to M7 wire | empty | `make check` |
 | Signal layers | M1 to M7 | M2 to M7 used | `signoff-1` routing |
-| Power on the workload | | 174.1 mW (macros 128.1 mW) | `signoff-1` power |
-| Static IR drop per rail | 2.5% | **6.37% VSS (open)**; flow's estimate 1.80% | `signoff-1` ir, `runs/pdn-2-grid.rst` |
-| DRC | no marker | **75,769 markers (open)**, all but 6 in grid vias | `signoff-1` drc |
+| Power on the workload | | 173.6 mW (macros 128 mW) | `so_2` power |
+| Static IR drop per rail, specification's macro power | 2.5% | 0.89% VDD, 1.41% VSS (estimate) | `make ir`, run `full-3` |
+| Static IR drop per rail, sign-off command | 2.5% | **2.60% VDD, 4.18% VSS (open)** | `so_2` ir |
+| DRC | no marker | **12 markers (open)**: 9 V1.S.3, 3 M8.S.5 | `so_2` drc |
 | LVS | clean | clean | `signoff-1` lvs |
 | Spare cells | 40 um, under 3% of cell area | 35.3 um, 0.51% | `full-1` place stage |
 | Scan | full scan, 100 MHz shift | 18 chains, 15,999 flops, flush passes | `make scan-flush` |
@@ -52,14 +56,15 @@ the row names another source.
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| Static IR drop | 6.37% on VSS at `u_cdc.u_fifo_r1` | FIFO macros' via stacks carry one V5 cut; the check also adds the macros' Liberty power to the specification's figures; one VDD source lay off its strap | being reworked |
-| DRC V6.S.1-2-3 | 75,763 markers | cut pitch of the grid's via arrays too tight | fix known, not rerun |
-| DRC V1.S.3 | 6 markers | signal routing, not diagnosed | open |
-| RTL comparison | 805 band registers | synthesis joins equal band registers; listed as retimed, not rerun | open |
+| Static IR drop, sign-off | 2.60% VDD at `u_rep.u_vrow1`, 4.18% VSS at `u_vfe.u_vrow0` | The command adds the specification's macro power to each macro's Liberty power (6.04 mW a FIFO and 3.32 mW a vector row, against 1.5 and 1 mW), so it cannot judge the grid at the specification's figures. The pending row starts with `tool:`, and the project's own estimate at the specification's power (`make ir`: 0.89% and 1.41%) stands in. | open; the grid still has to improve at the south-edge macros to pass the command too |
+| DRC V1.S.3 | 9 markers | signal routing, not diagnosed | open |
+| DRC M8.S.5 | 3 markers | core M8 straps joining the south-edge macros' straps | open |
+| RTL comparison | 805 band registers in `signoff-1` | synthesis joins equal band registers; listed as retimed, and the final netlist is proved equal to the RTL by `make eqcheck EQ_STAGE=final`; the check is not rerun | open |
 | Record | no row | `runs/signoff.csv` is written by the first passing whole run | open |
-| Respin A1 | | ECO scripts, A1 sign-off configuration and the GDS XOR are not written | not started |
+| Respin A1 | | ECO scripts, the A1 sign-off configuration and the GDS XOR are not written | not started |
 
-The RTL of commit 997480b is proposed as the RTL freeze of revision A0.
+The RTL of commit 997480b is proposed as the RTL freeze of revision A0. No
+RTL file has changed since.
 
 ## Sign-off
 
