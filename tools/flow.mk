@@ -58,7 +58,7 @@ EQ_STAGE ?= place
 SS_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
   $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
-$(BUILD)/eqcheck-$(EQ_STAGE)/pass: $(BUILD)/$(EQ_STAGE)/frc.v $(BUILD)/synth/frc.v
+$(BUILD)/equivalence-$(EQ_STAGE)/pass: $(BUILD)/$(EQ_STAGE)/frc.v $(BUILD)/synth/frc.v
 	rm -rf $(@D) && mkdir -p $(@D)/in
 	set -e; dir=$$(cd $(@D) && pwd -P); \
 	gatesyn ref --top frc $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out --threads $(SYNTH_THREADS) -o $$dir/in/ref.v $(RTL) > $$dir/ref.log 2>&1 || { tail -20 $$dir/ref.log; exit 1; }; \
