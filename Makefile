@@ -27,9 +27,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "make: inputs of $(@D) changed"; fi
 endef
 
-.PHONY: all synth floorplan pdn place cts route eco final clocks timing ir early check layout-cases scan-flush eqcheck slvt picture test signoff clean FORCE
+.PHONY: all synth floorplan pdn place cts route eco final clocks timing ir early check layout-cases scan-flush equivalence slvt picture test signoff clean FORCE
 
-all: place timing ir check slvt eqcheck final clocks picture
+all: place timing ir check slvt equivalence final clocks picture
 
 include tools/flow.mk
 -include tools/route.mk
@@ -57,7 +57,7 @@ pdn: $(BUILD)/pdn/frc.odb
 place: $(BUILD)/place/frc.odb
 timing: $(BUILD)/place/place.timing.rpt
 ir: $(BUILD)/place/ir.log
-eqcheck: $(BUILD)/eqcheck-$(EQ_STAGE)/pass
+equivalence: $(BUILD)/equivalence-$(EQ_STAGE)/pass
 
 # Project checks
 slvt: $(BUILD)/synth/frc.v $(BUILD)/place/frc.v
@@ -97,8 +97,8 @@ final: $(BUILD)/final/frc.gds $(BUILD)/final/frc.def
 clocks: $(BUILD)/final/clock.rpt
 
 # Whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
-signoff: final clocks check scan-flush slvt eqcheck
-	$(MAKE) eqcheck EQ_STAGE=final
+signoff: final clocks check scan-flush slvt equivalence
+	$(MAKE) equivalence EQ_STAGE=final
 	signoff run signoff/frc.toml
 
 early: $(BUILD)/place/frc.def

@@ -1,7 +1,7 @@
 Equivalence of the placed netlist
 =================================
 
-``make eqcheck`` proves the netlist written after placement against the
+``make equivalence`` proves the netlist written after placement against the
 RTL, in the real folder behind ``build/``.
 
 The first job named neither the reset nor how clock gates may be matched.

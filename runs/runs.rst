@@ -65,7 +65,7 @@ Checks on ``place-9``:
 - Layout check cases (``make layout-cases``): 15 passed, 0 failed.
 - Scan flush (``make scan-flush``): 18 of 18 chains pass; with the first
   scan input tied low, chain 1 fails and the other 17 pass.
-- Equivalence of the placed netlist with the RTL (``make eqcheck``):
+- Equivalence of the placed netlist with the RTL (``make equivalence``):
   EQUIVALENT, with ``scan_en`` at 0 and ``scan_out`` removed from both
   sides.
 - Early sign-off (``--early`` on the placed DEF, with the chains

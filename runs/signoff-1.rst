@@ -70,7 +70,7 @@ Diagnosis and what followed:
   (``u_band.macro_replay[0][4]``) and a located-request bit that synthesis
   joined with equal registers, so the check could not pair them. The
   equivalence prover shows the final netlist equal to the RTL
-  (``make eqcheck EQ_STAGE=final``: EQUIVALENT), so ``u_band.*`` is listed
+  (``make equivalence EQ_STAGE=final``: EQUIVALENT), so ``u_band.*`` is listed
   under ``[[retimed]]``. Not yet rerun.
 - ir: the source list was written for the die before the luma pairs got
   their gap, so one VDD point lies off its strap. The VSS drop lies at the

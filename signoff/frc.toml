@@ -37,7 +37,7 @@ reason = "the master counts the beats of each burst itself, so RLAST carries not
 # Registers that synthesis joins
 [[retimed]]
 registers = ["u_band.*"]
-reason = "synthesis joins band registers that are equal from reset on (a bit of the replay select and of the located repair request), which the register pairing cannot follow; the equivalence prover shows the final netlist equal to the RTL (make eqcheck EQ_STAGE=final)"
+reason = "synthesis joins band registers that are equal from reset on (a bit of the replay select and of the located repair request), which the register pairing cannot follow; the equivalence prover shows the final netlist equal to the RTL (make equivalence EQ_STAGE=final)"
 
 # Modes
 [[mode]]

@@ -59,7 +59,7 @@ which changed only the power grid.
 | Static IR drop, sign-off | 2.60% VDD at `u_rep.u_vrow1`, 4.18% VSS at `u_vfe.u_vrow0` | The command adds the specification's macro power to each macro's Liberty power (6.04 mW a FIFO and 3.32 mW a vector row, against 1.5 and 1 mW), so it cannot judge the grid at the specification's figures. The pending row starts with `tool:`, and the project's own estimate at the specification's power (`make ir`: 0.89% and 1.41%) stands in. | open; the grid still has to improve at the south-edge macros to pass the command too |
 | DRC V1.S.3 | 9 markers | signal routing, not diagnosed | open |
 | DRC M8.S.5 | 3 markers | core M8 straps joining the south-edge macros' straps | open |
-| RTL comparison | 805 band registers in `signoff-1` | synthesis joins equal band registers; listed as retimed, and the final netlist is proved equal to the RTL by `make eqcheck EQ_STAGE=final`; the check is not rerun | open |
+| RTL comparison | 805 band registers in `signoff-1` | synthesis joins equal band registers; listed as retimed, and the final netlist is proved equal to the RTL by `make equivalence EQ_STAGE=final`; the check is not rerun | open |
 | Record | no row | `runs/signoff.csv` is written by the first passing whole run | open |
 | Respin A1 | | ECO scripts, the A1 sign-off configuration and the GDS XOR are not written | not started |
 
