@@ -28,6 +28,7 @@ $(BUILD)/cases_%/expected.hex: $(ROOT)/tests/unit/mc/mc_cases.py $(ROOT)/model/f
 # Build the testbench
 $(BENCH): $(SOURCES)
 	@echo "mc: build the testbench"
+	@mkdir -p $(BUILD)
 	cd $(ROOT) && verilator --binary --timing -j 2 --timescale 1ns/1ps -f tests/unit/mc/files.f \
 	  --top-module frc_mc_tb -Mdir $(BUILD)/obj -o frc_mc_tb > $(BUILD)/build.log 2>&1 \
 	  || { tail -20 $(BUILD)/build.log; exit 1; }
