@@ -27,6 +27,7 @@
     "rtl/frc_ram_64x28.sv",
     "rtl/frc_mc.sv",
     "rtl/frc_pix.sv",
+    "rtl/frc_tie.sv",
     "rtl/frc_cmp.sv",
     "rtl/frc_sad.sv",
     "rtl/frc_rep.sv",

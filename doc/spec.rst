@@ -154,8 +154,15 @@ the candidate's displacements.
 
 The best candidate is the one of lowest cost. Among equal costs, stepping A0
 keeps the first scored and stepping A1 the last scored (package switch
-``TIE_KEEP_LAST``). The same rule picks b
-among candidates 1 to 6.
+``TIE_KEEP_LAST``). The same rule picks b among candidates 1 to 6.
+
+The compare takes the rule as a carry-in. A later cost beats an earlier one
+when the carry out of ``earlier + ~later + keep_last`` (19 bits) is set,
+which is ``later < earlier`` with ``keep_last`` at 0 and ``later <= earlier``
+with it at 1. ``keep_last`` comes from a tie cell behind the wrapper
+``frc_tie``, which synthesis keeps, so the A0 netlist computes both rules and
+the respin switches between them by moving the tie net's loads onto a spare
+tie-high cell.
 
 The candidate list and its order do not depend on ``CANDS_PER_PASS``, which
 sets how many candidates the engine scores side by side.
@@ -353,8 +360,13 @@ integrated clock gate cells, with their test enable on ``scan_en``.
 
 Spare cells stand in clusters of gates and scan flip-flops on existing
 ``clk_core`` leaf nets, and on ``clk_fab`` in the fabric region, with their
-inputs tied. Every point of the standard-cell area lies within 40 um of a
-cluster, and the spares take under 3% of the cell area. The compare stage of
-``frc_cmp`` keeps a cluster within 20 um, and the CLIP register path exists at
-stepping A0, so the respin can change the tie rule and add the clip flag with
-metal alone.
+inputs tied. Each cluster holds a NAND2, NOR2, NAND3, NOR3, AND2, OR2, XOR2,
+XNOR2, AOI21, OAI21 and AO22, two inverters, two buffers, a tie-high cell and
+two scan flip-flops. Every point of the standard-cell area lies within 40 um
+of a cluster, and the spares take under 3% of the cell area. The compare stage
+of ``frc_cmp`` keeps a cluster within 20 um for the tie rule. Three clusters on
+``clk_core`` stand between the clip event of the front end and the register
+read data, for the sticky clip flag. The nets that the respin joins are kept
+by synthesis and layout: ``u_vfe.clip``, ``u_vfe.start_take`` (the frame start
+that clears the flag), ``u_cfg.read_data[0]`` and the tie rule's net. The CLIP
+read hold already exists at stepping A0.

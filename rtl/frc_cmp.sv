@@ -15,9 +15,22 @@ module frc_cmp
   output logic [3:0]             best_index
 );
 
-  // A later candidate beats an earlier one on a lower cost at A0, and also on an equal cost at A1
-  function automatic logic beats(logic [17:0] later, logic [17:0] earlier);
-    return TIE_KEEP_LAST ? (later <= earlier) : (later < earlier);
+  // Tie rule
+  // A later candidate beats an earlier one on a lower cost at A0, and also on an equal cost at A1.
+  // The rule is the carry-in of the compare, taken from a tie cell, so that a metal-only change can switch it.
+  logic keep_last;
+
+  frc_tie #(
+    .VALUE (TIE_KEEP_LAST)
+  ) u_keep_last (
+    .value (keep_last)
+  );
+
+  // The carry out of earlier - later - 1 + keep_last is set when later < earlier + keep_last.
+  function automatic logic beats(logic [17:0] later, logic [17:0] earlier, logic tie);
+    logic [18:0] margin;
+    margin = {1'b0, earlier} + {1'b0, ~later} + 19'(tie);
+    return margin[18];
   endfunction
 
   // First step: the best so far against input 0, and input 1 against input 2
@@ -30,10 +43,10 @@ module frc_cmp
   logic [17:0] pend_cost;
   logic [3:0]  pend_index;
 
-  assign take_first = in_valid[0] && (in_first || beats(in_cost[0], best_cost));
+  assign take_first = in_valid[0] && (in_first || beats(in_cost[0], best_cost, keep_last));
 
   if (WIDTH > 2) begin : g_pair
-    assign take_second = in_valid[2] && beats(in_cost[2], in_cost[1]);
+    assign take_second = in_valid[2] && beats(in_cost[2], in_cost[1], keep_last);
   end else begin : g_single
     assign take_second = 1'b0;
   end
@@ -56,7 +69,7 @@ module frc_cmp
   // Second step, in the next cycle: the first step's two winners
   logic take_pend;
 
-  assign take_pend = pend_valid && beats(pend_cost, best_cost);
+  assign take_pend = pend_valid && beats(pend_cost, best_cost, keep_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

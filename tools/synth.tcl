@@ -41,15 +41,17 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_timing_derate -late 1.10 -cell_delay
 set_timing_derate -late 1.10 -net_delay
 
-# Keep the clip event and the register read data for the metal-only respin
+# Keep the clip event, the frame start and the register read data for the metal-only respin
 # Both respin switches are 0 at A0: nothing reads the clip net, and the CLIP arm of the read data is a constant 0.
 # Synthesis would remove the first and merge the second into the reply FIFO's logic, leaving the respin no net to join.
-set_dont_touch [get_nets {u_vfe.clip u_cfg.read_data[0]}]
+# The frame start clears the sticky flag, and would otherwise have to be decoded again from spare gates.
+set_dont_touch [get_nets {u_vfe.clip u_vfe.start_take u_cfg.read_data[0]}]
 
 # Gate clocks with the kit's ICG; its test enable is tied low until the scan step
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
 synthesize -stages $out/stages
+write_register_record $out/registers.txt
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_estimate > $out/estimate.txt

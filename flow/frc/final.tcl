@@ -1,5 +1,8 @@
 # Final layout of frc
 
+# Check the nets that the respin joins
+keep_respin_nets
+
 # Fill the rows, with decoupling cells where they fit
 # Each threshold's implant needs fillers of its own.
 set fillers {}

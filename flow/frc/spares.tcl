@@ -3,7 +3,7 @@
 namespace eval spares {
 
 # Names of this script, kept apart from the stage's own
-foreach name {block db spare_gates spare_flops flop_master tie_master reach compare_reach sample_step cluster_width
+foreach name {block db spare_gates spare_flops spare_high clip_ends flop_master tie_master reach compare_reach sample_step cluster_width
               scan_en clock_nets clock_cache flop_places rows samples row_height x0 y0 x1 y1 tile columns levels
               tile_width tile_height centres domains count sum_x sum_y compare_x compare_y cx cy domain
               compare_distance extra worst x y spare_area cell_area clusters inst row master area
@@ -29,8 +29,15 @@ set spare_gates {
   inv1  INVx1_ASAP7_75t_R
   buf0  BUFx2_ASAP7_75t_R
   buf1  BUFx2_ASAP7_75t_R
+  and2  AND2x2_ASAP7_75t_R
+  or2   OR2x2_ASAP7_75t_R
+  nand3 NAND3x1_ASAP7_75t_R
+  nor3  NOR3x1_ASAP7_75t_R
 }
 set spare_flops {flop0 flop1}
+
+# A tie-high cell in each cluster, so that a respin can turn a tied input to 1
+set spare_high TIEHIx1_ASAP7_75t_R
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_R]
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
@@ -160,7 +167,7 @@ proc tie_low {prefix} {
 
 # Make one cluster around a row point, and give its flops the domain of the flops nearby
 proc make_cluster {name x y {domain ""}} {
-  foreach shared {block db spare_gates spare_flops flop_master tie_master scan_en clock_nets flop_places cluster_width} {
+  foreach shared {block db spare_gates spare_flops spare_high flop_master tie_master scan_en clock_nets flop_places cluster_width} {
     variable $shared
   }
   lassign [nearest_row_point $x $y] x y row_y
@@ -188,6 +195,9 @@ proc make_cluster {name x y {domain ""}} {
     $low setDoNotTouch 1
     lappend placed $gate $tie
   }
+  set high [odb::dbInst_create $block [$db findMaster $spare_high] ${name}_tiehi]
+  $high setDoNotTouch 1
+  lappend placed $high
   lassign [tie_low ${name}_flop] tie low
   lappend placed $tie
   foreach kind $spare_flops {
@@ -271,6 +281,36 @@ puts [format "flow: spare cluster at the compare stage (%d registers) %.1f um fr
 if {$compare_distance > $compare_reach} {
   error "flow: the compare stage has no cluster within $compare_reach um"
 }
+
+# Clusters between the clip event and the register read data, on clk_core
+# A respin builds the sticky clip flag from them: a flop, its set and clear, the CLIP decode and the read join.
+set clip_ends {}
+foreach name {u_vfe.clip {u_cfg.read_data[0]}} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "flow: net $name not found"
+  }
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    error "flow: net $name has no driver"
+  }
+  lassign [$driver getLocation] x y
+  lappend clip_ends [microns $x] [microns $y]
+}
+lassign $clip_ends x0 y0 x1 y1
+foreach share {0.25 0.5 0.75} index {0 1 2} {
+  set x [expr {$x0 + $share * ($x1 - $x0)}]
+  set y [expr {$y0 + $share * ($y1 - $y0)}]
+  lassign [make_cluster spare_clip$index $x $y clk_core] cx cy domain
+  lappend centres $cx $cy
+  dict incr domains $domain
+}
+puts [format "flow: clip clusters between %.1f %.1f and %.1f %.1f um" $x0 $y0 $x1 $y1]
 
 # Cluster in the fabric region on clk_fab, at its flop nearest the centre of all of them
 set count 0

@@ -207,3 +207,31 @@ proc add_rail_straps {net_name layer_name width every margin} {
   }
   puts "flow: $count $layer_name straps of $net_name on every ${every}th rail"
 }
+
+# Check and keep the nets that the metal-only respin joins
+# The tie rule's carry-in must still be driven by its kit tie cell and have loads in the compare.
+proc keep_respin_nets {} {
+  set block [ord::get_db_block]
+  set tie [$block findInst u_rep.u_cmp.u_keep_last.g_low.u_cell]
+  if {$tie eq "NULL"} {
+    error "flow: the tie rule's tie cell u_rep.u_cmp.u_keep_last.g_low.u_cell is missing"
+  }
+  set net [[$tie findITerm L] getNet]
+  if {$net eq "NULL"} {
+    error "flow: the tie rule's tie cell drives no net"
+  }
+  set loads [expr {[llength [$net getITerms]] - 1}]
+  if {$loads < 1} {
+    error "flow: the tie rule's net [$net getName] has no load"
+  }
+  $tie setDoNotTouch 1
+  $net setDoNotTouch 1
+  foreach name {u_vfe.clip u_vfe.start_take {u_cfg.read_data[0]}} {
+    set kept [$block findNet $name]
+    if {$kept eq "NULL"} {
+      error "flow: respin net $name is missing"
+    }
+    $kept setDoNotTouch 1
+  }
+  puts "flow: respin nets kept, the tie rule's net [$net getName] with $loads loads"
+}

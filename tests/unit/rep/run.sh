@@ -14,6 +14,9 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   "$root/rtl/frc_ram_64x28.sv" \
   "$root/rtl/models/fakeram7_64x28.sv" \
   "$root/rtl/frc_sad.sv" \
+  "$root/rtl/frc_tie.sv" \
+  "$root/rtl/models/TIEHIx1_ASAP7_75t_R.sv" \
+  "$root/rtl/models/TIELOx1_ASAP7_75t_R.sv" \
   "$root/rtl/frc_cmp.sv" \
   "$root/rtl/frc_rep.sv" \
   "$root/tests/unit/rep/frc_rep_tb.sv" > "$build/build.log" 2>&1 || {
