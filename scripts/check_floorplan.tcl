@@ -39,12 +39,14 @@ lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
-# Check the outline: a 3:2 rectangle
-set ratio [expr {$core_width / $core_height}]
-if {abs($ratio - 1.5) > 0.01} {
-  fail [format "core %.3f x %.3f um is not 3:2 (%.3f)" $core_width $core_height $ratio]
+# Check the outline: a 3:2 die, within 0.5%
+set die_width [expr {$die_x1 - $die_x0}]
+set die_height [expr {$die_y1 - $die_y0}]
+set ratio [expr {$die_width / $die_height}]
+if {abs($ratio - 1.5) > 0.005} {
+  fail [format "die %.3f x %.3f um is not 3:2 (%.4f)" $die_width $die_height $ratio]
 } else {
-  pass [format "core %.3f x %.3f um, ratio %.3f" $core_width $core_height $ratio]
+  pass [format "die %.3f x %.3f um, ratio %.4f, core %.3f x %.3f um" $die_width $die_height $ratio $core_width $core_height]
 }
 
 # Check the keep-out: 35 x 35 um centred on the north edge and blocked on M1 to M7

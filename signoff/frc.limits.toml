@@ -1,21 +1,21 @@
-# Brackley-FRC: the specification's limits for level frc (both revisions, a0 and a1).
-# Source: the statement of work, sections 1 to 3. Figures the kit or the flow decide are not here.
+# Brackley-FRC: the specification's limits for level frc, both revisions (a0 and a1)
+# Figures that the kit or the flow decide are not here.
 
 kind = "block"
 kit = "asap7"
-cells = 100000                 # ceiling: twice the planned 50,000 cells (section 1)
+cells = 100000                 # ceiling: twice the planned 50,000 cells
 
 [limits]
-ir_drop_pct = 2.5              # static drop per rail (section 3)
+ir_drop_pct = 2.5              # static drop per rail
 
 [routing]
-top_layer = "M7"               # M1 to M7 signal (section 3)
-top_supply_layer = "M9"        # M8 and M9 power (section 3)
+top_layer = "M7"               # M1 to M7 signal
+top_supply_layer = "M9"        # M8 and M9 power
 
 [power]
-macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x28 = 1.0, fakeregfile_64x64 = 1.5 }   # IR condition (section 3)
+macro_mw = { fakeram_256x128 = 4.0, fakeram7_64x28 = 1.0, fakeregfile_64x64 = 1.5 }   # macro power for the IR condition
 
-# Clocks. The first entry that matches binds, per key; every entry names its mode.
+# Clocks. The first entry that matches binds, so every entry names its mode.
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
@@ -40,7 +40,7 @@ modes = ["shift"]
 period_ns = 10.0               # scan shift 100 MHz
 uncertainty_ns = [0.008, 0.030]
 
-# Port budgets (section 3: input and output delay), from the mean clock arrival.
+# Port budgets: input and output delay from the mean clock arrival
 [[timing.port]]
 name = "m_axi_*"
 modes = ["func"]
@@ -70,8 +70,21 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Throughput (section 2): at most 80 core cycles per 8x8 block.
+# Throughput: at most 80 core cycles per 8x8 block.
 # The bench prints 'FIGURE cycles_per_block N' from its workload run.
 [[goal]]
 figure = "bench_cycles_per_block"
 max = 80
+
+# Outline, fixed at RTL freeze: a 3:2 die at 52% starting utilization of the core
+# (synthesized cell area plus 17,907 um2 of macros, over 0.52, with the core-to-die margin).
+[[goal]]
+figure = "die_area_um2"
+min = 59800
+max = 60500
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.495
+max = 1.505

@@ -4,7 +4,17 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 
-# Size the core from the netlist: 52% of cells and macros, 3:2 wide
+# Outline, fixed at RTL freeze
+# The die is 3:2. The core lies 2.16 um inside it on every side, which keeps the pins clear of the rows'
+# end caps, and holds the synthesized cells (12,387 um2) and the macros (17,907 um2) at 52.0%.
+# The core is 5,492 sites by 727 rows (296.568 x 196.290 um), the die 300.888 x 200.610 um.
+set core_width [expr {5492 * $site_width}]
+set core_height [expr {727 * $row_height}]
+set margin 2.16
+set die_width [expr {$core_width + 2 * $margin}]
+set die_height [expr {$core_height + 2 * $margin}]
+
+# Report the starting utilization of this netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -16,16 +26,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * 1.5) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / 1.5 / $row_height) * $row_height}]
-puts [format "flow: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um" $cell_area $macro_area $core_width $core_height]
+puts [format "flow: die %.3f x %.3f um, core %.3f x %.3f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# A margin of 2.16 um between core and die keeps the pins clear of the rows' end caps.
-set margin 2.16
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
@@ -84,7 +88,11 @@ if {$chroma_place eq "south" && $west_x < $pair_width && $row_y - $band_height <
 place_pair [lindex $chroma 0] [lindex $chroma 1] 0 $chroma_y
 place_pair [lindex $chroma 2] [lindex $chroma 3] [expr {$core_width - $pair_width}] $chroma_y
 
-# FIFO macros on the south edge, below the AXI and vector pins
+# FIFO macros in the south, above the AXI and vector pins
+# The FIFOs and vector rows draw the most current per um2 and lie south of the lowest VSS feed row
+# (die y = 50 um). Placed on the core's edge, they dropped 4.2% on VSS at the sign-off's power, with the
+# current climbing 35 to 48 um of M9. They now straddle that row, with logic and their pins' nets below them.
+set fifo_y 24.0
 set axi_x0 [expr {0.20 * $core_width}]
 set axi_x1 [expr {0.42 * $core_width}]
 set vec_x0 [expr {0.42 * $core_width}]
@@ -95,17 +103,17 @@ set fifo_r1 [find_macro u_fifo_r1]
 set fifo_v [find_macro u_fifo_v]
 set fifo_width [macro_width $fifo_r0]
 set fifo_x [expr {($axi_x0 + $axi_x1) / 2 - $fifo_width - $fifo_gap / 2}]
-put_macro $fifo_r0 $fifo_x 0 R0
-put_macro $fifo_r1 [expr {$fifo_x + $fifo_width + $fifo_gap}] 0 R0
-put_macro $fifo_v [expr {($vec_x0 + $vec_x1 - $fifo_width) / 2}] 0 R0
+put_macro $fifo_r0 $fifo_x $fifo_y R0
+put_macro $fifo_r1 [expr {$fifo_x + $fifo_width + $fifo_gap}] $fifo_y R0
+put_macro $fifo_v [expr {($vec_x0 + $vec_x1 - $fifo_width) / 2}] $fifo_y R0
 
-# Vector-row macros centre-south, in a column of two pairs
+# Vector-row macros centre-south, in a column of two pairs astride the lowest VSS feed row
 set vrows [lmap name {u_vrow0 u_vrow1 u_vrow2 u_vrow3} { find_macro $name }]
 set vrow_width [macro_width [lindex $vrows 0]]
 set vrow_height [macro_height [lindex $vrows 0]]
 set vrow_gap 4.0
 set vrow_x [expr {0.55 * $core_width}]
-set vrow_y 8.1
+set vrow_y 36.0
 foreach inst $vrows index {0 1 2 3} {
   set column [expr {$index % 2}]
   set level [expr {$index / 2}]
@@ -144,3 +152,6 @@ place_pins -hor_layers M4 -ver_layers M5
 
 # Swap every flop for its scan twin
 source $block_dir/scan_swap.tcl
+
+# Keep the nets that the respin joins
+keep_respin_nets
