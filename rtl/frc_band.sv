@@ -150,6 +150,18 @@ module frc_band
     replay_t         replay;
   } place_t;
 
+  // Rebuild the address bits that the words of a place share
+  // Both columns of a row share the top bit (slot bit 3), and the base and next rows of a column the low bit
+  // (half-word bit 0). Registers of a place keep each shared bit once, so no two of them are equal from reset on.
+  function automatic place_t shared(place_t place);
+    shared = place;
+    shared.addr_base[1][7] = place.addr_base[0][7];
+    shared.addr_next[1][7] = place.addr_next[0][7];
+    for (int q = 0; q < 2; q++) begin
+      shared.addr_next[q][0] = place.addr_base[q][0];
+    end
+  endfunction
+
   // Register compensator requests before the decode
   logic      mc_in_valid;
   band_req_t mc_in_req;
@@ -422,8 +434,13 @@ module frc_band
   place_t luma_place [2];
   logic   luma_read;
 
-  assign luma_read  = luma_busy;
-  assign luma_place = rep_issue ? rep_issue_place : mc_held_place;
+  assign luma_read = luma_busy;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      luma_place[f] = shared(rep_issue ? rep_issue_place[f] : mc_held_place[f]);
+    end
+  end
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin
@@ -451,8 +468,13 @@ module frc_band
   place_t chroma_read_place [2];
   logic   chroma_row;
 
-  assign chroma_read_place = chroma_second ? chroma_place : mc_held_place;
-  assign chroma_row        = chroma_second;
+  assign chroma_row = chroma_second;
+
+  always_comb begin
+    for (int f = 0; f < 2; f++) begin
+      chroma_read_place[f] = shared(chroma_second ? chroma_place[f] : mc_held_place[f]);
+    end
+  end
 
   always_comb begin
     for (int f = 0; f < 2; f++) begin

@@ -34,11 +34,6 @@ what = "unread_input"
 names = ["m_axi_rlast"]
 reason = "the master counts the beats of each burst itself, so RLAST carries nothing it needs"
 
-# Registers that synthesis joins
-[[retimed]]
-registers = ["u_band.*"]
-reason = "synthesis joins band registers that are equal from reset on (a bit of the replay select and of the located repair request), which the register pairing cannot follow; the equivalence prover shows the final netlist equal to the RTL (make equivalence EQ_STAGE=final)"
-
 # Modes
 [[mode]]
 name = "func"
