@@ -1,6 +1,7 @@
 # Brackley-FRC reference model
 
 import argparse
+import collections
 import sys
 
 # Vector stream word types
@@ -58,9 +59,17 @@ STRIPE_BLOCKS = 32
 REACH_X = 128
 REACH_Y = 48
 
-# Steppings
-STEPPING_A0 = 0
-STEPPING_A1 = 1
+# Respin switches of stepping A1, each of which can ship alone
+Stepping = collections.namedtuple("Stepping", ["tie_keep_last", "clip_flag"])
+
+STEPPING_A0 = Stepping(False, False)
+STEPPING_A1 = Stepping(True, True)
+VARIANTS = {
+    "a0": STEPPING_A0,
+    "tie": Stepping(True, False),
+    "clip": Stepping(False, True),
+    "both": STEPPING_A1,
+}
 
 # Full care mask of a reply
 REPLY_CARE = (1 << 40) - 1
@@ -341,9 +350,9 @@ class Frame:
                              - luma_sample(self.p1.luma, x, y, d1))
         return total
 
-    # Equal costs keep the first scored at A0 and the last scored at A1
+    # Equal costs keep the first scored, or the last scored under TIE_KEEP_LAST
     def wins(self, cost, best_cost):
-        if self.stepping == STEPPING_A1:
+        if self.stepping.tie_keep_last:
             return cost <= best_cost
         return cost < best_cost
 
@@ -506,7 +515,7 @@ class Model:
                 care &= ~STATUS_AXI_IDLE
         elif address == REG_CLIP:
             clip = self.frame is not None and self.frame.clip
-            data = int(clip and self.stepping == STEPPING_A1)
+            data = int(clip and self.stepping.clip_flag)
         elif address in SHADOW_MASKS:
             data = self.shadow[address]
         else:
@@ -557,12 +566,16 @@ def read_memory(path):
 def main():
     parser = argparse.ArgumentParser(description="Run the reference model on a case folder")
     parser.add_argument("case", help="folder with mem.hex and vec.hex")
-    parser.add_argument("--stepping", choices=["a0", "a1"], default="a0")
+    parser.add_argument("--stepping", choices=["a0", "a1"], default="a0",
+                        help="a1 sets both respin switches")
+    parser.add_argument("--tie-keep-last", action="store_true")
+    parser.add_argument("--clip-flag", action="store_true")
     args = parser.parse_args()
 
     memory = read_memory(args.case + "/mem.hex")
     words = read_hex(args.case + "/vec.hex")
-    stepping = STEPPING_A1 if args.stepping == "a1" else STEPPING_A0
+    stepping = Stepping(args.tie_keep_last or args.stepping == "a1",
+                        args.clip_flag or args.stepping == "a1")
     model = Model(memory, stepping)
     pixels, replies = model.run(words)
     for word in pixels:

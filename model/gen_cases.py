@@ -243,14 +243,13 @@ class Case:
         folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
 
-        # Run the model at both steppings
+        # Run the model at A0 and at each variant of the respin switches
         results = {}
-        for stepping in (fm.STEPPING_A0, fm.STEPPING_A1):
+        for variant, stepping in fm.VARIANTS.items():
             model = fm.Model(self.memory, stepping)
             pixels, replies = model.run(self.words)
-            results[stepping] = (model, pixels, replies)
-        model, pixels, replies = results[fm.STEPPING_A0]
-        _, pixels_a1, replies_a1 = results[fm.STEPPING_A1]
+            results[variant] = (model, pixels, replies)
+        model, pixels, replies = results["a0"]
 
         # Write the files
         write_lines(folder, "mem.hex", memory_lines(self.memory))
@@ -259,15 +258,18 @@ class Case:
         write_lines(folder, "reply.hex", reply_lines(replies))
         count = (len(self.words) << 64) | (len(pixels) << 32) | len(replies)
         write_lines(folder, "count.hex", ["%024x" % count])
-        for stale in ("pix.a1.hex", "reply.a1.hex"):
-            path = os.path.join(folder, stale)
-            if os.path.exists(path):
-                os.remove(path)
-        if pixels_a1 != pixels:
-            write_lines(folder, "pix.a1.hex", ["%032x" % word for word in pixels_a1])
-        if replies_a1 != replies:
-            write_lines(folder, "reply.a1.hex", reply_lines(replies_a1))
-        return summarize(self.name, model, pixels, replies, pixels_a1, replies_a1, self.words)
+
+        # Write a variant's expected words only where they differ from A0
+        for stale in os.listdir(folder):
+            if stale.count(".") == 2 and stale.split(".")[0] in ("pix", "reply"):
+                os.remove(os.path.join(folder, stale))
+        for variant, (_, variant_pixels, variant_replies) in results.items():
+            if variant_pixels != pixels:
+                write_lines(folder, "pix.%s.hex" % variant,
+                            ["%032x" % word for word in variant_pixels])
+            if variant_replies != replies:
+                write_lines(folder, "reply.%s.hex" % variant, reply_lines(variant_replies))
+        return summarize(self.name, results, self.words)
 
 
 def write_lines(folder, name, lines):
@@ -292,7 +294,8 @@ def reply_lines(replies):
     return ["%010x%010x" % (value, care) for value, care in replies]
 
 
-def summarize(name, model, pixels, replies, pixels_a1, replies_a1, words):
+def summarize(name, results, words):
+    model, pixels, replies = results["a0"]
     blocks = 0
     clipped = 0
     at_limit = 0
@@ -316,7 +319,12 @@ def summarize(name, model, pixels, replies, pixels_a1, replies_a1, words):
             lvl, w = frame.weights[(bx, by)]
             levels[lvl] += 1
             occluded += int(lvl >= s.occ_level)
-    differing = sum(1 for a, b in zip(pixels, pixels_a1) if a != b)
+    changes = []
+    for variant in ("tie", "clip", "both"):
+        _, variant_pixels, variant_replies = results[variant]
+        differing = sum(1 for a, b in zip(pixels, variant_pixels) if a != b)
+        changed_replies = sum(1 for a, b in zip(replies, variant_replies) if a != b)
+        changes.append("%s %d words, %d replies" % (variant, differing, changed_replies))
     lines = ["  %d vector-stream words, %d frames, %d blocks, %d pixel words, %d replies"
              % (len(words), len(model.frames), blocks, len(pixels), len(replies)),
              "  winners by candidate D U UR L B Z R1 R2 R3: %s" % " ".join(map(str, winners)),
@@ -324,8 +332,7 @@ def summarize(name, model, pixels, replies, pixels_a1, replies_a1, words):
              "  blocks at the limit: %d, frames with a clipped vector: %d" % (at_limit, clipped),
              "  mismatch levels 0 to 8: %s, occluded blocks: %d"
              % (" ".join(map(str, levels)), occluded),
-             "  pixel words that differ at A1: %d, replies differ at A1: %s"
-             % (differing, "yes" if replies != replies_a1 else "no")]
+             "  differing from A0: %s" % "; ".join(changes)]
     return "\n".join(lines)
 
 
@@ -611,6 +618,65 @@ def case_band():
     return case
 
 
+def case_clip():
+    case = Case("clip", 808)
+    width, height, stride = 64, 32, 160
+    scene = standard_scene(88, (8, -3), [((20, 8, 16, 12), (-14, 6), (620, 460, 580))])
+    p0 = case.place(scene.picture(width, height, 0), 0x0A000, 0x0B470, stride)
+    p1 = case.place(scene.picture(width, height, 1), 0x0C000, 0x0D6A0, stride)
+    last = (width // 8 - 1, height // 8 - 1)
+
+    # Read the flag after reset, before any frame
+    case.read(fm.REG_CLIP)
+
+    # First frame: a clip in the second vector
+    limit_x, limit_y = fm.limits(96)
+    case.settings(width, height, 96, 3, 0x0636, p0, p1, stride)
+    case.words.append(frame_start_word())
+    words = case.vectors(scene, 0, width, height, 96, [1, 2], 2, outliers=0.05,
+                         overrides={(1, 0): (2 * (limit_x + 3), -10, 2, 0)})
+    case.words.append(words[0])
+    case.read(fm.REG_CLIP)
+    case.words.append(words[1])
+    case.read(fm.REG_CLIP)
+    case.read(fm.REG_ID)
+    case.words += words[2:]
+    case.read(fm.REG_CLIP)
+
+    # Second frame: vectors at the limits but none beyond, so the flag reads 0 after a clipped frame
+    limit_x, limit_y = fm.limits(160)
+    case.write(fm.REG_PHASE, 160)
+    case.words.append(frame_start_word())
+    case.read(fm.REG_CLIP)
+    words = case.vectors(scene, 0, width, height, 160, [1], 2,
+                         overrides={(0, 0): (-limit_x, limit_y, 1, 0),
+                                    (2, 1): (3 * limit_x, -3 * limit_y, 3, 0),
+                                    (5, 2): (9000, -9000, 1, 1)})
+    case.words += words[:12]
+    case.read(fm.REG_CLIP)
+    case.words += words[12:]
+    case.read(fm.REG_CLIP)
+
+    # Third frame: a clip in the last vector only, read right before the next frame start
+    limit_x, limit_y = fm.limits(200)
+    case.settings(width, height, 200, 5, 0x0527, p0, p1, stride)
+    case.words.append(frame_start_word())
+    words = case.vectors(scene, 0, width, height, 200, [1, 3], 2, intra=0.05,
+                         overrides={last: (4, -(limit_y + 1), 1, 0)})
+    case.words += words[:-1]
+    case.read(fm.REG_CLIP)
+    case.words.append(words[-1])
+    case.read(fm.REG_CLIP)
+
+    # Fourth frame: no clip, read at its start and after its last vector
+    case.words.append(frame_start_word())
+    case.read(fm.REG_CLIP)
+    case.read(fm.REG_STATUS)
+    case.words += case.vectors(scene, 0, width, height, 200, [2], 2, outliers=0.1)
+    case.read(fm.REG_CLIP)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "phases": case_phases,
@@ -619,6 +685,7 @@ CASES = {
     "tie": case_tie,
     "narrow": case_narrow,
     "band": case_band,
+    "clip": case_clip,
 }
 
 

@@ -204,12 +204,16 @@ class Stream(unittest.TestCase):
         words = settings_words(16, 16, 128, 0, 0x090C, 48) + [FRAME_START]
         words += [vector(8, 4), vector(-8, 4), vector(4, -4), vector(-4, -4)]
         values = [(300, 200, 400), (340, 200, 400)]
-        model_a0, pixels_a0, _ = self.run_model(words, fm.STEPPING_A0, values)
-        model_a1, pixels_a1, _ = self.run_model(words, fm.STEPPING_A1, values)
-        self.assertEqual(model_a0.frames[0].repaired[(0, 0)], (8, 4))
-        self.assertEqual(model_a1.frames[0].repaired[(0, 0)], (0, 1))
-        self.assertEqual(model_a1.frames[0].repaired[(1, 0)], (0, -1))
-        self.assertNotEqual(pixels_a0, pixels_a1)
+        runs = {name: self.run_model(words, stepping, values)
+                for name, stepping in fm.VARIANTS.items()}
+        self.assertEqual(runs["a0"][0].frames[0].repaired[(0, 0)], (8, 4))
+        self.assertEqual(runs["tie"][0].frames[0].repaired[(0, 0)], (0, 1))
+        self.assertEqual(runs["tie"][0].frames[0].repaired[(1, 0)], (0, -1))
+        self.assertNotEqual(runs["a0"][1], runs["tie"][1])
+
+        # The clip switch leaves the pixels alone
+        self.assertEqual(runs["clip"][1], runs["a0"][1])
+        self.assertEqual(runs["both"][1], runs["tie"][1])
 
     def test_registers(self):
         words = [read(fm.REG_ID), write(fm.REG_ID, 5), read(fm.REG_ID),
@@ -237,12 +241,27 @@ class Stream(unittest.TestCase):
         words += [FRAME_START, vector(171, 0), FRAME_START, read(fm.REG_STATUS),
                   vector(0, 0), vector(0, 0), vector(0, 0), read(fm.REG_CLIP),
                   vector(0, 0), read(fm.REG_CLIP), FRAME_START, read(fm.REG_CLIP)]
-        _, pixels_a0, replies_a0 = self.run_model(words, fm.STEPPING_A0)
-        _, pixels_a1, replies_a1 = self.run_model(words, fm.STEPPING_A1)
+        runs = {name: self.run_model(words, stepping)
+                for name, stepping in fm.VARIANTS.items()}
+        _, pixels_a0, replies_a0 = runs["a0"]
         self.assertEqual(replies_a0[0][0], (0x02 << 32) | 4)
         self.assertEqual([value & 1 for value, _ in replies_a0[1:]], [0, 0, 0])
-        self.assertEqual([value & 1 for value, _ in replies_a1[1:]], [1, 1, 0])
         self.assertEqual(len(pixels_a0), 33)
+        for name, expected in (("tie", [0, 0, 0]), ("clip", [1, 1, 0]), ("both", [1, 1, 0])):
+            _, pixels, replies = runs[name]
+            self.assertEqual([value & 1 for value, _ in replies[1:]], expected, name)
+            self.assertEqual(pixels, pixels_a0, name)
+
+    def test_clip_in_last_vector(self):
+        words = settings_words(16, 16, 128, 0, 0x0900, 48)
+        words += [read(fm.REG_CLIP), FRAME_START, vector(0, 0), vector(4, 4), vector(-4, 0),
+                  read(fm.REG_CLIP), vector(0, -97), read(fm.REG_CLIP), FRAME_START,
+                  read(fm.REG_CLIP), vector(256, 96), vector(-256, -96), vector(0, 0),
+                  vector(0, 0), read(fm.REG_CLIP)]
+        _, _, replies = self.run_model(words, fm.VARIANTS["clip"])
+        self.assertEqual([value & 1 for value, _ in replies], [0, 0, 1, 0, 0])
+        _, _, replies = self.run_model(words, fm.STEPPING_A0)
+        self.assertEqual([value & 1 for value, _ in replies], [0, 0, 0, 0, 0])
 
 
 if __name__ == "__main__":

@@ -49,6 +49,9 @@ module frc_tb;
   string case_name;
   string cases_folder;
   int    stepping_a1;
+  int    tie_keep_last;
+  int    clip_flag;
+  string variant;
   int    seed;
   int    watchdog_ns;
   int    timeout_us;
@@ -318,7 +321,7 @@ module frc_tb;
 
     folder = {cases_folder, "/", name};
     u_axi.load({folder, "/mem.hex"});
-    u_pix.load(folder, stepping_a1 != 0);
+    u_pix.load(folder, variant);
 
     case_words.delete();
     count = read_hex({folder, "/vec.hex"}, values, addresses);
@@ -735,8 +738,26 @@ module frc_tb;
     if (!$value$plusargs("cases=%s", cases_folder)) begin
       cases_folder = "tests/cases";
     end
+
+    // Respin switches, which must match the package of the design under test
+    // +stepping=1 sets both.
     if (!$value$plusargs("stepping=%d", stepping_a1)) begin
       stepping_a1 = 0;
+    end
+    if (!$value$plusargs("tie_keep_last=%d", tie_keep_last)) begin
+      tie_keep_last = stepping_a1;
+    end
+    if (!$value$plusargs("clip_flag=%d", clip_flag)) begin
+      clip_flag = stepping_a1;
+    end
+    if (tie_keep_last != 0 && clip_flag != 0) begin
+      variant = "both";
+    end else if (tie_keep_last != 0) begin
+      variant = "tie";
+    end else if (clip_flag != 0) begin
+      variant = "clip";
+    end else begin
+      variant = "a0";
     end
     if (!$value$plusargs("watchdog_ns=%d", watchdog_ns)) begin
       watchdog_ns = 40000;
@@ -751,8 +772,8 @@ module frc_tb;
         default:  case_name = "workload";
       endcase
     end
-    $display("bench: test %s, case %s, stepping %s, core period %0.5f ns",
-             test_name, case_name, stepping_a1 != 0 ? "A1" : "A0", period_ns);
+    $display("bench: test %s, case %s, tie_keep_last %0d, clip_flag %0d, core period %0.5f ns",
+             test_name, case_name, tie_keep_last != 0, clip_flag != 0, period_ns);
 
     repeat (6) begin
       @(negedge clk_fab);

@@ -77,7 +77,8 @@ module frc_tb_pix_check
   endtask
 
   // Load the expected words of a case
-  task automatic load(input string folder, input bit stepping_a1);
+  // A variant of the respin switches has its own pix or reply file where its words differ from A0.
+  task automatic load(input string folder, input string variant);
     logic [127:0]    values [$];
     logic [127:0]    counts [$];
     longint unsigned addresses [$];
@@ -87,12 +88,12 @@ module frc_tb_pix_check
 
     clear();
     pix_path = {folder, "/pix.hex"};
-    if (stepping_a1 && file_exists({folder, "/pix.a1.hex"})) begin
-      pix_path = {folder, "/pix.a1.hex"};
+    if (variant != "a0" && file_exists({folder, "/pix.", variant, ".hex"})) begin
+      pix_path = {folder, "/pix.", variant, ".hex"};
     end
     reply_path = {folder, "/reply.hex"};
-    if (stepping_a1 && file_exists({folder, "/reply.a1.hex"})) begin
-      reply_path = {folder, "/reply.a1.hex"};
+    if (variant != "a0" && file_exists({folder, "/reply.", variant, ".hex"})) begin
+      reply_path = {folder, "/reply.", variant, ".hex"};
     end
 
     count = read_hex(pix_path, expected_words, addresses);

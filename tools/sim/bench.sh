@@ -9,21 +9,25 @@ build=${BENCH_BUILD:-build/bench}
 out=$build/verilator
 mkdir -p "$out"
 
+# Design file, design.json unless BENCH_DESIGN names another (design-a1.json for stepping A1)
+BENCH_DESIGN=${BENCH_DESIGN:-design.json}
+export BENCH_DESIGN
+
 # Runs whose plusargs match the first argument, else all
 pattern=${1:-.}
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, os; print(json.load(open(os.environ["BENCH_DESIGN"]))["clocks"][0]["period_ns"])')
 
 # Collect the sources
 python3 -c '
-import json
-d = json.load(open("design.json"))
+import json, os
+d = json.load(open(os.environ["BENCH_DESIGN"]))
 for f in d["files"]:
     print(f)
 ' > "$build/rtl.f"
 ls rtl/models/*.sv >> "$build/rtl.f"
 python3 -c '
-import json
-d = json.load(open("design.json"))
+import json, os
+d = json.load(open(os.environ["BENCH_DESIGN"]))
 for f in d["bench"]["files"]:
     print(f)
 ' >> "$build/rtl.f"
@@ -36,18 +40,28 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   exit 1
 }
 
-# Run
+# Run, keeping each run's log
 python3 -c '
-import json
-for p in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, os
+for p in json.load(open(os.environ["BENCH_DESIGN"]))["bench"]["plusargs"]:
     print(p)
-' | grep -E -- "$pattern" | while read -r args; do
+' | grep -E -- "$pattern" > "$build/runs.txt" || true
+failed=0
+number=0
+while read -r args; do
+  number=$((number + 1))
+  log=$out/run$number.log
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$out/Vfrc_tb" $args +period_ns="$period" > "$out/run.log" 2>&1 || true
+  "$out/Vfrc_tb" $args +period_ns="$period" > "$log" 2>&1 || true
   end=$(date +%s.%N)
-  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/run.log" | tail -1)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
   [ -n "$verdict" ] || verdict="no verdict"
-  printf '%-40s %-24s %6.2f s\n' "$args" "$verdict" "$(echo "$end - $start" | bc)"
-  grep -E "^(ERROR|FIGURE|%Error)" "$out/run.log" | head -5 | sed 's/^/    /'
-done
+  if [ "$verdict" != "BENCH PASS" ] || grep -q -E "^(BENCH FAIL|%Error)" "$log"; then
+    failed=$((failed + 1))
+  fi
+  printf '%-56s %-24s %6.2f s\n' "$args" "$verdict" "$(echo "$end - $start" | bc)"
+  grep -E "^(ERROR|FIGURE|%Error)" "$log" | head -5 | sed 's/^/    /'
+done < "$build/runs.txt"
+echo "bench: $number runs, $failed failed"
+[ "$number" -gt 0 ] && [ "$failed" -eq 0 ]
