@@ -33,6 +33,10 @@ all: place timing ir check slvt equivalence final clocks picture
 
 include tools/flow.mk
 -include tools/route.mk
+-include tools/checks.mk
+-include tools/a1.mk
+-include tools/xor.mk
+-include tools/views.mk
 
 $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 	@mkdir -p $(@D)

@@ -8,13 +8,13 @@ around it when you place it in the SoC.
 Clocks and reset
 ----------------
 
-===========  ===========  ===================================================
-Port         Frequency    Notes
-===========  ===========  ===================================================
-``clk_core`` 1.188 GHz    the 4K120 pixel clock, also used by the pixel stream
-``clk_fab``  1.0 GHz      the fabric clock of the AXI port and the vector stream
-``rst_n``    async        also the ARESETn of the interconnect port
-===========  ===========  ===================================================
+============  ===========  ======================================================
+Port          Frequency    Notes
+============  ===========  ======================================================
+``clk_core``  1.188 GHz    the 4K120 pixel clock, also used by the pixel stream
+``clk_fab``   1.0 GHz      the fabric clock of the AXI port and the vector stream
+``rst_n``     async        also the ARESETn of the interconnect port
+============  ===========  ======================================================
 
 The two clocks must be treated as asynchronous. The block synchronizes
 ``rst_n`` into each domain itself, so drive it from the SoC reset controller
@@ -86,6 +86,142 @@ monitor. M8 and M9 straps cross it.
 
 The block uses M1 to M7 for signals and M8 (horizontal) and M9 (vertical) for
 its power grid. Feed the grid from the SoC's M9 at a pitch of 50 um or finer,
-as the block's static IR drop of at most 2.5% per rail was computed with
-16 x 16 um sources on that pitch. The SoC's own drop adds to the block's, so
+as the block's static IR figures assume 16 x 16 um sources on that pitch
+(see Power feed below). The SoC's own drop adds to the block's, so
 its budget must leave room for it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of revision A0 from its final database,
+``build/frc/final/``, into ``build/frc/views/``. ``make views-a1`` runs the
+same rules on the database of the A1 respin, ``build/a1/both/final/``, and
+writes into ``build/a1/both/views/``. Each target builds its database first
+if it is missing or out of date. The views are built, not kept in the
+repository. On the layout of run ``full-3`` the A0 views took about 110 s
+with two threads.
+
+=================  ===========================================================
+File               Contents
+=================  ===========================================================
+``frc.gds``        copy of the final layout, in which the SRAM macros are
+                   empty cells, since the kit has no layout of them
+``frc.lef``        abstract of the block: its pins, and obstructions over the
+                   die on M1 to M9 and the implant layers, open at the keep-out
+``frc.v``          copy of the final netlist
+``frc.spef``       parasitics of every signal net of the routed layout
+``frc_func.sdc``   functional constraints as the layout was timed
+``frc_shift.sdc``  scan shift constraints as the layout was timed
+``frc_SS.lib``     the block as one Liberty cell in functional mode, at SS,
+                   and likewise ``frc_TT.lib`` and ``frc_FF.lib``
+``manifest.txt``   each file with its size and SHA-256, the database, the
+                   commit, the tool versions, the libraries of each corner and
+                   the slack that each Liberty session measured
+=================  ===========================================================
+
+The router writes the views (``flow/frc/views.tcl`` for the abstract and the
+SPEF, ``flow/frc/views_timing.tcl`` for the rest). The routed wires are
+extracted once with the kit's rules, and every timing session reads that
+SPEF. The kit has one set of extraction rules, so one SPEF serves all
+corners.
+
+======  ==============  =======================================================
+Corner  Supply, temp.   Libraries
+======  ==============  =======================================================
+SS      0.63 V, 100 C   the kit's SS cell libraries in RVT, LVT and SLVT
+TT      0.70 V, 25 C    the kit's TT cell libraries in RVT, LVT and SLVT
+FF      0.77 V, 0 C     the kit's FF cell libraries in RVT, LVT and SLVT
+======  ==============  =======================================================
+
+The SRAM macros have a typical view only, which all three corners read and
+the constraints derate by 10% either way.
+
+Timing views
+~~~~~~~~~~~~
+
+The two SDC files are the mode constraints of ``constraints/``, read after
+the clock tree with propagated clocks in a session at SS, and written back as
+the timer holds them. Each port delay therefore names its reference pin, the
+register clock pin nearest the mean clock arrival at SS, and its value is the
+budget of the table under Interface timing. ``frc_shift.sdc`` keeps the
+functional ports' budgets against the scan clock. The SDC files name the
+block's own pins, so use them to time the block from ``frc.v`` and
+``frc.spef``.
+
+Each Liberty view is written in a session that loads only its own corner,
+because a session with several corners can give the fast view the slow
+corner's clock-to-output. The session reads the functional constraints
+without their ``set_driving_cell`` line, which make removes at build time.
+Otherwise the model writer would count the clock port's driver into every
+arc, and the block's hold would look better at your level than it is.
+
+The model writer leaves out exceptions that name their end points, so two
+kinds of arc in the Liberty views stand for no requirement of the block:
+
+- ``rst_n`` has setup and hold arcs against both clocks. The pin is
+  asynchronous, and the block bounds it to its synchronizers itself, so
+  exempt it from these arcs in your constraints.
+- ``scan_in`` has setup arcs and ``scan_out`` clock-to-output arcs. In
+  functional mode the scan inputs are held and the outputs are not sampled.
+  Time the scan ports in shift mode with ``frc_shift.sdc``.
+
+Layout views
+~~~~~~~~~~~~
+
+The abstract's outline is the die, 299.916 x 201.420 um. It has 257 signal
+pins on the south edge (M5), 130 on the east edge and 37 on the west edge
+(M4). The keep-out for the SoC's monitor spans 132.462 to 167.462 um in x and
+166.420 to 201.420 um in y. It is open on M1 to M7 and the implant layers, so
+that you can place and wire the monitor there, and blocked on M8 and M9,
+whose straps cross it. The LEF states the keep-out in a comment above the
+macro.
+
+``make views`` compares the abstract with the final DEF
+(``scripts/check_lef_pins.tcl``) and stops on any difference: every pin must
+have the same direction, use and shapes in both, every signal pin must touch
+its own edge (``scan_*`` west, ``m_axi_*``, ``vec_*``, the clocks and
+``rst_n`` south, ``pix_*`` east), the supply pins must lie on M9, and the
+keep-out must be open on every layer that the layout blocks there.
+
+Power feed
+~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to
+south. The static IR figures assume that each rail is fed through
+16 x 16 um pads of M9 at a 50 um pitch. A ``VDD`` pad is centred on the
+``VDD`` strap nearest to (25 + 50 i, 25 + 50 j) um and a ``VSS`` pad on the
+``VSS`` strap nearest to (50 + 50 i, 50 + 50 j) um, in die coordinates. The
+sign-off takes each pad as five points, one on each strap under it
+(``[power]`` in ``signoff/frc.toml``).
+
+====================================================  =======  =======  ==========
+Static drop                                           ``VDD``  ``VSS``  Run
+====================================================  =======  =======  ==========
+At the specification's macro power (estimate)         0.89%    1.41%    ``full-3``
+By the sign-off command                               2.60%    4.18%    ``so_2``
+====================================================  =======  =======  ==========
+
+The sign-off command adds the specification's macro power to the macros'
+Liberty power, so its figure is above the 2.5% limit and stands open.
+
+Scan
+~~~~
+
+Every flip-flop is on one of 18 chains. Each chain stays within one clock
+domain, so no chain needs a lock-up latch.
+
+======  ============  ===================  ====================
+Chains  Clock         Scan input           Scan output
+======  ============  ===================  ====================
+0..15   ``clk_core``  ``scan_in[0..15]``   ``scan_out[0..15]``
+16, 17  ``clk_fab``   ``scan_in[16, 17]``  ``scan_out[16, 17]``
+======  ============  ===================  ====================
+
+``doc/test.rst`` gives each chain's length and whether it inverts.
+
+Spare cells
+~~~~~~~~~~~
+
+The A1 respin makes its two changes with spare cells of the A0 layout.
+``make a1-spares`` writes ``build/a1/both/spares.rpt``, which lists the spare
+cells that A1 left unused, and so what a later metal-only change can take.
