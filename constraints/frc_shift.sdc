@@ -27,6 +27,8 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 set_load 20 [get_ports vec_ready]
+# The pixel outputs take the 10 fF of every output in both modes, above the 5 fF of the adjacent post-processor.
+# The limits hold shift mode to at least 10 fF, and both modes load each port alike.
 
 source /opt/signoff/sdc.tcl
 
@@ -67,23 +69,34 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {pix_valid pix_data*}]
 
 # Crossings between clk_core and clk_fab
 # The chains stay within one clock, but functional crossings still switch while shifting.
-# Every crossing is bounded to one period of its destination clock, and has no hold check.
-set sync_inputs [get_pins *u_sync*.stage1*/D]
 
-# Synchronizers into clk_core: single bits and gray pointers, each met by its own two-flop stage.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fab] -to $sync_inputs
-# Its first flop may take the change a cycle early or late, so it has no hold check.
-set_false_path -hold -from [get_clocks clk_fab] -to $sync_inputs
+# Gray pointers of the three FIFOs, both ways
+set gray_inputs [get_pins *g_sync*.u_sync.stage1*/D]
+# The pointers keep their functional bound of 841.75 ps, so that both modes hold these wires to the same limit.
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_core] -to $gray_inputs
+# The first flop of the synchronizer takes the pointer a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_core] -to $gray_inputs
+# The pointers into clk_core keep the same functional bound of 841.75 ps.
+set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_fab] -to $gray_inputs
+# The first flop of the synchronizer takes the pointer a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_fab] -to $gray_inputs
 
-# Synchronizers into clk_fab: single bits and gray pointers, each met by its own two-flop stage.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
-# Its first flop may take the change a cycle early or late, so it has no hold check.
-set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
+# Single-bit levels and handshakes
+set bit_inputs [get_pins *u_sync_*.stage1*/D]
+# A bit into clk_core is bounded to one period of the scan clock, so it reaches the first flop within one sample.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fab] -to $bit_inputs
+# The first flop takes the change a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_fab] -to $bit_inputs
+# A bit into clk_fab is bounded to one period of the scan clock, so it reaches the first flop within one sample.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $bit_inputs
+# The first flop takes the change a cycle early or late, so it has no hold check.
+set_false_path -hold -from [get_clocks clk_core] -to $bit_inputs
 
-# Request FIFO entries are written on clk_core and read on clk_fab only after their gray pointer has crossed.
+# Request FIFO entries, written on clk_core and read on clk_fab only after their gray pointer has crossed
 set request_entries [get_cells u_cdc.u_rq.entry*]
-set_max_delay 10000 -ignore_clock_latency -from $request_entries -to [get_clocks clk_fab]
-# Its first flop may take the change a cycle early or late, so it has no hold check.
+# The entries keep their functional bound of 841.75 ps, the bound of the pointer that announces them.
+set_max_delay 841.75 -ignore_clock_latency -from $request_entries -to [get_clocks clk_fab]
+# An entry holds from its write until the read side has taken it, so it has no hold check.
 set_false_path -hold -from $request_entries -to [get_clocks clk_fab]
 
 # Reset

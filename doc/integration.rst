@@ -37,7 +37,7 @@ Interface         Clock         Input and     Load the block was
 ================  ============  ============  ===========================
 ``m_axi_*``       ``clk_fab``   450 ps        10 fF
 ``vec_*``         ``clk_fab``   500 ps        20 fF
-``pix_*``         ``clk_core``  300 ps        5 fF
+``pix_*``         ``clk_core``  300 ps        10 fF
 ``scan_*``        scan clock    2 ns          10 fF
 ================  ============  ============  ===========================
 
