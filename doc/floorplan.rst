@@ -12,11 +12,12 @@ netlist as it changes.
 Outline
 -------
 
-The core is sized from the synthesized netlist at 52% starting utilization:
-the cell area plus the 17,907.1 um2 of the 19 macros, over 0.52, in a 3:2
-rectangle. ``flow/frc/floorplan.tcl`` computes it, rounds the width to the
-0.054 um site and the height to the 0.270 um row, and adds a 2.16 um margin
-between core and die so that the pins stay clear of the rows' end caps.
+The die is a 3:2 rectangle, fixed at RTL freeze as numbers in
+``flow/frc/floorplan.tcl``: a core of 5,492 sites by 727 rows, and a 2.16 um
+margin between core and die so that the pins stay clear of the rows' end
+caps. The core holds the synthesized cells and the 19 macros at 52%
+starting utilization. The floorplan stage prints the utilization of the
+netlist it reads, and the layout check holds it to 52% within half a point.
 
 .. list-table::
    :header-rows: 1
@@ -25,20 +26,23 @@ between core and die so that the pins stay clear of the rows' end caps.
      - Value
      - Source
    * - Cell area of the synthesized netlist
-     - 12,374.6 um2
-     - run ``full-1``
+     - 12,475 um2
+     - ``make check``, run ``full-7``
    * - Macro area (12 x 1,404.5, 4 x 87.8, 3 x 234.1)
      - 17,907.1 um2
      - macro LEFs
    * - Core
-     - 295.596 x 197.100 um
-     - run ``full-1``
+     - 296.568 x 196.290 um (58,213 um2)
+     - ``flow/frc/floorplan.tcl``
+   * - Starting utilization
+     - 52.2%
+     - ``make check``, run ``full-7``
    * - Die
-     - 299.916 x 201.420 um
-     - run ``full-1``
+     - 300.888 x 200.610 um (60,361 um2), 1.4999:1
+     - ``flow/frc/floorplan.tcl``
    * - Chroma arrangement
-     - outboard (295.596 um against 283.80 um)
-     - run ``full-1``
+     - outboard (296.568 um against 283.80 um)
+     - run ``full-7``
 
 Macros
 ------
@@ -60,18 +64,22 @@ Chroma pairs
    The floorplan script checks the fit before it places them. Outboard of
    the luma row, at the west (P0, ``u_band_c0`` and ``c1``) and east (P1,
    ``c2`` and ``c3``) core edges, the row needs 198.96 + 2 x (38.44 + 4) =
-   283.80 um. Run ``full-1`` printed::
+   283.80 um. Run ``full-7`` printed::
 
-     flow: chroma fit: core 295.596 um wide, outboard row needs 283.800 um, chroma placed outboard
+     flow: chroma fit: core 296.568 um wide, outboard row needs 283.800 um, chroma placed outboard
  In a narrower core the pairs go to the south-west and
    south-east corners, and the script stops if they come within 5 um of the
    luma row. The line it prints is kept in the run record.
 
 FIFO and vector-row macros
-   The three fakeregfile_64x64 FIFOs sit on the south edge under the AXI
-   and vector pins: ``u_fifo_r0`` and ``u_fifo_r1`` centred under the AXI
-   pins, ``u_fifo_v`` under the vector pins. The four fakeram7_64x28 vector
-   rows form a 2 x 2 block centre-south, at 55% of the core width.
+   The three fakeregfile_64x64 FIFOs stand in the south above the AXI and
+   vector pins: ``u_fifo_r0`` and ``u_fifo_r1`` centred over the AXI pins,
+   ``u_fifo_v`` over the vector pins, 24 um above the core's edge. The four
+   fakeram7_64x28 vector rows form one row from 55% of the core width,
+   centred on y = 50 um. Both straddle the lowest VSS feed row (see Power
+   grid): on the core's edge they held the worst static drop, since their
+   current climbed 35 to 48 um of M9 to that row. The logic and the pins'
+   nets fill the rows below them.
 
 The script then checks that every macro lies in the core and overlaps no
 other, cuts the rows 0.5 um around each macro, and places taps every 25 um,

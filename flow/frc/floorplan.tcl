@@ -107,17 +107,16 @@ put_macro $fifo_r0 $fifo_x $fifo_y R0
 put_macro $fifo_r1 [expr {$fifo_x + $fifo_width + $fifo_gap}] $fifo_y R0
 put_macro $fifo_v [expr {($vec_x0 + $vec_x1 - $fifo_width) / 2}] $fifo_y R0
 
-# Vector-row macros centre-south, in a column of two pairs astride the lowest VSS feed row
+# Vector-row macros centre-south, in one row centred on the lowest VSS feed row
+# In a column of two pairs, the lower pair still dropped 2.7% on VSS at the sign-off's power (run so_3).
 set vrows [lmap name {u_vrow0 u_vrow1 u_vrow2 u_vrow3} { find_macro $name }]
 set vrow_width [macro_width [lindex $vrows 0]]
 set vrow_height [macro_height [lindex $vrows 0]]
 set vrow_gap 4.0
 set vrow_x [expr {0.55 * $core_width}]
-set vrow_y 36.0
+set vrow_y [expr {50.0 - $margin - $vrow_height / 2}]
 foreach inst $vrows index {0 1 2 3} {
-  set column [expr {$index % 2}]
-  set level [expr {$index / 2}]
-  put_macro $inst [expr {$vrow_x + $column * ($vrow_width + $vrow_gap)}] [expr {$vrow_y + $level * ($vrow_height + $vrow_gap)}] R0
+  put_macro $inst [expr {$vrow_x + $index * ($vrow_width + $vrow_gap)}] $vrow_y R0
 }
 
 check_macros

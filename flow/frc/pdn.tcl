@@ -123,23 +123,31 @@ proc macro_straps {net inst} {
 
 # Lay an M8 strap of a net along each of its rails, across the whole core and the keep-out
 # A strap covers only its own rail, so the M9 stacks to that rail join it. Over a macro that has
-# straps of its own, a strap that overlaps one of them of its net runs 0.1 um onto its end, so that the
+# straps of its own, a strap that overlaps one of them of its net runs 0.5 um onto its end, so that the
 # macro's current spreads into the core's M8 and not only up the few M9 straps over the macro.
 # A join that would leave an edge shorter than M8's minimum step of 0.04 um is not made.
 # Every other strap stops 1 um short of such a macro. A piece too short to cross an M9 strap of its
 # net is dropped, unless it joins a macro's strap.
+# The deck asks 60 to 120 nm of space beside an M8 edge of 60 to 500 nm, and straps of the two nets
+# stand 50 nm apart. So a join runs 0.5 um onto the macro's strap, which leaves no shorter edge along
+# it, keeps 0.12 um from the macro's straps of the other net, and is not made beside a strap of the
+# other net that joins the same macro. Joins of 0.1 um, and neighbours joined side by side, gave
+# M8.S.4 and M8.S.5 markers (run so_3), and joins 66 nm from a strap of the other net three more (so_6).
+set ::rail_joins [dict create]
 proc lay_rail_straps {net_name first_y width skip} {
+  global rail_joins
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set layer [[ord::get_db_tech] findLayer M8]
   set core [$block getCoreArea]
   set half [expr {[ord::microns_to_dbu $width] / 2}]
   set margin [ord::microns_to_dbu 1.0]
-  set overlap [ord::microns_to_dbu 0.1]
+  set overlap [ord::microns_to_dbu 0.5]
+  set rail_step [ord::microns_to_dbu 0.27]
   set shortest [ord::microns_to_dbu 5.4]
   set step [ord::microns_to_dbu 0.54]
   set other [$block findNet [expr {$net_name eq "VDD" ? "VSS" : "VDD"}]]
-  set space [ord::microns_to_dbu 0.04]
+  set space [ord::microns_to_dbu 0.12]
   set min_step [ord::microns_to_dbu 0.04]
   set own [dict create]
   set foreign [dict create]
@@ -172,10 +180,17 @@ proc lay_rail_straps {net_name first_y width skip} {
         set step_low [expr {abs($y - $half - $strap_y0)}]
         set step_high [expr {abs($y + $half - $strap_y1)}]
         if {($step_low > 0 && $step_low < $min_step) || ($step_high > 0 && $step_high < $min_step)} continue
-        if {$clear && $y + $half > $strap_y0 && $y - $half < $strap_y1} {
+        set beside 0
+        foreach other_y [expr {[dict exists $rail_joins $inst] ? [dict get $rail_joins $inst] : {}}] {
+          if {abs($other_y - $y) == $rail_step} {
+            set beside 1
+          }
+        }
+        if {$clear && !$beside && $y + $half > $strap_y0 && $y - $half < $strap_y1} {
           set cut_left [expr {$strap_x0 + $overlap}]
           set cut_right [expr {$strap_x1 - $overlap}]
           set joins 1
+          dict lappend rail_joins $inst $y
           break
         }
       }
