@@ -610,7 +610,7 @@ module frc_band
   logic    macro_mc;
   logic    macro_chroma;
   logic    macro_row;
-  replay_t macro_replay [2];
+  replay_t [1:0] macro_replay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
