@@ -33,10 +33,10 @@ all: place timing ir check slvt equivalence final clocks picture
 
 include tools/flow.mk
 -include tools/route.mk
--include tools/checks.mk
--include tools/a1.mk
--include tools/xor.mk
--include tools/views.mk
+include tools/checks.mk
+include tools/a1.mk
+include tools/xor.mk
+include tools/views.mk
 
 $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 	@mkdir -p $(@D)
@@ -100,10 +100,14 @@ eco: $(BUILD)/eco/frc.odb
 final: $(BUILD)/final/frc.gds $(BUILD)/final/frc.def
 clocks: $(BUILD)/final/clock.rpt
 
-# Whole sign-off: the layout to GDS, the project's own checks, then the sign-off command
-signoff: final clocks check scan-flush slvt equivalence
+# Whole sign-off of both revisions: each layout to GDS, the project's own checks, then the sign-off command
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A1 is judged even where A0 fails.
+signoff: final clocks check scan-flush slvt xcheck equivalence
 	$(MAKE) equivalence EQ_STAGE=final
-	signoff run signoff/frc.toml
+	status=0; \
+	signoff run signoff/frc.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) signoff-a1 || status=1; \
+	exit $$status
 
 early: $(BUILD)/place/frc.def
 	signoff run signoff/frc.toml --early $(BUILD)/place/frc.def

@@ -1,0 +1,164 @@
+# Revision A1: metal-only changes on the routed A0
+
+A1 := build/a1
+A1_THREADS ?= 4
+A1_PROOF_SECONDS ?= 3600
+A0_ROUTED := $(BUILD)/final/frc.odb
+A0_DEF := $(BUILD)/final/frc.def
+A0_STAGES := $(BUILD)/synth/stages
+A1_FILES := $(patsubst rtl/%,%,$(DESIGN_FILES))
+
+A1_PATCHES_tie := eco/tie_rule.patch
+A1_PATCHES_clip := eco/clip_flag.patch
+A1_PATCHES_both := eco/tie_rule.patch eco/clip_flag.patch
+A1_STAGES_tie := eco_tie
+A1_STAGES_clip := eco_clip
+A1_STAGES_both := eco_tie eco_clip
+
+.PHONY: a1 a1-tie a1-clip a1-rtl a1-synth a1-equivalence a1-timing a1-spares
+
+a1: $(A1)/both/final/frc.gds
+a1-tie: $(A1)/tie/final/frc.gds
+a1-clip: $(A1)/clip/final/frc.gds
+a1-rtl: $(foreach variant,tie clip both,$(A1)/$(variant)/rtl/frc_pkg.sv)
+a1-synth: $(foreach variant,tie clip both,$(A1)/$(variant)/synth/frc.v)
+a1-equivalence: $(foreach variant,tie clip both,$(A1)/$(variant)/equivalence/pass)
+a1-timing: $(A1)/both/timing/timing.rpt $(A1)/a0_timing/timing.rpt
+a1-spares: $(A1)/both/spares.rpt
+
+# Patched copy of the RTL
+# $(call a1_rtl,variant)
+define a1_rtl
+$(A1)/$(1)/rtl.sha: $(DESIGN_FILES) $(A1_PATCHES_$(1)) FORCE
+	$$(call stamp,$(DESIGN_FILES) $(A1_PATCHES_$(1)),)
+
+$(A1)/$(1)/rtl/frc_pkg.sv: $(A1)/$(1)/rtl.sha
+	rm -rf $$(@D) && mkdir -p $$(@D)
+	cp $(DESIGN_FILES) $$(@D)/
+	for patch in $(A1_PATCHES_$(1)); do patch -p1 -d $(A1)/$(1) < $$$$patch || exit 1; done
+endef
+
+# Synthesis of the patched RTL, as A0's, for comparison
+# $(call a1_synth,variant)
+define a1_synth
+$(A1)/$(1)/synth/inputs.sha: $(A1)/$(1)/rtl/frc_pkg.sv FORCE
+	$$(call stamp,$(addprefix $(A1)/$(1)/rtl/,$(A1_FILES)) $(SDC_FUNC) $(SYNTH_SCRIPT),)
+
+$(A1)/$(1)/synth/frc.v: $(A1)/$(1)/synth/inputs.sha
+	@echo "make: A1 $(1), synthesis into $$(@D)"
+	rm -rf $$(@D)/stages
+	SYNTH_OUT=$$(@D) SYNTH_THREADS=$(A1_THREADS) SYNTH_SDC=$(SDC_FUNC) SYNTH_RTL="$(addprefix $(A1)/$(1)/rtl/,$(A1_FILES))" \
+	  gatesyn --run-record $$(@D)/record.json $(SYNTH_SCRIPT) > $$(@D)/synth.log 2>&1 || { tail -20 $$(@D)/synth.log; exit 1; }
+endef
+
+# One layout step of a variant, run on the stage before it
+# $(call a1_stage,variant,stage,input odb)
+define a1_stage
+$(A1)/$(1)/$(2)/inputs.sha: $(3) FORCE
+	$$(call stamp,$(3) $(ROUTE_SETUP) flow/frc/$(2).tcl flow/frc/eco_spares.tcl flow/frc/eco_final.tcl flow/frc/final.tcl,)
+
+$(A1)/$(1)/$(2)/frc.odb: $(A1)/$(1)/$(2)/inputs.sha
+	@echo "make: A1 $(1), stage $(2)"
+	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=$(if $(filter final,$(2)),eco_final,$(2)) FLOW_OUT=$$(@D) FLOW_INPUT=$(3) \
+	  FLOW_NETLIST=$(BUILD)/synth/frc.v FLOW_SDC=$(SDC_FUNC) \
+	  timeout 3600 laypnr -threads $(A1_THREADS) -exit flow/lib/stage.tcl > $$(@D)/$(2).log 2>&1 || { tail -30 $$(@D)/$(2).log; rm -f $$@; exit 1; }
+	grep -E "^(flow|eco):" $$(@D)/$(2).log
+	$$(call no_unmatched_constraints,$$(@D)/$(2).log)
+endef
+
+# Stages of a variant: its changes in turn from the routed A0, then the final stage's checks and GDS
+# $(call a1_variant,variant)
+define a1_variant
+$(eval $(call a1_rtl,$(1)))
+$(eval $(call a1_synth,$(1)))
+$(eval $(call a1_chain,$(1),$(A0_ROUTED),$(A1_STAGES_$(1)) final))
+$(A1)/$(1)/final/frc.def $(A1)/$(1)/final/frc.v $(A1)/$(1)/final/frc.gds: $(A1)/$(1)/final/frc.odb
+endef
+
+# $(call a1_chain,variant,input odb,stages)
+define a1_chain
+$(if $(3),$(eval $(call a1_stage,$(1),$(firstword $(3)),$(2)))$(eval $(call a1_chain,$(1),$(A1)/$(1)/$(firstword $(3))/frc.odb,$(wordlist 2,9,$(3)))))
+endef
+
+$(foreach variant,tie clip both,$(eval $(call a1_variant,$(variant))))
+
+# Equivalence of a variant's netlist with its patched RTL, as make equivalence EQ_STAGE=final proves A0
+# The stages of A0's synthesis guide the proof once the same change is made in them (a1_hints.py):
+# without that guide the proof of the whole design ran out of its time.
+# eqcheck pairs free registers by name or, where names differ, by behaviour. The clip flag of the RTL
+# (u_vfe.clip_flag) sits in a spare flop of another name that holds its complement, so the job file
+# names that pair and its reason in a comment. Only exit 0 with an EQUIVALENT verdict passes.
+# $(call a1_equivalence,variant)
+define a1_equivalence
+$(A1)/$(1)/equivalence/pass: $(A1)/$(1)/final/frc.v $(A1)/$(1)/rtl/frc_pkg.sv tools/a1_hints.py
+	rm -rf $$(@D) && mkdir -p $$(@D)/in
+	set -e; dir=$$$$(cd $$(@D) && pwd -P); \
+	rtl="$(addprefix $(A1)/$(1)/rtl/,$(A1_FILES))"; \
+	gatesyn ref --top frc $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out --threads $(SYNTH_THREADS) -o $$$$dir/in/ref.v $$$$rtl > $$$$dir/ref.log 2>&1 || { tail -20 $$$$dir/ref.log; exit 1; }; \
+	sed -e '/^ *scan_out,$$$$/d' -e 's/^ *output \[[0-9]*:0\] scan_out;$$$$/ wire [17:0] scan_out;/' $(A1)/$(1)/final/frc.v > $$$$dir/in/net.v; \
+	if grep -q "output.*scan_out" $$$$dir/in/net.v; then echo "make: scan_out is still a port of the netlist copy"; exit 1; fi; \
+	python3 tools/a1_hints.py $(A0_STAGES) $$$$dir/in/stages $(1); \
+	flag=$$$$(cut -f1,3 $(A1)/$(1)/eco_*/spares_*.tsv | awk '$$$$1 == "clip_flag" { print $$$$2 }'); \
+	{ echo "# A1 $(1): $(A1_PATCHES_$(1)) on the RTL, $(A1_STAGES_$(1)) on the routed A0"; \
+	  if [ -n "$$$$flag" ]; then \
+	    echo "# Register pair: u_vfe.clip_flag of the reference is the spare flop $$$$flag of the netlist, which"; \
+	    echo "# stores its complement (SDFHx1 has QN only). No key pairs registers by name under golden_x: dont_care,"; \
+	    echo "# which the reference needs, so the registers stay free and the prover pairs this one by behaviour."; \
+	  fi; \
+	  echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: frc"; \
+	  echo "verilog_design2_top: frc"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: dont_care"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_core', 'clk_fab']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "reset: {rst_n: 0}"; \
+	  echo "reset_cycles: 6"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "threads: $(A1_THREADS)"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "report_json: report.json"; \
+	  echo "budget_wall_s: $(A1_PROOF_SECONDS)"; } > $$$$dir/job.yaml; \
+	cd $$$$dir && { eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -8 eqcheck.log; exit 1; }; }; \
+	grep "Verdict" eqcheck.log; \
+	grep -q "Verdict: EQUIVALENT (exit 0)" eqcheck.log
+	touch $$@
+endef
+
+$(foreach variant,tie clip both,$(eval $(call a1_equivalence,$(variant))))
+
+# Setup at SS and hold at FF in both modes, on the extracted A1 and, for comparison, the routed A0
+A1_TIMING_INPUTS := scripts/eco_timing.tcl $(FLOW_LIB) $(ROUTE_SETUP)
+
+$(A1)/both/timing/timing.rpt: $(A1)/both/final/frc.odb $(A1_TIMING_INPUTS)
+	mkdir -p $(@D)
+	FLOW_ROOT=$(CURDIR) FLOW_SDC=$(SDC_FUNC) TIMING_DB=$< TIMING_OUT=$(@D) TIMING_JOINS="$$(ls $(A1)/both/eco_*/spares_*.tsv)" \
+	  timeout 3600 laypnr -threads $(A1_THREADS) -exit scripts/eco_timing.tcl > $(@D)/timing.log 2>&1 || { tail -30 $(@D)/timing.log; exit 1; }
+	grep "^timing:" $(@D)/timing.log | tee $@
+
+$(A1)/a0_timing/timing.rpt: $(A0_ROUTED) $(A1_TIMING_INPUTS)
+	mkdir -p $(@D)
+	FLOW_ROOT=$(CURDIR) FLOW_SDC=$(SDC_FUNC) TIMING_DB=$< TIMING_OUT=$(@D) TIMING_JOINS= \
+	  timeout 3600 laypnr -threads $(A1_THREADS) -exit scripts/eco_timing.tcl > $(@D)/timing.log 2>&1 || { tail -30 $(@D)/timing.log; exit 1; }
+	grep "^timing:" $(@D)/timing.log | tee $@
+
+# Spare cells that A1 takes, and the cells that must not change
+$(A1)/both/spares.rpt: $(A1)/both/final/frc.odb $(A1)/both/final/frc.def $(A0_DEF) scripts/spare_report.tcl
+	SPARE_DB=$< SPARE_DEF=$(A1)/both/final/frc.def SPARE_START_DEF=$(A0_DEF) SPARE_REPORT=$@.tmp \
+	  timeout 1800 laypnr -threads $(A1_THREADS) -exit scripts/spare_report.tcl > $(A1)/both/spares.log 2>&1 || { tail -20 $(A1)/both/spares.log; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
+	grep "^spares:" $(A1)/both/spares.log
+
+# Whole sign-off of A1, after its proofs, spare report, timing and XOR
+# Each step runs even where one before it fails, so that the sign-off command always judges A1.
+.PHONY: signoff-a1
+signoff-a1: a1
+	status=0; \
+	for step in a1-equivalence a1-spares a1-timing a1-xor; do $(MAKE) $$step || status=1; done; \
+	signoff run signoff/frc-a1.toml $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
