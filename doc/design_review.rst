@@ -190,3 +190,99 @@ Second review
        clamp. axi_idle lives in STATUS, which is answered at once.
      - bench run ``regs`` (the read follows a clipped last vector)
      - passes at A0 and, with both respin switches set in a copy of the package, at A1
+
+Closure review
+--------------
+
+The routed revision A0 and its first sign-off runs were read against the
+requirements once more. Row R-1 changes the architecture, so its choice was
+read again by a reviewer who had no part in it. That reading found no fault
+that stops the respin and asked for four things, listed under R-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R-1
+     - The A1 tie rule turns the compare's less-than into less-or-equal: an
+       equality term of about 18 XNOR2 and an AND tree per compare, two
+       compares a cycle. The spares near ``u_rep.u_cmp`` held one cluster of
+       nine gates. The clip flag needs a flop, its set and clear, the
+       CLIP decode and the join into the read data, from clusters with one
+       gate of each kind, up to 50 um away.
+     - serious
+     - The compare forms "later beats earlier" as the carry out of
+       ``earlier + ~later + keep_last``, with ``keep_last`` from a kit tie
+       cell behind ``frc_tie``, which synthesis keeps (spec, Repair). A1
+       moves that net's four loads to a spare tie-high cell. Every cluster
+       gains AND2, OR2, NAND3, NOR3 and a tie-high; three clusters on
+       ``clk_core`` stand between the clip event and the read data; the
+       frame start ``u_vfe.start_take`` is kept. After the second reading,
+       ``beats()`` takes the tie as an argument, and the layout checks and
+       keeps the tie net and the respin nets (``keep_respin_nets``).
+     - ``runs/a1-trial.rst``: both changes from spares 2 to 18 um from the
+       logic they join; the compare keeps 149.8 ps at A1
+     - tie proved; clip not proved by the prover (see the run record)
+   * - R-2
+     - The register comparison failed on 805 band registers, and
+       ``u_band.*`` was listed as retimed though nothing was retimed.
+     - moderate
+     - Each place register held four pairs of bits equal from reset on,
+       now kept once. The replay select was an unpacked array that the
+       RTL reader took as one memory word, now a packed array. The retimed
+       listing is gone.
+     - ``runs/rtl-2-band-registers.rst``; sign-off rtl check
+     - see the README
+   * - R-3
+     - The sign-off's static IR check read 4.18% on VSS at a vector row on
+       the south edge, 35 to 48 um of M9 below the lowest VSS feed row.
+     - serious
+     - The FIFOs and vector rows straddle that feed row. Grid joins onto
+       macro straps leave no M8 edge of 60 to 500 nm beside a 50 nm gap.
+     - ``runs/ir-4-south-macros.rst``: 2.10% VDD, 2.23% VSS (``so_6``)
+     - passes
+   * - R-4
+     - The core was 3:2, the die 299.916 x 201.420 um (1.489:1), and the
+       outline was recomputed from each synthesis.
+     - moderate
+     - The die is 300.888 x 200.610 um (1.4999:1), the core 5,492 sites by
+       727 rows inside it at 52% starting utilization, both written as
+       numbers in the floorplan (doc/floorplan.rst, Outline).
+     - ``make check`` (utilization, die ratio); sign-off goals
+       ``die_area_um2`` and ``die_aspect``
+     - passes
+   * - R-5
+     - Gray pointers from ``clk_core`` to ``clk_fab`` were bounded by 1000
+       ps, over their source period of 841.75 ps, so bits of two steps
+       could reach a synchronizer in one sample.
+     - serious
+     - Every gray pointer and request entry is bounded to 841.75 ps in
+       both modes. A bench checker asserts one bit and one step per source
+       edge on all six pointers, three destination edges for every
+       crossing level, and stable request entries from write to read.
+     - every bench run (``tb/frc_tb_cdc_check.sv``); ``make cdc-cases``
+       sees each assertion fail on a broken copy
+     - passes
+   * - R-6
+     - The four-state run had no make target, so the sign-off build did
+       not run it.
+     - moderate
+     - ``make xcheck`` runs the workload in four states, and ``make
+       signoff`` runs it.
+     - ``make xcheck-case``: a copy whose quiesce bit has no reset fails on
+       ``m_axi_arvalid x``
+     - passes
+   * - R-7
+     - Shift mode loaded the pixel outputs with 10 fF, functional mode with
+       5 fF.
+     - minor
+     - Both modes give every output 10 fF. The limits hold shift mode to
+       at least 10 fF, so 5 fF in both failed the sdc check.
+     - sign-off sdc check, both modes
+     - passes

@@ -43,13 +43,31 @@ one copy, so the other copy is unread and synthesis removes it (24 bits in
 ``registers.txt``, fate "unused"). The bench passes 12 of 12 runs at 74
 cycles a block (commit 2bab8b4). ``u_band.*`` left ``[[retimed]]``.
 
-==========================  =========  =========
-Figure                      ``so_4``   after
-==========================  =========  =========
-Registers that differ       806        see the whole run
-Macro inputs that differ    2          see the whole run
-Equal register pairs        24         0
-==========================  =========  =========
+Second cause
+------------
 
-The whole sign-off run on the layout of the fix gives the result after
-(``runs/runs.rst``).
+The whole run ``signoff-2`` (layout ``full-8``, commit ceb338f) still
+failed, with no register left unpaired::
+
+  fail registers: 804 of 15943 registers' next states differ from the RTL: u_band.capture_pair[0][0], ...
+
+All 804 (``capture_pair``, ``rep_data``, ``mc_data``) lie downstream of
+``macro_replay``, the replay select of the two frames. ``capture_pair``
+reads nothing else. The RTL reader took that unpacked array of two 13-bit
+words as a memory of one 26-bit word (``reg [25:0] macro_replay [0:0]``),
+while synthesis names each word (``macro_replay[1][4]``), so the check
+paired the bits of one frame with those of the other. The array is now
+packed (``replay_t [1:0]``), and both name its bits ``macro_replay[0]`` to
+``[25]`` (commit c10589b). The bench passes 12 of 12 runs.
+
+==========================  =========  ==============  =========
+Figure                      ``so_4``   ``signoff-2``   after
+==========================  =========  ==============  =========
+Registers that differ       806        804             see the whole run
+Macro inputs that differ    2          0               see the whole run
+Unpaired band registers     8          0               see the whole run
+Equal register pairs        24         0               0
+==========================  =========  ==============  =========
+
+The whole sign-off run on the layout of the second fix gives the result
+after (``runs/runs.rst``).
