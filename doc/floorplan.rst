@@ -3,8 +3,8 @@ Brackley-FRC floorplan
 
 The block is one flat level, ``frc``, in a 3:2 rectangle. Twelve band macros
 line the north edge around the monitor keep-out, the vector-row and FIFO
-macros sit on the south edge near the ports they serve, and the logic fills
-the band between them. This document tells you how each figure is derived,
+macros stand in the south near the ports they serve, on the lowest VSS
+feed row, and the logic fills the rest. This document tells you how each figure is derived,
 which script sets it and which run measured it. The scripts are in
 ``flow/frc/`` and find every macro and port by query, so they follow the
 netlist as it changes.
@@ -26,8 +26,8 @@ netlist it reads, and the layout check holds it to 52% within half a point.
      - Value
      - Source
    * - Cell area of the synthesized netlist
-     - 12,475 um2
-     - ``make check``, run ``full-7``
+     - 12,462 um2
+     - ``make check``, run ``full-9``
    * - Macro area (12 x 1,404.5, 4 x 87.8, 3 x 234.1)
      - 17,907.1 um2
      - macro LEFs
@@ -36,13 +36,13 @@ netlist it reads, and the layout check holds it to 52% within half a point.
      - ``flow/frc/floorplan.tcl``
    * - Starting utilization
      - 52.2%
-     - ``make check``, run ``full-7``
+     - ``make check``, run ``full-9``
    * - Die
      - 300.888 x 200.610 um (60,361 um2), 1.4999:1
      - ``flow/frc/floorplan.tcl``
    * - Chroma arrangement
      - outboard (296.568 um against 283.80 um)
-     - run ``full-7``
+     - run ``full-9``
 
 Macros
 ------
@@ -64,7 +64,7 @@ Chroma pairs
    The floorplan script checks the fit before it places them. Outboard of
    the luma row, at the west (P0, ``u_band_c0`` and ``c1``) and east (P1,
    ``c2`` and ``c3``) core edges, the row needs 198.96 + 2 x (38.44 + 4) =
-   283.80 um. Run ``full-7`` printed::
+   283.80 um. Run ``full-9`` printed::
 
      flow: chroma fit: core 296.568 um wide, outboard row needs 283.800 um, chroma placed outboard
  In a narrower core the pairs go to the south-west and
@@ -133,8 +133,9 @@ on VSS, 49 um from the top pad row at y = 150 um to the north edge and
 the densest load: 48 mW of band macros on 84 um x 295 um (1.9 W/mm2) at
 the specification's 4 mW each, against 32 mW of cells on the rest of the
 core (about 1 W/mm2, the timer's estimate at an activity of 0.1, run
-``pdn-2``). The FIFOs and vector rows on the south edge are the other
-dense load, since the sign-off draws their Liberty power (run ``pdn-3``).
+``pdn-2``). The FIFOs and vector rows are the other dense load, since the
+sign-off draws their Liberty power (run ``pdn-3``), so they stand on the
+bottom VSS pad row rather than below it.
 
 M8 and M9 have 0.34 and 0.36 ohm per square in the flow (8.4 and 8.9 ohm
 per um at their 0.04 um minimum width). A layer that covers a share s of
@@ -169,12 +170,14 @@ space, from 0.5 um they need 0.5 um.
   leaves 0.3 um to the strap of the other net: 0.468 um over a
   fakeregfile_64x64 and 0.2 um over a fakeram7_64x28.
 - A core M8 strap that overlaps such a macro strap of its own net runs
-  0.1 um onto its end, so that the macro's current spreads into the core's
-  M8. It must keep 0.04 um from every macro strap of the other net and
-  leave no edge shorter than M8's minimum step of 0.04 um. The other core
-  straps stop 1 um short of the macro. 15 of the 19 VSS stripes and 13 of
-  the 18 VDD stripes of a FIFO are joined on both sides, and 2 or 3 of the
-  8 stripes of each net of a vector row.
+  0.5 um onto its end, so that the macro's current spreads into the core's
+  M8. The deck asks 60 to 120 nm of space beside any M8 edge of 60 to
+  500 nm, and straps of the two nets stand 50 nm apart. So a join keeps
+  0.12 um from every macro strap of the other net, leaves no edge shorter
+  than M8's minimum step of 0.04 um, and is not made beside a strap of the
+  other net that joins the same macro. The other core straps stop 1 um
+  short of the macro. In run ``full-9``, 122 ends of VSS straps and 42 of
+  VDD straps are joined.
 - The stacks from M4 to M8 are 8 cuts (about 0.5 um) long, at the centre
   of each stripe, so that M5 and M7 stay open for routing over the macros.
   The kit's M5-M6 via rule gives a stack one V5 cut. The flow adds three
@@ -182,10 +185,13 @@ space, from 0.5 um they need 0.5 um.
   the 0.033 um that the kit's rules ask), so every macro stack has 7.
 - M9 carries the block's supply pins.
 
-Run ``pdn-3`` measures the grid. The flow's estimate gives 0.89% on VDD
-and 1.41% on VSS against 2.5%, and 2.79% and 3.97% with the macros' Liberty
-power, which the sign-off draws. The sign-off's own check on the routed
-design gives 2.59% on VDD and 4.18% on VSS, both at the vector rows.
+The sign-off's static IR check adds the specification's macro power to
+each macro's Liberty power, so it draws about 128 mW of macros where the
+specification names 56.5 mW. With the FIFOs and vector rows on the core's
+south edge it read 4.18% on VSS (run ``so_2``). Since they straddle the
+lowest VSS feed row it reads 2.10% on VDD and 2.23% on VSS (run ``so_6``,
+``runs/ir-4-south-macros.rst``). The flow's estimate at the
+specification's power reads 1.43% and 2.06%.
 
 Static IR estimate
 ------------------

@@ -27,6 +27,16 @@ full-1     80,848     routed     +25.0 ps      +257.1 ps    0            +10.8 p
 signoff-1  80,848     sign-off   +37.2 ps      met          0            +11.1 ps  --        75,769  33,642      ``signoff-1.rst``
 full-3     80,848     routed     +35.8 ps      +244.8 ps    0            +10.7 ps  0         0       --          ``signoff-2-drc.rst``
 so_2       80,848     sign-off   --            --           --           --        --        12      --          ``signoff-2-drc.rst``
+full-5     82,775     routed     +29.6 ps      +225.4 ps    0            +10.9 ps  0         0       --          ``ir-4-south-macros.rst``
+so_3       82,775     sign-off   --            --           --           --        --        17      --          ``ir-4-south-macros.rst``
+so_4       82,775     sign-off   --            --           --           --        --        --      --          ``rtl-2-band-registers.rst``
+full-6     81,845     routed     +26.0 ps      +217.1 ps    0            +10.1 ps  0         0       --          ``ir-4-south-macros.rst``
+so_5       81,845     sign-off   --            --           --           --        --        --      --          ``ir-4-south-macros.rst``
+full-7     81,845     routed     +26.5 ps      +217.5 ps    0            +10.1 ps  0         0       --          ``ir-4-south-macros.rst``
+so_6       81,845     sign-off   --            --           --           --        --        16      --          ``ir-4-south-macros.rst``
+full-8     81,845     routed     +26.0 ps      +217.1 ps    0            +10.1 ps  0         0       --          ``rtl-2-band-registers.rst``
+signoff-2  81,826     sign-off   +30.3 ps      met          0            +9.9 ps   --        15      15,537      ``rtl-2-band-registers.rst``
+full-9     83,571     routed     +13.6 ps      +277.6 ps    0            +12.2 ps  0         0       --          ``signoff-3.rst``
 =========  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
