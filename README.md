@@ -5,7 +5,16 @@ builds a frame at any phase between two decoded 10-bit 4:2:0 frames, one 8x8
 block at a time in stripes 256 pixels wide, and runs at 1.188 GHz in ASAP7 as
 one flat level, `frc`, with 19 SRAM macros.
 
-STATUS_PLACEHOLDER
+**Neither revision is signed off.** Revision A0 has been taken from RTL to
+GDS and through a whole run of the sign-off command, `signoff-3`, which
+passes 26 checks and fails two: DRC, with 20 V1.S.3 markers in the deck's
+sample, and the register-by-register RTL comparison, which leaves band
+registers unpaired that both sides name alike while the final netlist is
+proved equal to the RTL (`tool:` rows, see below). Revision A1, the
+metal-only respin, is built from spare cells on that routed A0 and passes
+its spare-cell report and the GDS XOR; its tie change is proved equal to
+its patched RTL and its clip change is not yet. Release 1.0 is not
+declared.
 
 ![Routed layout of frc](doc/layout.png)
 
@@ -21,11 +30,42 @@ run `full-9` (commit c10589b, recorded in `runs/signoff.csv`), unless the
 row names another run. A1 figures come from the A1 build on that layout
 (`make a1`, commit 00535c1) and its sign-off run `signoff-a1-1`.
 
-TARGETS_PLACEHOLDER
+| Target | Limit | A0 result | A1 result | Source |
+|---|---|---|---|---|
+| Cycles per block, 200 ns read latency | 80 | 74 | 74 | sign-off bench (A0), `design-a1.json` bench (A1) |
+| Cycles per block over a 3840x2160 frame | 95 | 74.2 | | `model/throughput.py 74 1700` |
+| Block-to-block loop | 10 cycles | 10 | 10 | assertion in every bench run |
+| Setup, `clk_core` 841.75 ps, SS with OCV, both modes | 0 ps | +17.0 ps | +13.5 ps (flow) | `signoff-3` slack; A1 `make a1-timing` |
+| Setup, compare stage of `frc_cmp` | 100 ps at A0 | +113.2 ps (flow) | +89.2 ps (flow) | `make a1-timing` |
+| Hold, every corner and mode | 0 ps | +11.6 ps (FF) | +12.1 ps (flow, FF) | `signoff-3` slack; `make a1-timing` |
+| Port skew, `clk_core` at SS | 42 ps | 2.7 ps | | `signoff-3` clocks |
+| Cells | 150,000 (1.5 x 100,000) | 83,316 | same cells | `signoff-3` size |
+| SLVT share of cells | 32% | 4.6% | same cells | `scripts/slvt_share.tcl`, placed netlist |
+| Die | 3:2, 59,800 to 60,500 um2 | 300.888 x 200.610 um, 1.4999:1, 60,361 um2 | frozen | `signoff-3` goals |
+| Core, starting utilization | 52% | 296.568 x 196.290 um, 52.2% | frozen | `make check`, run `full-9` |
+| Keep-out 35 x 35 um, mid-north | no cell, no M1 to M7 wire | empty | frozen | `make check` |
+| Signal layers | M1 to M7 | M2 to M7 used | | `signoff-3` routing |
+| Power on the workload, TT | | 173.1 mW | | `signoff-3` power |
+| Static IR drop per rail | 2.5% | 2.11% VDD, 2.42% VSS | | `signoff-3` ir |
+| DRC | no marker | **20 V1.S.3 (open)** | | `signoff-3` drc |
+| LVS | clean | clean | | `signoff-3` lvs |
+| RTL comparison | every register | **805 band registers (open, tool:)** | | `signoff-3` rtl; `make equivalence EQ_STAGE=final`: EQUIVALENT |
+| Equivalence with the RTL | proved | EQUIVALENT | tie EQUIVALENT, clip and both **not proved** | `make equivalence`, `make a1-equivalence` |
+| Spare cells | 40 um, under 3% of cell area | 35.9 um, 0.72%, 33 clusters | 10 spares used, 0 cells added or moved | `make check`; `make a1-spares` |
+| GDS XOR A0 against A1 | no device-layer difference | | none; 656 metal and via shapes changed | `make a1-xor` |
+| Scan | full scan, 100 MHz shift | 18 chains, 15,981 flops, flush passes | | `make scan-flush` |
+| Coverage, mutants | 90%, bars | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | | `signoff-3` |
+| Gate-level simulation | every run | 24 of 24 | | `signoff-3` gatesim |
 
 ## Open items
 
-OPEN_PLACEHOLDER
+| Item | Figure | Cause | State |
+|---|---|---|---|
+| DRC V1.S.3 | 20 markers in 131 of 651 windows | Pin-access cuts of cells in neighbouring rows stand 27 to 30 nm apart and 1 nm off line, where the deck asks 30 nm corner to corner. The router's technology LEF has no such rule. | open, not yet mended (`runs/ir-4-south-macros.rst`) |
+| RTL comparison | 805 band registers, 2 macro address inputs | The check leaves place registers unpaired that both sides name alike, and which ones moved from run to run as the RTL's naming changed (`runs/rtl-2-band-registers.rst`). Two fixes were made: equal address bits kept once, and the replay select packed. Packing the place registers too has not been tried. The final netlist is proved equal to the RTL by `make equivalence EQ_STAGE=final` and by the sign-off's equiv check. | open, `tool:` rows in `signoff/pending` |
+| A1 clip proof | | The prover's guide fits the patched RTL only in the last stages of synthesis, and the proof of the clip change ran out of time (`runs/a1-trial.rst`). | open |
+| A1 sign-off | | See run `signoff-a1-1`. | see below |
+| Release 1.0 | | The release run (`make signoff` from a clean checkout) has not been made. | not declared |
 
 The RTL of commit c10589b is revision A0's. Since the RTL freeze proposed at
 997480b, two review findings changed it (`doc/design_review.rst`, R-1 and
