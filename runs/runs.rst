@@ -37,6 +37,7 @@ so_6       81,845     sign-off   --            --           --           --     
 full-8     81,845     routed     +26.0 ps      +217.1 ps    0            +10.1 ps  0         0       --          ``rtl-2-band-registers.rst``
 signoff-2  81,826     sign-off   +30.3 ps      met          0            +9.9 ps   --        15      15,537      ``rtl-2-band-registers.rst``
 full-9     83,571     routed     +13.6 ps      +277.6 ps    0            +12.2 ps  0         0       --          ``signoff-3.rst``
+signoff-3  83,552     sign-off   +17.0 ps      met          0            +11.6 ps  --        20      15,697      ``signoff-3.rst``
 =========  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
