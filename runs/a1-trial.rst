@@ -202,3 +202,65 @@ What failed or was not checked
   the patched RTL synthesized again (``make a1-synth``), whose netlist
   differs from A0's throughout.
 - The XOR of the A0 and A1 GDS on the device layers was not run here.
+
+A1 on the A0 of signoff-3
+-------------------------
+
+Run ``a1-2`` is ``make a1 a1-tie a1-clip a1-spares a1-timing a1-xor
+a1-equivalence`` on the routed A0 of run ``full-9`` (commit c10589b), the
+layout of the whole run ``signoff-3``, at commit 797a230. It took 6.8
+minutes for the three layouts, the spare report and the timing, and 5.7 for
+the XOR.
+
+======  ==========================  =======  ========
+Change  Spare cell                  Kind     Distance
+======  ==========================  =======  ========
+tie     ``spare_compare_tiehi``     TIEHIx1  4.8 um
+clip    ``spare_clip1_flop0``       SDFHx1   1.3 um
+clip    ``spare_clip0_nor2``        NOR2x1   14.4 um
+clip    ``spare_clip0_oai21``       OAI21x1  1.4 um
+clip    ``spare_clip2_nand3``       NAND3x1  0.4 um
+clip    ``spare_clip1_nand3``       NAND3x1  2.7 um
+clip    ``spare_clip2_or2``         OR2x2    1.4 um
+clip    ``spare_clip2_nor3``        NOR3x1   1.0 um
+clip    ``spare_4_0_aoi21``         AOI21x1  2.1 um
+clip    ``spare_5_0_inv0``          INVx1    13.1 um
+======  ==========================  =======  ========
+
+Distances are those the change script prints, from the spare to the logic
+it joins. The spare report counts 231,959 components in both layouts, none
+added, removed, resized or moved, 10 spares used and 584 free in 33
+clusters (``build/a1/both/spares.rpt``).
+
+========================================  =========  =========
+Path (slack, ps)                          A0         A1
+========================================  =========  =========
+Setup, whole design                       +13.5      +13.5
+Setup, repair loop into ``u_rep.u_cmp``   +113.2     +89.2
+Setup, repair loop out of it              +34.0      +25.1
+Setup, read data bit 0                    +202.1     +95.9
+Setup, clip event into the flag           no path    +94.6
+Hold, whole design                        +12.1      +12.1
+Hold, repair loop                         +13.4      +13.4
+Hold, clip event into the flag            no path    +57.0
+========================================  =========  =========
+
+A0 keeps the plan's 100 ps at the compare stage (+113.2 ps), and A1 leaves
+it +89.2 ps. The GDS XOR of A0 and A1 shows no difference on any device
+layer, and 656 changed shapes on M2 to M7 and V1 to V6::
+
+  changed shapes on metal and via layers: 656
+  XOR PASS
+
+Proofs, with a budget of 3,600 s each:
+
+=======  =========================================================
+Variant  Result
+=======  =========================================================
+tie      EQUIVALENT (exit 0)
+clip     INCONCLUSIVE (exit 2): budget-exhausted, no relation found
+both     INCONCLUSIVE (exit 2): budget-exhausted, no relation found
+=======  =========================================================
+
+The A1 bench (``design-a1.json``) passes 12 of 12 runs on the patched RTL,
+74 cycles a block.
