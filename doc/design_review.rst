@@ -228,7 +228,8 @@ that stops the respin and asked for four things, listed under R-1.
        keeps the tie net and the respin nets (``keep_respin_nets``).
      - ``runs/a1-trial.rst``: both changes from spares 2 to 18 um from the
        logic they join; the compare keeps 149.8 ps at A1
-     - tie proved; clip not proved by the prover (see the run record)
+     - A1 built and frozen (``signoff-a1-1``); tie proved, clip passes the
+       sign-off's rtl check but not the prover
    * - R-2
      - The register comparison failed on 805 band registers, and
        ``u_band.*`` was listed as retimed though nothing was retimed.
@@ -238,7 +239,7 @@ that stops the respin and asked for four things, listed under R-1.
        RTL reader took as one memory word, now a packed array. The retimed
        listing is gone.
      - ``runs/rtl-2-band-registers.rst``; sign-off rtl check
-     - see the README
+     - open: fails at A0 (``signoff-3``), passes at A1
    * - R-3
      - The sign-off's static IR check read 4.18% on VSS at a vector row on
        the south edge, 35 to 48 um of M9 below the lowest VSS feed row.

@@ -67,7 +67,8 @@ Chroma pairs
    283.80 um. Run ``full-9`` printed::
 
      flow: chroma fit: core 296.568 um wide, outboard row needs 283.800 um, chroma placed outboard
- In a narrower core the pairs go to the south-west and
+
+   In a narrower core the pairs go to the south-west and
    south-east corners, and the script stops if they come within 5 um of the
    luma row. The line it prints is kept in the run record.
 

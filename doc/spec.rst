@@ -232,20 +232,20 @@ Unit             Clock         Function
 Memories
 --------
 
-===========================  =====================  =====================================
-Instances                    Macro                  Role
-===========================  =====================  =====================================
-``u_band_l0`` to ``l3``      fakeram_256x128        luma band, P0
-``u_band_l4`` to ``l7``      fakeram_256x128        luma band, P1
-``u_band_c0``, ``c1``        fakeram_256x128        chroma band, P0
-``u_band_c2``, ``c3``        fakeram_256x128        chroma band, P1
-``u_vrow0``                  fakeram7_64x28         front end: upper row vectors
-``u_vrow1``                  fakeram7_64x28         repair engine: upper row repaired vectors
-``u_vrow2``                  fakeram7_64x28         compensator: upper row repaired vectors
-``u_vrow3``                  fakeram7_64x28         front end: one-row lookahead
-``u_fifo_r0``, ``u_fifo_r1`` fakeregfile_64x64      AXI read data, low and high halves
-``u_fifo_v``                 fakeregfile_64x64      vector stream
-===========================  =====================  =====================================
+============================  =====================  =====================================
+Instances                     Macro                  Role
+============================  =====================  =====================================
+``u_band_l0`` to ``l3``       fakeram_256x128        luma band, P0
+``u_band_l4`` to ``l7``       fakeram_256x128        luma band, P1
+``u_band_c0``, ``c1``         fakeram_256x128        chroma band, P0
+``u_band_c2``, ``c3``         fakeram_256x128        chroma band, P1
+``u_vrow0``                   fakeram7_64x28         front end: upper row vectors
+``u_vrow1``                   fakeram7_64x28         repair engine: upper row repaired vectors
+``u_vrow2``                   fakeram7_64x28         compensator: upper row repaired vectors
+``u_vrow3``                   fakeram7_64x28         front end: one-row lookahead
+``u_fifo_r0``, ``u_fifo_r1``  fakeregfile_64x64      AXI read data, low and high halves
+``u_fifo_v``                  fakeregfile_64x64      vector stream
+============================  =====================  =====================================
 
 Each macro stands behind a wrapper, and each has a behavioural model of the
 project's own in ``rtl/models/``, because the kit ships a stub or a model

@@ -7,38 +7,40 @@ the specification's uncertainty and ideal clocks. Hold, routing overflow and
 DRC are not reached before the clock tree and routing. Area is the placed
 design's cell and macro area from the timer's report.
 
-=========  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
-Run        RTL cells  Stage      clk_core WNS  clk_fab WNS  TNS          Hold      Overflow  DRC     Area (um2)  Record
-=========  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
-syn-1      82,573     synthesis  +1 ps est.    met est.     --           --        --        --      --          ``syn-1-cands.rst``
-place-1    76,890     placement  +44.1 ps      +318.7 ps    0            --        --        --      --          first layout of the RTL
-place-2    85,732     placement  +19.4 ps      +220.4 ps    0            --        --        --      30,029      IR in ``pdn-1-grid.rst``
-place-3    82,573     placement  -189.9 ps     +288.2 ps    not kept     --        --        --      31,389      ``place-3-fax1.rst``
-place-4    93,789     placement  +35.0 ps      +278.7 ps    0            --        --        --      32,746      ``pdn-1-grid.rst``
-place-5    80,444     placement  -6.6 ps       +286.6 ps    -13.2 ps     --        --        --      30,908      two candidates a pass
-place-6    80,780     placement  -54.8 ps      +296.3 ps    -1,057.7 ps  --        --        --      32,209      ``place-9-scan.rst``
-place-7    81,954     placement  -137.0 ps     +314.9 ps    -4,345.8 ps  --        --        --      32,171      ``place-9-scan.rst``
-place-8    80,690     placement  -1.2 ps       +267.7 ps    -1.2 ps      --        --        --      32,244      ``place-9-scan.rst``
-place-9    80,848     placement  +24.5 ps      +297.7 ps    0            --        --        --      32,238      ``place-9-scan.rst``
-place-10   80,848     placement  +30.2 ps      +248.4 ps    0            --        --        --      32,248      CI run, ``pdn-2-grid.rst``
-route-3    --         routed     +15.2 ps      +232.2 ps    0            +10.4 ps  0         194     32,120      ``route-3-routed.rst``
-route-4    80,848     routed     +45.4 ps      +256.3 ps    0            +10.5 ps  0         2       33,750      ``route-4-scan.rst``
-full-1     80,848     routed     +25.0 ps      +257.1 ps    0            +10.8 ps  0         0       33,642      ``signoff-1.rst``
-signoff-1  80,848     sign-off   +37.2 ps      met          0            +11.1 ps  --        75,769  33,642      ``signoff-1.rst``
-full-3     80,848     routed     +35.8 ps      +244.8 ps    0            +10.7 ps  0         0       --          ``signoff-2-drc.rst``
-so_2       80,848     sign-off   --            --           --           --        --        12      --          ``signoff-2-drc.rst``
-full-5     82,775     routed     +29.6 ps      +225.4 ps    0            +10.9 ps  0         0       --          ``ir-4-south-macros.rst``
-so_3       82,775     sign-off   --            --           --           --        --        17      --          ``ir-4-south-macros.rst``
-so_4       82,775     sign-off   --            --           --           --        --        --      --          ``rtl-2-band-registers.rst``
-full-6     81,845     routed     +26.0 ps      +217.1 ps    0            +10.1 ps  0         0       --          ``ir-4-south-macros.rst``
-so_5       81,845     sign-off   --            --           --           --        --        --      --          ``ir-4-south-macros.rst``
-full-7     81,845     routed     +26.5 ps      +217.5 ps    0            +10.1 ps  0         0       --          ``ir-4-south-macros.rst``
-so_6       81,845     sign-off   --            --           --           --        --        16      --          ``ir-4-south-macros.rst``
-full-8     81,845     routed     +26.0 ps      +217.1 ps    0            +10.1 ps  0         0       --          ``rtl-2-band-registers.rst``
-signoff-2  81,826     sign-off   +30.3 ps      met          0            +9.9 ps   --        15      15,537      ``rtl-2-band-registers.rst``
-full-9     83,571     routed     +13.6 ps      +277.6 ps    0            +12.2 ps  0         0       --          ``signoff-3.rst``
-signoff-3  83,552     sign-off   +17.0 ps      met          0            +11.6 ps  --        20      15,697      ``signoff-3.rst``
-=========  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
+============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
+Run           RTL cells  Stage      clk_core WNS  clk_fab WNS  TNS          Hold      Overflow  DRC     Area (um2)  Record
+============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
+syn-1         82,573     synthesis  +1 ps est.    met est.     --           --        --        --      --          ``syn-1-cands.rst``
+place-1       76,890     placement  +44.1 ps      +318.7 ps    0            --        --        --      --          first layout of the RTL
+place-2       85,732     placement  +19.4 ps      +220.4 ps    0            --        --        --      30,029      IR in ``pdn-1-grid.rst``
+place-3       82,573     placement  -189.9 ps     +288.2 ps    not kept     --        --        --      31,389      ``place-3-fax1.rst``
+place-4       93,789     placement  +35.0 ps      +278.7 ps    0            --        --        --      32,746      ``pdn-1-grid.rst``
+place-5       80,444     placement  -6.6 ps       +286.6 ps    -13.2 ps     --        --        --      30,908      two candidates a pass
+place-6       80,780     placement  -54.8 ps      +296.3 ps    -1,057.7 ps  --        --        --      32,209      ``place-9-scan.rst``
+place-7       81,954     placement  -137.0 ps     +314.9 ps    -4,345.8 ps  --        --        --      32,171      ``place-9-scan.rst``
+place-8       80,690     placement  -1.2 ps       +267.7 ps    -1.2 ps      --        --        --      32,244      ``place-9-scan.rst``
+place-9       80,848     placement  +24.5 ps      +297.7 ps    0            --        --        --      32,238      ``place-9-scan.rst``
+place-10      80,848     placement  +30.2 ps      +248.4 ps    0            --        --        --      32,248      CI run, ``pdn-2-grid.rst``
+route-3       --         routed     +15.2 ps      +232.2 ps    0            +10.4 ps  0         194     32,120      ``route-3-routed.rst``
+route-4       80,848     routed     +45.4 ps      +256.3 ps    0            +10.5 ps  0         2       33,750      ``route-4-scan.rst``
+full-1        80,848     routed     +25.0 ps      +257.1 ps    0            +10.8 ps  0         0       33,642      ``signoff-1.rst``
+signoff-1     80,848     sign-off   +37.2 ps      met          0            +11.1 ps  --        75,769  33,642      ``signoff-1.rst``
+full-3        80,848     routed     +35.8 ps      +244.8 ps    0            +10.7 ps  0         0       --          ``signoff-2-drc.rst``
+so_2          80,848     sign-off   --            --           --           --        --        12      --          ``signoff-2-drc.rst``
+full-5        82,775     routed     +29.6 ps      +225.4 ps    0            +10.9 ps  0         0       --          ``ir-4-south-macros.rst``
+so_3          82,775     sign-off   --            --           --           --        --        17      --          ``ir-4-south-macros.rst``
+so_4          82,775     sign-off   --            --           --           --        --        --      --          ``rtl-2-band-registers.rst``
+full-6        81,845     routed     +26.0 ps      +217.1 ps    0            +10.1 ps  0         0       --          ``ir-4-south-macros.rst``
+so_5          81,845     sign-off   --            --           --           --        --        --      --          ``ir-4-south-macros.rst``
+full-7        81,845     routed     +26.5 ps      +217.5 ps    0            +10.1 ps  0         0       --          ``ir-4-south-macros.rst``
+so_6          81,845     sign-off   --            --           --           --        --        16      --          ``ir-4-south-macros.rst``
+full-8        81,845     routed     +26.0 ps      +217.1 ps    0            +10.1 ps  0         0       --          ``rtl-2-band-registers.rst``
+signoff-2     81,826     sign-off   +30.3 ps      met          0            +9.9 ps   --        15      15,537      ``rtl-2-band-registers.rst``
+full-9        83,571     routed     +13.6 ps      +277.6 ps    0            +12.2 ps  0         0       --          ``signoff-3.rst``
+signoff-3     83,552     sign-off   +17.0 ps      met          0            +11.6 ps  --        20      15,697      ``signoff-3.rst``
+a1-2          --         A1 routed  +13.5 ps      --           --           +12.1 ps  0         0       --          ``a1-trial.rst``
+signoff-a1-1  --         sign-off   +17.0 ps      met          0            +11.6 ps  --        open    15,697      ``signoff-a1-1.rst``
+============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole

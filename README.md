@@ -13,8 +13,10 @@ registers unpaired that both sides name alike while the final netlist is
 proved equal to the RTL (`tool:` rows, see below). Revision A1, the
 metal-only respin, is built from spare cells on that routed A0 and passes
 its spare-cell report and the GDS XOR; its tie change is proved equal to
-its patched RTL and its clip change is not yet. Release 1.0 is not
-declared.
+its patched RTL, and the sign-off's register comparison passes on both
+changes, but the equivalence prover ran out of time on the clip change. Its
+whole run, `signoff-a1-1`, passes 27 checks, frozen among them, and shares
+A0's open DRC. Release 1.0 is not declared.
 
 ![Routed layout of frc](doc/layout.png)
 
@@ -28,7 +30,8 @@ south on the lowest VSS feed row.
 A0 figures come from the whole sign-off run `signoff-3` on the layout of
 run `full-9` (commit c10589b, recorded in `runs/signoff.csv`), unless the
 row names another run. A1 figures come from the A1 build on that layout
-(`make a1`, commit 00535c1) and its sign-off run `signoff-a1-1`.
+(`make a1`, commit 797a230) and its whole sign-off run `signoff-a1-1`
+(`runs/signoff-a1-1.rst`).
 
 | Target | Limit | A0 result | A1 result | Source |
 |---|---|---|---|---|
@@ -50,7 +53,7 @@ row names another run. A1 figures come from the A1 build on that layout
 | DRC | no marker | **20 V1.S.3 (open)** | | `signoff-3` drc |
 | LVS | clean | clean | | `signoff-3` lvs |
 | RTL comparison | every register | **805 band registers (open, tool:)** | | `signoff-3` rtl; `make equivalence EQ_STAGE=final`: EQUIVALENT |
-| Equivalence with the RTL | proved | EQUIVALENT | tie EQUIVALENT, clip and both **not proved** | `make equivalence`, `make a1-equivalence` |
+| Equivalence with the RTL | proved | EQUIVALENT | tie EQUIVALENT; clip and both **inconclusive** at 3,600 s (the sign-off's rtl check passes them) | `make equivalence`, `make a1-equivalence`, `signoff-a1-1` rtl |
 | Spare cells | 40 um, under 3% of cell area | 35.9 um, 0.72%, 33 clusters | 10 spares used, 0 cells added or moved | `make check`; `make a1-spares` |
 | GDS XOR A0 against A1 | no device-layer difference | | none; 656 metal and via shapes changed | `make a1-xor` |
 | Scan | full scan, 100 MHz shift | 18 chains, 15,981 flops, flush passes | | `make scan-flush` |
@@ -63,8 +66,8 @@ row names another run. A1 figures come from the A1 build on that layout
 |---|---|---|---|
 | DRC V1.S.3 | 20 markers in 131 of 651 windows | Pin-access cuts of cells in neighbouring rows stand 27 to 30 nm apart and 1 nm off line, where the deck asks 30 nm corner to corner. The router's technology LEF has no such rule. | open, not yet mended (`runs/ir-4-south-macros.rst`) |
 | RTL comparison | 805 band registers, 2 macro address inputs | The check leaves place registers unpaired that both sides name alike, and which ones moved from run to run as the RTL's naming changed (`runs/rtl-2-band-registers.rst`). Two fixes were made: equal address bits kept once, and the replay select packed. Packing the place registers too has not been tried. The final netlist is proved equal to the RTL by `make equivalence EQ_STAGE=final` and by the sign-off's equiv check. | open, `tool:` rows in `signoff/pending` |
-| A1 clip proof | | The prover's guide fits the patched RTL only in the last stages of synthesis, and the proof of the clip change ran out of time (`runs/a1-trial.rst`). | open |
-| A1 sign-off | | See run `signoff-a1-1`. | see below |
+| A1 clip proof | inconclusive at 3,600 s | The prover's guide fits the patched RTL only in the last stages of synthesis, and the proof of the clip change ran out of time (`runs/a1-trial.rst`). The sign-off's register comparison of the A1 netlist with its patched RTL passes. | open |
+| A1 sign-off | run `signoff-a1-1` | Frozen placement, base layers, clock tree, pins and outline pass, as do slack, IR, LVS, equiv, gatesim and mutants. DRC is open on the same V1.S.3 cause as A0. The register-by-register comparison of the A1 netlist with its patched RTL passes all seven of its items, 2,806 of 46,885 points resting on random cycles; it failed only on its own pending row, written before the run, which matched nothing. The whole run was made without `--record`, so the record has no A1 row. | open |
 | Release 1.0 | | The release run (`make signoff` from a clean checkout) has not been made. | not declared |
 
 The RTL of commit c10589b is revision A0's. Since the RTL freeze proposed at
