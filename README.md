@@ -38,9 +38,9 @@ row names another run. A1 figures come from the A1 build on that layout
 | Cycles per block, 200 ns read latency | 80 | 74 | 74 | sign-off bench (A0), `design-a1.json` bench (A1) |
 | Cycles per block over a 3840x2160 frame | 95 | 74.2 | | `model/throughput.py 74 1700` |
 | Block-to-block loop | 10 cycles | 10 | 10 | assertion in every bench run |
-| Setup, `clk_core` 841.75 ps, SS with OCV, both modes | 0 ps | +17.0 ps | +13.5 ps (flow) | `signoff-3` slack; A1 `make a1-timing` |
+| Setup, `clk_core` 841.75 ps, SS with OCV, both modes | 0 ps | +17.0 ps | +17.0 ps | `signoff-3` and `signoff-a1-1` slack |
 | Setup, compare stage of `frc_cmp` | 100 ps at A0 | +113.2 ps (flow) | +89.2 ps (flow) | `make a1-timing` |
-| Hold, every corner and mode | 0 ps | +11.6 ps (FF) | +12.1 ps (flow, FF) | `signoff-3` slack; `make a1-timing` |
+| Hold, every corner and mode | 0 ps | +11.6 ps (FF) | +11.6 ps (FF) | `signoff-3` and `signoff-a1-1` slack |
 | Port skew, `clk_core` at SS | 42 ps | 2.7 ps | | `signoff-3` clocks |
 | Cells | 150,000 (1.5 x 100,000) | 83,316 | same cells | `signoff-3` size |
 | SLVT share of cells | 32% | 4.6% | same cells | `scripts/slvt_share.tcl`, placed netlist |
@@ -49,23 +49,23 @@ row names another run. A1 figures come from the A1 build on that layout
 | Keep-out 35 x 35 um, mid-north | no cell, no M1 to M7 wire | empty | frozen | `make check` |
 | Signal layers | M1 to M7 | M2 to M7 used | | `signoff-3` routing |
 | Power on the workload, TT | | 173.1 mW | | `signoff-3` power |
-| Static IR drop per rail | 2.5% | 2.11% VDD, 2.42% VSS | | `signoff-3` ir |
+| Static IR drop per rail | 2.5% | 2.11% VDD, 2.42% VSS | passes | `signoff-3` and `signoff-a1-1` ir |
 | DRC | no marker | **20 V1.S.3 (open)** | | `signoff-3` drc |
-| LVS | clean | clean | | `signoff-3` lvs |
+| LVS | clean | clean | clean | `signoff-3` and `signoff-a1-1` lvs |
 | RTL comparison | every register | **805 band registers (open, tool:)** | | `signoff-3` rtl; `make equivalence EQ_STAGE=final`: EQUIVALENT |
 | Equivalence with the RTL | proved | EQUIVALENT | tie EQUIVALENT; clip and both **inconclusive** at 3,600 s (the sign-off's rtl check passes them) | `make equivalence`, `make a1-equivalence`, `signoff-a1-1` rtl |
 | Spare cells | 40 um, under 3% of cell area | 35.9 um, 0.72%, 33 clusters | 10 spares used, 0 cells added or moved | `make check`; `make a1-spares` |
 | GDS XOR A0 against A1 | no device-layer difference | | none; 656 metal and via shapes changed | `make a1-xor` |
 | Scan | full scan, 100 MHz shift | 18 chains, 15,981 flops, flush passes | | `make scan-flush` |
 | Coverage, mutants | 90%, bars | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | | `signoff-3` |
-| Gate-level simulation | every run | 24 of 24 | | `signoff-3` gatesim |
+| Gate-level simulation | every run | 24 of 24 | 24 of 24 | `signoff-3` and `signoff-a1-1` gatesim |
 
 ## Open items
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
 | DRC V1.S.3 | 20 markers in 131 of 651 windows | Pin-access cuts of cells in neighbouring rows stand 27 to 30 nm apart and 1 nm off line, where the deck asks 30 nm corner to corner. The router's technology LEF has no such rule. | open, not yet mended (`runs/ir-4-south-macros.rst`) |
-| RTL comparison | 805 band registers, 2 macro address inputs | The check leaves place registers unpaired that both sides name alike, and which ones moved from run to run as the RTL's naming changed (`runs/rtl-2-band-registers.rst`). Two fixes were made: equal address bits kept once, and the replay select packed. Packing the place registers too has not been tried. The final netlist is proved equal to the RTL by `make equivalence EQ_STAGE=final` and by the sign-off's equiv check. | open, `tool:` rows in `signoff/pending` |
+| RTL comparison | 805 band registers, 2 macro address inputs | The check leaves place registers unpaired that both sides name alike, and which ones moved from run to run as the RTL's naming changed (`runs/rtl-2-band-registers.rst`). Two fixes were committed: equal address bits kept once, and the replay select packed. A third, the place registers packed too (run `so_7`, on a scratch copy, not committed), paired every register and still left 804 different, which points at the word order of packed arrays of structs; two registers with names of their own in place of the replay array is the next step. The final netlist is proved equal to the RTL by `make equivalence EQ_STAGE=final` and by the sign-off's equiv check. | open, `tool:` rows in `signoff/pending` |
 | A1 clip proof | inconclusive at 3,600 s | The prover's guide fits the patched RTL only in the last stages of synthesis, and the proof of the clip change ran out of time (`runs/a1-trial.rst`). The sign-off's register comparison of the A1 netlist with its patched RTL passes. | open |
 | A1 sign-off | run `signoff-a1-1` | Frozen placement, base layers, clock tree, pins and outline pass, as do slack, IR, LVS, equiv, gatesim and mutants. DRC is open on the same V1.S.3 cause as A0. The register-by-register comparison of the A1 netlist with its patched RTL passes all seven of its items, 2,806 of 46,885 points resting on random cycles; it failed only on its own pending row, written before the run, which matched nothing. The whole run was made without `--record`, so the record has no A1 row. | open |
 | Release 1.0 | | The release run (`make signoff` from a clean checkout) has not been made. | not declared |
