@@ -79,7 +79,10 @@ replay registers.
 
 The sign-off is the installed `signoff` command, configured in
 `signoff/frc.toml`, which includes the specification's locked limits in
-`signoff/frc.limits.toml`. Only its SIGNOFF PASS signs the design off.
+`signoff/frc.limits.toml`. Revision A1 is judged by `signoff/frc-a1.toml`,
+with the same limits, its own goals (no cell moved or resized) and a
+`[frozen]` table that starts from the routed A0. Only SIGNOFF PASS signs a
+revision off. What is open stands in `signoff/pending`.
 Excerpts of its reports are kept in `runs/`.
 
 ## Use
