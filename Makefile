@@ -102,12 +102,13 @@ clocks: $(BUILD)/final/clock.rpt
 
 # Whole sign-off of both revisions: each layout to GDS, the project's own checks, then the sign-off command
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. A1 is judged even where A0 fails.
+# The command stands on a line of its own, without $(MAKE), so that make -n prints it and runs nothing.
 signoff: final clocks check scan-flush slvt xcheck equivalence
 	$(MAKE) equivalence EQ_STAGE=final
-	status=0; \
-	signoff run signoff/frc.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) signoff-a1 || status=1; \
-	exit $$status
+	@rm -f $(BUILD)/signoff.failed
+	signoff run signoff/frc.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
+	$(MAKE) signoff-a1 || touch $(BUILD)/signoff.failed
+	test ! -e $(BUILD)/signoff.failed
 
 early: $(BUILD)/place/frc.def
 	signoff run signoff/frc.toml --early $(BUILD)/place/frc.def

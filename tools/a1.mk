@@ -156,9 +156,10 @@ $(A1)/both/spares.rpt: $(A1)/both/final/frc.odb $(A1)/both/final/frc.def $(A0_DE
 
 # Whole sign-off of A1, after its proofs, spare report, timing and XOR
 # Each step runs even where one before it fails, so that the sign-off command always judges A1.
+# The command stands on a line of its own, without $(MAKE), so that make -n prints it and runs nothing.
 .PHONY: signoff-a1
 signoff-a1: a1
-	status=0; \
-	for step in a1-equivalence a1-spares a1-timing a1-xor; do $(MAKE) $$step || status=1; done; \
-	signoff run signoff/frc-a1.toml $(SIGNOFF_FLAGS) || status=1; \
-	exit $$status
+	@rm -f $(A1)/signoff.failed
+	$(MAKE) -k a1-equivalence a1-spares a1-timing a1-xor || touch $(A1)/signoff.failed
+	signoff run signoff/frc-a1.toml $(SIGNOFF_FLAGS) || touch $(A1)/signoff.failed
+	test ! -e $(A1)/signoff.failed
