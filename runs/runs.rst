@@ -40,6 +40,7 @@ full-9        83,571     routed     +13.6 ps      +277.6 ps    0            +12.
 signoff-3     83,552     sign-off   +17.0 ps      met          0            +11.6 ps  --        20      15,697      ``signoff-3.rst``
 a1-2          --         A1 routed  +13.5 ps      --           --           +12.1 ps  0         0       --          ``a1-trial.rst``
 signoff-a1-1  --         sign-off   +17.0 ps      met          0            +11.6 ps  --        open    15,697      ``signoff-a1-1.rst``
+v1            83,571     routed     +14.0 ps      +277.2 ps    0            +12.0 ps  0         0       --          ``v1-grid-cuts.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the

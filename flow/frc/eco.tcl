@@ -20,7 +20,9 @@ check_placement
 
 # Route the changed nets again and extract
 global_route -end_incremental
+add_grid_cut_keepouts
 detailed_route -output_drc $out_dir/drc_eco.rpt -verbose 1
+remove_grid_cut_keepouts
 set file [open $out_dir/drc_eco.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file

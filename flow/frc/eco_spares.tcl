@@ -319,7 +319,9 @@ proc clear_wires {} {
 proc route {out_dir name} {
   clear_wires
   global_route -end_incremental
+  add_grid_cut_keepouts
   detailed_route -output_drc $out_dir/drc_$name.rpt -verbose 1
+  remove_grid_cut_keepouts
   set file [open $out_dir/drc_$name.rpt]
   set markers [regexp -all {violation type} [read $file]]
   close $file

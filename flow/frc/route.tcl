@@ -27,8 +27,10 @@ report_stage_timing $out_dir global_repaired
 # The kit's LEF gives no antenna rule and no diode cell, so the check can find nothing to repair.
 puts "flow: route [check_antennas] antenna violations on the global routes"
 
-# Detailed route
+# Detailed route, with the grid's V1 cuts kept clear by the deck's corner rule
+add_grid_cut_keepouts
 detailed_route -output_drc $out_dir/drc_route.rpt -verbose 1
+remove_grid_cut_keepouts
 set file [open $out_dir/drc_route.rpt]
 set markers [regexp -all {violation type} [read $file]]
 close $file

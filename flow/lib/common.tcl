@@ -235,3 +235,62 @@ proc keep_respin_nets {} {
   }
   puts "flow: respin nets kept, the tie rule's net [$net getName] with $loads loads"
 }
+
+# Keep signal V1 cuts clear of the power grid's V1 cuts by the deck's corner rule
+# The deck wants 30 nm corner to corner between V1 cuts whose M2 does not run 5 nm past them
+# (V1.S.3), while the router's technology LEF gives V1 only its 18 nm spacing. A signal cut on the
+# first M2 track beside a rail lies 27 nm from the grid's cuts on that rail, and broke the rule
+# wherever it stood within 13 nm of a grid cut's column.
+# A V1 blockage 12 nm tall above and below each of the grid's V1 arrays, running 12 nm past its
+# ends, turns the router's 18 nm to the blockage into 30 nm or more to the cuts, in every direction.
+# The blockages hold only while the router runs: remove_grid_cut_keepouts takes them out again,
+# so that neither the database nor the GDS keeps them.
+set ::grid_cut_keepouts {}
+proc add_grid_cut_keepouts {} {
+  set block [ord::get_db_block]
+  set layer [[ord::get_db_tech] findLayer V1]
+  set reach [ord::microns_to_dbu 0.012]
+  set arrays 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} continue
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        lassign [$sbox getViaXY] x y
+        set cuts {}
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] ne $layer} continue
+          if {![llength $cuts]} {
+            set cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          } else {
+            lassign $cuts cx0 cy0 cx1 cy1
+            set cuts [list [expr {min($cx0, [$box xMin])}] [expr {min($cy0, [$box yMin])}] \
+                        [expr {max($cx1, [$box xMax])}] [expr {max($cy1, [$box yMax])}]]
+          }
+        }
+        if {![llength $cuts]} continue
+        lassign $cuts cx0 cy0 cx1 cy1
+        set x0 [expr {$x + $cx0 - $reach}]
+        set x1 [expr {$x + $cx1 + $reach}]
+        lappend ::grid_cut_keepouts \
+          [odb::dbObstruction_create $block $layer $x0 [expr {$y + $cy1}] $x1 [expr {$y + $cy1 + $reach}]] \
+          [odb::dbObstruction_create $block $layer $x0 [expr {$y + $cy0 - $reach}] $x1 [expr {$y + $cy0}]]
+        incr arrays
+      }
+    }
+  }
+  puts "flow: V1 keep-outs beside $arrays V1 arrays of the grid"
+  return $arrays
+}
+
+proc remove_grid_cut_keepouts {} {
+  foreach obstruction $::grid_cut_keepouts {
+    odb::dbObstruction_destroy $obstruction
+  }
+  puts "flow: [llength $::grid_cut_keepouts] V1 keep-outs removed"
+  set ::grid_cut_keepouts {}
+}
