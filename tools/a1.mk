@@ -160,6 +160,6 @@ $(A1)/both/spares.rpt: $(A1)/both/final/frc.odb $(A1)/both/final/frc.def $(A0_DE
 .PHONY: signoff-a1
 signoff-a1: a1
 	@rm -f $(A1)/signoff.failed
-	$(MAKE) -k a1-equivalence a1-spares a1-timing a1-xor || touch $(A1)/signoff.failed
+	$(MAKE) -k -j 4 a1-equivalence a1-spares a1-timing a1-xor || touch $(A1)/signoff.failed
 	signoff run signoff/frc-a1.toml $(SIGNOFF_FLAGS) || touch $(A1)/signoff.failed
 	test ! -e $(A1)/signoff.failed
