@@ -235,11 +235,14 @@ that stops the respin and asked for four things, listed under R-1.
        ``u_band.*`` was listed as retimed though nothing was retimed.
      - moderate
      - Each place register held four pairs of bits equal from reset on,
-       now kept once. The replay select was an unpacked array that the
-       RTL reader took as one memory word, now a packed array. The retimed
-       listing is gone.
+       now kept once. The replay select and the place registers were
+       unpacked arrays that the RTL reader took as memory words, now packed
+       arrays. ``capture_pair [2][2]`` had its window rows paired crosswise
+       by the two sides, since the reader packs an unpacked inner
+       dimension with its first element at the top; it is now one packed
+       word a frame. The retimed listing is gone.
      - ``runs/rtl-2-band-registers.rst``; sign-off rtl check
-     - open: fails at A0 (``signoff-3``), passes at A1
+     - passes (``so_rtl10``: 7 of 7 items)
    * - R-3
      - The sign-off's static IR check read 4.18% on VSS at a vector row on
        the south edge, 35 to 48 um of M9 below the lowest VSS feed row.

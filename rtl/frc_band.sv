@@ -229,16 +229,18 @@ module frc_band
   // Hold decoded compensator requests
   logic   mc_held;
   logic   mc_held_chroma;
-  place_t mc_held_place [2];
-  logic   mc_issue;
-  logic   chroma_second;
-  place_t chroma_place [2];
+  place_t [1:0] mc_held_place;
+  logic         mc_issue;
+  logic         chroma_second;
+  place_t [1:0] chroma_place;
 
   // Register the located repair request
   // The locator and the port multiplexer together took over 700 ps from the repair engine's request register,
   // so the request reaches the macros one cycle after it is valid, with the band state of its own cycle.
-  logic   rep_issue;
-  place_t rep_issue_place [2];
+  // The place registers are packed arrays, loaded word by word: the RTL reader and synthesis then give
+  // their bits the same names, as the register comparison needs.
+  logic         rep_issue;
+  place_t [1:0] rep_issue_place;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,7 +251,9 @@ module frc_band
   end
 
   always_ff @(posedge clk) begin
-    rep_issue_place <= rep_place;
+    for (int f = 0; f < 2; f++) begin
+      rep_issue_place[f] <= rep_place[f];
+    end
   end
 
   // A repair request goes to the macros in the cycle after it is valid, to meet the fixed latency.
@@ -288,7 +292,9 @@ module frc_band
     end
     if (mc_advance) begin
       mc_held_chroma <= mc_in_req.chroma;
-      mc_held_place  <= mc_place;
+      for (int f = 0; f < 2; f++) begin
+        mc_held_place[f] <= mc_place[f];
+      end
     end
     if (mc_issue && mc_held_chroma) begin
       chroma_place <= mc_held_place;
@@ -665,7 +671,9 @@ module frc_band
   logic         capture_chroma;
   logic         capture_row;
   logic [4:0]   capture_index [2][BAND_RD_SAMPLES];
-  logic         capture_pair [2][2];
+  // Each frame's pair bits are one packed word, indexed by window row: the RTL reader packs an unpacked
+  // inner dimension with its first element at the top, where synthesis names each bit after its element.
+  logic [1:0]   capture_pair [2];
   logic         capture_first [2];
 
   always_ff @(posedge clk) begin

@@ -103,3 +103,55 @@ Registers that differ       806        804             805            804
 Macro inputs that differ    2          0               2              0
 Unpaired band registers     8          0               4              0
 ==========================  =========  ==============  =============  =========
+
+Fourth attempt: the cause
+-------------------------
+
+Run ``so_rtl8`` repeated the check on ``full-9`` under signoff 1.6d, with
+the same result (805 registers, 2 macro inputs, 4 and 12 unpaired). The
+points file listed ``capture_pair`` as the first registers to differ, and
+every other register that differed (``rep_data``, ``mc_data``) reads it.
+
+The band's RTL was read as the check reads it (read_slang and the same
+Yosys passes, on ``frc_band`` alone), and the next state of each
+``capture_pair`` register traced to its inputs::
+
+  capture_pair[0][0] <- macro_replay[2] ^ macro_replay[1]    (odd ^ row_select[1])
+  capture_pair[0][1] <- macro_replay[2] ^ macro_replay[0]    (odd ^ row_select[0])
+
+``logic capture_pair [2][2]`` is an unpacked array. The RTL reader packs
+its inner dimension ``[0:1]`` into one word with element 0 at the top, so
+its bit 0 is window row 1, while synthesis names ``capture_pair[f][r]``
+after the element. The two sides paired each frame's two bits crosswise:
+the 4 registers differ, and so do the 800 data registers that they steer.
+The packed replay select (second attempt) was right; the word order of
+packed structs, suspected after the third attempt, was not the cause.
+
+Fix (commit after ``so_rtl10``): ``capture_pair`` is ``logic [1:0]
+capture_pair [2]``, one packed word a frame indexed by window row, and the
+three place registers are packed arrays loaded word by word, as run
+``so_7`` tried. No logic changed. ``make test`` passed every bench (10 of
+10, among them the top-level bench of 12 runs).
+
+Run ``so_rtl10`` on layout ``full-10`` (commit e019667 with the RTL
+change)::
+
+  signoff run signoff/frc.toml --only rtl,equiv --out build/lead/so_rtl10 -j 4
+
+  PASS  equiv        6 of 6 items passed, 115 s
+  PASS  rtl          7 of 7 items passed, 1869 s
+        note: not a full proof: 1161 of 50169 compare points rest on 20000 random cycles (u_band.mc_data[102], ...)
+        note: nothing fails under the pending row frc:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+        note: nothing fails under the pending row frc:rtl:macros in signoff 1.6d: remove the row if its fault is mended
+
+The two ``tool:`` rows were wrong: the check was right, and the RTL's
+declaration was the cause. Both rows are removed.
+
+==========================  ============  ============
+Figure                      ``so_rtl8``   ``so_rtl10``
+==========================  ============  ============
+Layout                      ``full-9``    ``full-10``
+Registers that differ       805           0
+Macro inputs that differ    2             0
+Unpaired registers (RTL)    4             0
+==========================  ============  ============

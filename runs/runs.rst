@@ -41,6 +41,10 @@ signoff-3     83,552     sign-off   +17.0 ps      met          0            +11.
 a1-2          --         A1 routed  +13.5 ps      --           --           +12.1 ps  0         0       --          ``a1-trial.rst``
 signoff-a1-1  --         sign-off   +17.0 ps      met          0            +11.6 ps  --        open    15,697      ``signoff-a1-1.rst``
 v1            83,571     routed     +14.0 ps      +277.2 ps    0            +12.0 ps  0         0       --          ``v1-grid-cuts.rst``
+so_rtl8       83,552     sign-off   --            --           --           --        --        --      --          ``rtl-2-band-registers.rst``
+full-10       81,443     routed     +15.8 ps      +270.6 ps    0            +10.8 ps  0         0       --          ``full-11-compare-margin.rst``
+so_rtl10      81,443     sign-off   --            --           --           --        --        --      --          ``rtl-2-band-registers.rst``
+full-11       81,443     routed     +18.1 ps      +268.9 ps    0            +11.3 ps  0         0       --          ``full-11-compare-margin.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
