@@ -72,7 +72,9 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 
 # Repair drivers, scan_en among them, then setup and hold at both corners, keeping the tree
 repair_design -case_ports
+compare_margin on
 repair_timing -setup -setup_margin 10 -skip_last_gasp
+compare_margin off
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement

@@ -13,7 +13,9 @@ report_stage_timing $out_dir eco_before
 # Resize and buffer on the extracted wires, then legalize
 global_route -start_incremental
 repair_design
+compare_margin on
 repair_timing -setup -setup_margin 0
+compare_margin off
 repair_timing -hold -hold_margin 5
 detailed_placement
 check_placement

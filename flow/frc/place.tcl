@@ -11,7 +11,9 @@ source $block_dir/scan_stitch.tcl
 # repair_design also builds the buffer tree of scan_en.
 estimate_parasitics -placement
 repair_design
+compare_margin on
 repair_timing -setup -setup_margin 0
+compare_margin off
 
 # Legalize
 detailed_placement

@@ -14,7 +14,9 @@ write_db $out_dir/frc_global.odb
 estimate_parasitics -global_routing
 report_stage_timing $out_dir global
 repair_design
+compare_margin on
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+compare_margin off
 repair_timing -hold -hold_margin 8
 detailed_placement
 check_placement

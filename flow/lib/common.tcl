@@ -294,3 +294,21 @@ proc remove_grid_cut_keepouts {} {
   puts "flow: [llength $::grid_cut_keepouts] V1 keep-outs removed"
   set ::grid_cut_keepouts {}
 }
+
+# Setup margin of the compare stage
+# The plan keeps 100 ps of setup slack at A0 on the paths into the registers of frc_cmp, for the A1
+# tie rule. While setup repair runs, those registers take 100 ps more setup uncertainty in the
+# functional mode: 125 ps, the 25 ps of clk_core in constraints/frc_func.sdc and the 100.
+# The stage reports, the views and sign-off time them without it.
+proc compare_margin {state} {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet u_rep.u_cmp.*] -filter "is_clock==1"]
+  if {![llength $pins]} {
+    error "flow: no clock pin of a u_rep.u_cmp register found"
+  }
+  if {$state eq "on"} {
+    set_clock_uncertainty -setup 125 $pins
+  } else {
+    unset_clock_uncertainty -setup $pins
+  }
+  puts "flow: compare margin $state at [llength $pins] registers of u_rep.u_cmp"
+}
