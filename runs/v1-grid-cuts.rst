@@ -84,3 +84,14 @@ The sign-off's drc check on ``v1``'s GDS::
 
 The next layout, ``full-10``, carries this fix from the start, and its
 whole sign-off run gives the figure that counts.
+
+A second sample, on layout ``full-10`` (which routes with the keep-outs
+from the start) and with other windows drawn::
+
+  signoff run signoff/frc.toml --only drc --seed 2 --out build/lead/so_drc10s2 -j 4
+
+  PASS  drc          3 of 3 items passed, 2353 s
+        note: the deck ran on 131 of the die's 651 windows; --seed draws others
+
+``scripts/grid_cut_pairs.py`` on ``full-10``'s GDS: 0 router V1 cuts and
+1,071 cells' cuts under 30 nm from a grid cut, offset in x.
