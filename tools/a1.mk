@@ -82,51 +82,33 @@ endef
 
 $(foreach variant,tie clip both,$(eval $(call a1_variant,$(variant))))
 
-# Equivalence of a variant's netlist with its patched RTL, as make equivalence EQ_STAGE=final proves A0
-# The stages of A0's synthesis guide the proof once the same change is made in them (a1_hints.py):
-# without that guide the proof of the whole design ran out of its time.
-# eqcheck pairs free registers by name or, where names differ, by behaviour. The clip flag of the RTL
-# (u_vfe.clip_flag) sits in a spare flop of another name that holds its complement, so the job file
-# names that pair and its reason in a comment. Only exit 0 with an EQUIVALENT verdict passes.
+# Equivalence of a variant's netlist with its patched RTL, as a chain of four proofs (tools/a1_equivalence.sh)
+# 1. The patched RTL against the variant's own synthesis, guided by that synthesis' stages, exactly as
+#    make equivalence proves A0.
+# 2. That synthesis against A0's synthesized netlist with the same change made at gate level (a1_netlist.py).
+# 3. That changed A0 netlist against a copy of the final netlist in which the clip flag's spare flop is renamed
+#    u_vfe.clip_flag and holds the flag itself, through an inverter before D and one after QN (a1_flag.py).
+# 4. That copy against the final netlist itself, register by register, the flag's flop holding the complement.
+# The tie variant has no flag, so its proof 3 takes the final netlist itself and proof 4 is left out.
+# Why the chain is sound: proofs 1 to 3 are mode replace and proof 4 is mode strict, which implies it. Each
+# shows that every run of its candidate from the reset (rst_n low for 6 ticks, scan_en at 0, clk_core and
+# clk_fab free) is a run of its golden with the same outputs, scan_out left out of both. That relation is
+# transitive, so the four links prove the final netlist against the patched RTL under A0's assumptions, with
+# polarity: either added in proof 4 alone. The two written netlists are links of the chain, not trusted:
+# an error in a1_netlist.py or a1_flag.py can only fail a proof.
+# Why four: one proof guided by A0's stages stopped at 3600 s with 2354 registers unpaired, since those stages
+# lack the clip flag. The variant's synthesis splits some registers between two clock gates of one enable
+# unlike A0's netlist, which proof 2 closes on A0's synthesized netlist and a direct proof against the routed
+# netlist did not. Free registers pair by name at one polarity, and from a reset the flag looks constant, so
+# no proof paired it by behaviour with a flop that stores its complement. Proof 4 pairs it by name.
+# Only exit 0 with an EQUIVALENT verdict passes, each proof within A1_PROOF_SECONDS.
 # $(call a1_equivalence,variant)
 define a1_equivalence
-$(A1)/$(1)/equivalence/pass: $(A1)/$(1)/final/frc.v $(A1)/$(1)/rtl/frc_pkg.sv tools/a1_hints.py
-	rm -rf $$(@D) && mkdir -p $$(@D)/in
-	set -e; dir=$$$$(cd $$(@D) && pwd -P); \
-	rtl="$(addprefix $(A1)/$(1)/rtl/,$(A1_FILES))"; \
-	gatesyn ref --top frc $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out --threads $(SYNTH_THREADS) -o $$$$dir/in/ref.v $$$$rtl > $$$$dir/ref.log 2>&1 || { tail -20 $$$$dir/ref.log; exit 1; }; \
-	sed -e '/^ *scan_out,$$$$/d' -e 's/^ *output \[[0-9]*:0\] scan_out;$$$$/ wire [17:0] scan_out;/' $(A1)/$(1)/final/frc.v > $$$$dir/in/net.v; \
-	if grep -q "output.*scan_out" $$$$dir/in/net.v; then echo "make: scan_out is still a port of the netlist copy"; exit 1; fi; \
-	python3 tools/a1_hints.py $(A0_STAGES) $$$$dir/in/stages $(1); \
+$(A1)/$(1)/equivalence/pass: $(A1)/$(1)/final/frc.v $(A1)/$(1)/synth/frc.v $(A1)/$(1)/rtl/frc_pkg.sv $(BUILD)/synth/frc.v \
+  tools/a1_equivalence.sh tools/a1_netlist.py tools/a1_flag.py
 	flag=$$$$(cut -f1,3 $(A1)/$(1)/eco_*/spares_*.tsv | awk '$$$$1 == "clip_flag" { print $$$$2 }'); \
-	{ echo "# A1 $(1): $(A1_PATCHES_$(1)) on the RTL, $(A1_STAGES_$(1)) on the routed A0"; \
-	  if [ -n "$$$$flag" ]; then \
-	    echo "# Register pair: u_vfe.clip_flag of the reference is the spare flop $$$$flag of the netlist, which"; \
-	    echo "# stores its complement (SDFHx1 has QN only). No key pairs registers by name under golden_x: dont_care,"; \
-	    echo "# which the reference needs, so the registers stay free and the prover pairs this one by behaviour."; \
-	  fi; \
-	  echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: frc"; \
-	  echo "verilog_design2_top: frc"; \
-	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SS_LIBS),'$(lib)'))]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: ['clk_core', 'clk_fab']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "reset: {rst_n: 0}"; \
-	  echo "reset_cycles: 6"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "threads: $(A1_THREADS)"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "report_json: report.json"; \
-	  echo "budget_wall_s: $(A1_PROOF_SECONDS)"; } > $$$$dir/job.yaml; \
-	cd $$$$dir && { eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -8 eqcheck.log; exit 1; }; }; \
-	grep "Verdict" eqcheck.log; \
-	grep -q "Verdict: EQUIVALENT (exit 0)" eqcheck.log
+	PROOF_LIBS="$(SS_LIBS)" PROOF_RTL_FILES="$(A1_FILES)" PROOF_THREADS=$(A1_THREADS) PROOF_SECONDS=$(A1_PROOF_SECONDS) \
+	  bash tools/a1_equivalence.sh $$(@D) $(A1)/$(1)/rtl $(A1)/$(1)/synth $(BUILD)/synth/frc.v $(A1)/$(1)/final/frc.v $$$${flag:--} $(1)
 	touch $$@
 endef
 
