@@ -5,7 +5,6 @@ A1_THREADS ?= 4
 A1_PROOF_SECONDS ?= 3600
 A0_ROUTED := $(BUILD)/final/frc.odb
 A0_DEF := $(BUILD)/final/frc.def
-A0_STAGES := $(BUILD)/synth/stages
 A1_FILES := $(patsubst rtl/%,%,$(DESIGN_FILES))
 
 A1_PATCHES_tie := eco/tie_rule.patch
