@@ -220,7 +220,8 @@ that stops the respin and asked for four things, listed under R-1.
      - The compare forms "later beats earlier" as the carry out of
        ``earlier + ~later + keep_last``, with ``keep_last`` from a kit tie
        cell behind ``frc_tie``, which synthesis keeps (spec, Repair). A1
-       moves that net's four loads to a spare tie-high cell. Every cluster
+       moves that net's loads (one in ``full-12``, four in ``full-9``) to a
+       spare tie-high cell. Every cluster
        gains AND2, OR2, NAND3, NOR3 and a tie-high; three clusters on
        ``clk_core`` stand between the clip event and the read data; the
        frame start ``u_vfe.start_take`` is kept. After the second reading,
@@ -228,8 +229,8 @@ that stops the respin and asked for four things, listed under R-1.
        keeps the tie net and the respin nets (``keep_respin_nets``).
      - ``runs/a1-trial.rst``: both changes from spares 2 to 18 um from the
        logic they join; the compare keeps 149.8 ps at A1
-     - A1 built and frozen (``signoff-a1-1``); tie proved, clip passes the
-       sign-off's rtl check but not the prover
+     - A1 built and frozen (``signoff-a1-2``); tie, clip and both proved
+       by the chain of ``runs/a1-proof-chain.rst``
    * - R-2
      - The register comparison failed on 805 band registers, and
        ``u_band.*`` was listed as retimed though nothing was retimed.

@@ -26,8 +26,8 @@ netlist it reads, and the layout check holds it to 52% within half a point.
      - Value
      - Source
    * - Cell area of the synthesized netlist
-     - 12,462 um2
-     - ``make check``, run ``full-9``
+     - 12,394 um2
+     - ``make check``, run ``full-12``
    * - Macro area (12 x 1,404.5, 4 x 87.8, 3 x 234.1)
      - 17,907.1 um2
      - macro LEFs
@@ -35,14 +35,14 @@ netlist it reads, and the layout check holds it to 52% within half a point.
      - 296.568 x 196.290 um (58,213 um2)
      - ``flow/frc/floorplan.tcl``
    * - Starting utilization
-     - 52.2%
-     - ``make check``, run ``full-9``
+     - 52.1%
+     - ``make check``, run ``full-12``
    * - Die
      - 300.888 x 200.610 um (60,361 um2), 1.4999:1
      - ``flow/frc/floorplan.tcl``
    * - Chroma arrangement
      - outboard (296.568 um against 283.80 um)
-     - run ``full-9``
+     - run ``full-12``
 
 Macros
 ------
@@ -64,7 +64,7 @@ Chroma pairs
    The floorplan script checks the fit before it places them. Outboard of
    the luma row, at the west (P0, ``u_band_c0`` and ``c1``) and east (P1,
    ``c2`` and ``c3``) core edges, the row needs 198.96 + 2 x (38.44 + 4) =
-   283.80 um. Run ``full-9`` printed::
+   283.80 um. Run ``full-12`` printed::
 
      flow: chroma fit: core 296.568 um wide, outboard row needs 283.800 um, chroma placed outboard
 
@@ -177,7 +177,7 @@ space, from 0.5 um they need 0.5 um.
   0.12 um from every macro strap of the other net, leaves no edge shorter
   than M8's minimum step of 0.04 um, and is not made beside a strap of the
   other net that joins the same macro. The other core straps stop 1 um
-  short of the macro. In run ``full-9``, 122 ends of VSS straps and 42 of
+  short of the macro. In run ``full-12``, 122 ends of VSS straps and 42 of
   VDD straps are joined.
 - The stacks from M4 to M8 are 8 cuts (about 0.5 um) long, at the centre
   of each stripe, so that M5 and M7 stay open for routing over the macros.

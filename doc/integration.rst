@@ -101,6 +101,11 @@ if it is missing or out of date. The views are built, not kept in the
 repository. On the layout of run ``full-3`` the A0 views took about 110 s
 with two threads.
 
+The block's worst hold slack is +8.9 ps at FF in shift mode and +10.3 ps
+in the functional mode (``signoff-4``). Flat timing of the block inside
+the SoC can read hold a few ps worse than the block's own views, so the
+SoC's timing keeps that margin.
+
 =================  ===========================================================
 File               Contents
 =================  ===========================================================
@@ -194,15 +199,16 @@ south. The static IR figures assume that each rail is fed through
 sign-off takes each pad as five points, one on each strap under it
 (``[power]`` in ``signoff/frc.toml``).
 
-====================================================  =======  =======  ==========
+====================================================  =======  =======  ==============
 Static drop                                           ``VDD``  ``VSS``  Run
-====================================================  =======  =======  ==========
+====================================================  =======  =======  ==============
 At the specification's macro power (estimate)         0.89%    1.41%    ``full-3``
-By the sign-off command                               2.60%    4.18%    ``so_2``
-====================================================  =======  =======  ==========
+By the sign-off command                               2.12%    2.39%    ``signoff-4``
+====================================================  =======  =======  ==============
 
 The sign-off command adds the specification's macro power to the macros'
-Liberty power, so its figure is above the 2.5% limit and stands open.
+Liberty power (128.1 mW of macros in ``signoff-4``), and its figure is
+under the 2.5% limit on both rails. The SoC's own drop comes on top.
 
 Scan
 ~~~~
@@ -225,3 +231,5 @@ Spare cells
 The A1 respin makes its two changes with spare cells of the A0 layout.
 ``make a1-spares`` writes ``build/a1/both/spares.rpt``, which lists the spare
 cells that A1 left unused, and so what a later metal-only change can take.
+In the release run (``runs/signoff-4.rst``), A1 takes 10 of the 594 spare
+cells in the 33 clusters, and 584 remain for a later change.

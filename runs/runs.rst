@@ -45,6 +45,9 @@ so_rtl8       83,552     sign-off   --            --           --           --  
 full-10       81,443     routed     +15.8 ps      +270.6 ps    0            +10.8 ps  0         0       --          ``full-11-compare-margin.rst``
 so_rtl10      81,443     sign-off   --            --           --           --        --        --      --          ``rtl-2-band-registers.rst``
 full-11       81,443     routed     +18.1 ps      +268.9 ps    0            +11.3 ps  0         0       --          ``full-11-compare-margin.rst``
+full-12       81,443     routed     +18.1 ps      +268.9 ps    0            +11.3 ps  0         0       --          ``signoff-4.rst``
+signoff-4     81,424     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-4.rst``
+signoff-a1-2  81,722     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-4.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the

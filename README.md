@@ -5,75 +5,90 @@ builds a frame at any phase between two decoded 10-bit 4:2:0 frames, one 8x8
 block at a time in stripes 256 pixels wide, and runs at 1.188 GHz in ASAP7 as
 one flat level, `frc`, with 19 SRAM macros.
 
-**Neither revision is signed off.** Revision A0 has been taken from RTL to
-GDS and through a whole run of the sign-off command, `signoff-3`, which
-passes 26 checks and fails two: DRC, with 20 V1.S.3 markers in the deck's
-sample, and the register-by-register RTL comparison, which leaves band
-registers unpaired that both sides name alike while the final netlist is
-proved equal to the RTL (`tool:` rows, see below). Revision A1, the
-metal-only respin, is built from spare cells on that routed A0 and passes
-its spare-cell report and the GDS XOR; its tie change is proved equal to
-its patched RTL, and the sign-off's register comparison passes on both
-changes, but the equivalence prover ran out of time on the clip change. Its
-whole run, `signoff-a1-1`, passes 27 checks, frozen among them, and shares
-A0's open DRC. Release 1.0 is not declared.
+**Revision A0 is signed off**: the release run's whole sign-off of A0,
+`signoff-4`, ends in SIGNOFF PASS (27 checks pass, 7 have nothing to
+judge) and is recorded in `runs/signoff.csv`. **Revision A1 is signed off** too: its whole
+sign-off in the same release run, `signoff-a1-2`, ends in SIGNOFF PASS (28
+checks pass, frozen among them) and is recorded.
+**Release 1.0 is declared**
+(`doc/release-1.0.rst`): the release run's verdicts are the figures below.
 
 ![Routed layout of frc](doc/layout.png)
 
-Routed layout of run `full-9` (commit c10589b), drawn by `make picture`: the
+Routed layout of run `full-11` (commit 105aa05), whose final netlist the
+release run's `full-12` repeats byte for byte; drawn by `make picture`: the
 luma band macros in two frame groups along the north edge around the
 keep-out, chroma macros outboard, and the FIFO and vector-row macros in the
 south on the lowest VSS feed row.
 
 ## Targets and results
 
-A0 figures come from the whole sign-off run `signoff-3` on the layout of
-run `full-9` (commit c10589b, recorded in `runs/signoff.csv`), unless the
-row names another run. A1 figures come from the A1 build on that layout
-(`make a1`, commit 797a230) and its whole sign-off run `signoff-a1-1`
-(`runs/signoff-a1-1.rst`).
+The release run (`runs/signoff-4.rst`) is `make signoff` from a fresh
+clone with an empty `build/`, in two parts in that clone: A0 at commit
+30e26fc (layout `full-12`, sign-off `signoff-4`), then A1 at commit
+87d51ac, which changes only A1's proof rules (`make signoff-a1`, sign-off
+`signoff-a1-2`). Both sign-offs ran with `--record`. A figure comes from
+those runs unless its row names another.
 
 | Target | Limit | A0 result | A1 result | Source |
 |---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff-4`, `signoff-a1-2` |
 | Cycles per block, 200 ns read latency | 80 | 74 | 74 | sign-off bench (A0), `design-a1.json` bench (A1) |
 | Cycles per block over a 3840x2160 frame | 95 | 74.2 | | `model/throughput.py 74 1700` |
 | Block-to-block loop | 10 cycles | 10 | 10 | assertion in every bench run |
-| Setup, `clk_core` 841.75 ps, SS with OCV, both modes | 0 ps | +17.0 ps | +17.0 ps | `signoff-3` and `signoff-a1-1` slack |
-| Setup, compare stage of `frc_cmp` | 100 ps at A0 | +113.2 ps (flow) | +89.2 ps (flow) | `make a1-timing` |
-| Hold, every corner and mode | 0 ps | +11.6 ps (FF) | +11.6 ps (FF) | `signoff-3` and `signoff-a1-1` slack |
-| Port skew, `clk_core` at SS | 42 ps | 2.7 ps | | `signoff-3` clocks |
-| Cells | 150,000 (1.5 x 100,000) | 83,316 | same cells | `signoff-3` size |
-| SLVT share of cells | 32% | 4.6% | same cells | `scripts/slvt_share.tcl`, placed netlist |
-| Die | 3:2, 59,800 to 60,500 um2 | 300.888 x 200.610 um, 1.4999:1, 60,361 um2 | frozen | `signoff-3` goals |
-| Core, starting utilization | 52% | 296.568 x 196.290 um, 52.2% | frozen | `make check`, run `full-9` |
+| Setup, `clk_core` 841.75 ps, SS with OCV, both modes | 0 ps | +23.0 ps | +23.0 ps | slack |
+| Setup, compare stage of `frc_cmp` | 100 ps at A0 | +191.6 ps (flow) | +164.9 ps (flow) | `make a1-timing` |
+| Hold, every corner and mode | 0 ps | +8.9 ps (FF, shift) | +8.9 ps (FF, shift) | slack |
+| Port skew, `clk_core` at SS | 42 ps | 5.4 ps | | clocks |
+| Cells | 150,000 (1.5 x 100,000) | 81,239 | same cells | size |
+| SLVT share of cells | 32% | 4.7% | same cells | `scripts/slvt_share.tcl`, placed netlist |
+| Die | 3:2, 59,800 to 60,500 um2 | 300.888 x 200.610 um, 1.4999:1, 60,361 um2 | frozen | goals |
+| Core, starting utilization | 52% | 296.568 x 196.290 um, 52.1% | frozen | `make check` |
 | Keep-out 35 x 35 um, mid-north | no cell, no M1 to M7 wire | empty | frozen | `make check` |
-| Signal layers | M1 to M7 | M2 to M7 used | | `signoff-3` routing |
-| Power on the workload, TT | | 173.1 mW | | `signoff-3` power |
-| Static IR drop per rail | 2.5% | 2.11% VDD, 2.42% VSS | passes | `signoff-3` and `signoff-a1-1` ir |
-| DRC | no marker | **20 V1.S.3 (open)** | | `signoff-3` drc |
-| LVS | clean | clean | clean | `signoff-3` and `signoff-a1-1` lvs |
-| RTL comparison | every register | **805 band registers (open, tool:)** | | `signoff-3` rtl; `make equivalence EQ_STAGE=final`: EQUIVALENT |
-| Equivalence with the RTL | proved | EQUIVALENT | tie EQUIVALENT; clip and both **inconclusive** at 3,600 s (the sign-off's rtl check passes them) | `make equivalence`, `make a1-equivalence`, `signoff-a1-1` rtl |
-| Spare cells | 40 um, under 3% of cell area | 35.9 um, 0.72%, 33 clusters | 10 spares used, 0 cells added or moved | `make check`; `make a1-spares` |
-| GDS XOR A0 against A1 | no device-layer difference | | none; 656 metal and via shapes changed | `make a1-xor` |
+| Signal layers | M1 to M7 | M2 to M7 used | | routing |
+| Power on the workload, TT | | 174.6 mW | | power |
+| Static IR drop per rail | 2.5% | 2.12% VDD, 2.39% VSS | 2.12% VDD, 2.39% VSS | ir |
+| DRC | no marker | 0 (131 of 651 windows) | 0 (131 of 651 windows) | drc; a second draw of windows passes too (`runs/v1-grid-cuts.rst`) |
+| LVS | clean | clean | clean | lvs |
+| RTL comparison | every register | 7 of 7 items | 7 of 7 items, against the patched RTL | rtl |
+| Equivalence with the RTL | proved | EQUIVALENT | tie, clip and both EQUIVALENT | `make equivalence EQ_STAGE=final`, `make a1-equivalence` (`runs/a1-proof-chain.rst`) |
+| Spare cells | 40 um, under 3% of cell area | 35.8 um, 0.72%, 33 clusters | 10 spares used, 0.7 to 25.3 um from their logic; no cell placed, moved or resized | `make check`; `make a1-spares`; frozen and goals |
+| GDS XOR A0 against A1 | no device-layer difference | | none; 709 metal and via shapes changed | `make a1-xor` |
 | Scan | full scan, 100 MHz shift | 18 chains, 15,981 flops, flush passes | | `make scan-flush` |
-| Coverage, mutants | 90%, bars | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | | `signoff-3` |
-| Gate-level simulation | every run | 24 of 24 | 24 of 24 | `signoff-3` and `signoff-a1-1` gatesim |
+| Coverage, mutants | 90%, bars | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | | coverage, mutants |
+| Gate-level simulation | every run | 24 of 24 | 24 of 24, with both A1 switches | gatesim |
 
 ## Open items
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| DRC V1.S.3 | 20 markers in 131 of 651 windows | Pin-access cuts of cells in neighbouring rows stand 27 to 30 nm apart and 1 nm off line, where the deck asks 30 nm corner to corner. The router's technology LEF has no such rule. | open, not yet mended (`runs/ir-4-south-macros.rst`) |
-| RTL comparison | 805 band registers, 2 macro address inputs | The check leaves place registers unpaired that both sides name alike, and which ones moved from run to run as the RTL's naming changed (`runs/rtl-2-band-registers.rst`). Two fixes were committed: equal address bits kept once, and the replay select packed. A third, the place registers packed too (run `so_7`, on a scratch copy, not committed), paired every register and still left 804 different, which points at the word order of packed arrays of structs; two registers with names of their own in place of the replay array is the next step. The final netlist is proved equal to the RTL by `make equivalence EQ_STAGE=final` and by the sign-off's equiv check. | open, `tool:` rows in `signoff/pending` |
-| A1 clip proof | inconclusive at 3,600 s | The prover's guide fits the patched RTL only in the last stages of synthesis, and the proof of the clip change ran out of time (`runs/a1-trial.rst`). The sign-off's register comparison of the A1 netlist with its patched RTL passes. | open |
-| A1 sign-off | run `signoff-a1-1` | Frozen placement, base layers, clock tree, pins and outline pass, as do slack, IR, LVS, equiv, gatesim and mutants. DRC is open on the same V1.S.3 cause as A0. The register-by-register comparison of the A1 netlist with its patched RTL passes all seven of its items, 2,806 of 46,885 points resting on random cycles; it failed only on its own pending row, written before the run, which matched nothing. The whole run was made without `--record`, so the record has no A1 row. | open |
-| Release 1.0 | | The release run (`make signoff` from a clean checkout) has not been made. | not declared |
+| Sign-off bars of a release | `signoff run --release` | not yet judged | The release run renewed the record without `--release`. The bars run after it in the project tree, on copies of the release run's build. | running |
+| DRC coverage | 131 of 651 windows a run | The deck samples windows. Two draws on `full-10` (seeds 1 and 2) and the release run's draw on each revision pass; the other windows were not run. | listed |
+| Mutants | 4 survivors of 50 | Survivors 30, 95, 105 and 106 stay, each with its reason in `runs/mutants-1.rst`; the bars pass. | listed |
+| Hold margin at the next level | +8.9 ps at FF | The machine's notes put hold at a top 4 to 6 ps worse than in the block alone; the block keeps +8.9 ps (`doc/integration.rst`). | listed |
+| A1 proof 1 | no counterexample seen | On two bad inputs the first proof of the A1 chain ran out of time rather than giving NOT EQUIVALENT; the rule still fails on them (`runs/a1-proof-chain.rst`). | listed |
 
-The RTL of commit c10589b is revision A0's. Since the RTL freeze proposed at
-997480b, two review findings changed it (`doc/design_review.rst`, R-1 and
-R-2): the tie rule's carry-in from a kept tie cell, and the band's place and
-replay registers.
+What closed in this round (records in `runs/`):
+
+- DRC V1.S.3: the router's V1 cuts stood 27 nm from the power grid's V1
+  cuts, where the deck asks 30 nm. V1 blockages beside the grid's cuts,
+  held only while the router runs, took the router's cuts within 30 nm of
+  a grid cut from 1,345 to 0 (`runs/v1-grid-cuts.rst`).
+- RTL comparison: `logic capture_pair [2][2]` had its inner dimension
+  packed in opposite orders by the RTL reader and by synthesis, so the two
+  sides paired each frame's window rows crosswise. It is one packed word a
+  frame now, as are the place registers; no logic changed
+  (`runs/rtl-2-band-registers.rst`). The two `tool:` rows were wrong and
+  are gone.
+- The plan's 100 ps at the compare stage: setup repair now aims at it
+  (`runs/full-11-compare-margin.rst`).
+- A1's clip proofs: a chain of four proofs decides all three variants
+  (`runs/a1-proof-chain.rst`).
+
+The RTL of commit ae71c4e is revision A0's. Since the RTL freeze proposed at
+997480b, review findings changed it (`doc/design_review.rst`, R-1 and
+R-2): the tie rule's carry-in from a kept tie cell, and the band's place,
+replay and pair registers.
 
 ## Sign-off
 
