@@ -40,8 +40,8 @@ those runs unless its row names another.
 | Setup, compare stage of `frc_cmp` | 100 ps at A0 | +191.6 ps (flow) | +164.9 ps (flow) | `make a1-timing` |
 | Hold, every corner and mode | 0 ps | +8.9 ps (FF, shift) | +8.9 ps (FF, shift) | slack |
 | Port skew, `clk_core` at SS | 42 ps | 5.4 ps | | clocks |
-| Cells | 150,000 (1.5 x 100,000) | 81,239 | same cells | size |
-| SLVT share of cells | 32% | 4.7% | same cells | `scripts/slvt_share.tcl`, placed netlist |
+| Cells | 150,000 (1.5 x 100,000) | 81,239 | A0's placed cells | size |
+| SLVT share of cells | 32% | 4.7% | A0's placed cells | `scripts/slvt_share.tcl`, placed netlist |
 | Die | 3:2, 59,800 to 60,500 um2 | 300.888 x 200.610 um, 1.4999:1, 60,361 um2 | frozen | goals |
 | Core, starting utilization | 52% | 296.568 x 196.290 um, 52.1% | frozen | `make check` |
 | Keep-out 35 x 35 um, mid-north | no cell, no M1 to M7 wire | empty | frozen | `make check` |
@@ -62,10 +62,10 @@ those runs unless its row names another.
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| Sign-off bars of a release | `signoff run --release` | not yet judged | The release run renewed the record without `--release`. The bars run after it in the project tree, on copies of the release run's build. | running |
+| Sign-off bars of a release (`signoff run --release`) | not yet judged | The release run renewed the record without `--release`. The bars run after it in the project tree, on copies of the release run's build. | running |
 | DRC coverage | 131 of 651 windows a run | The deck samples windows. Two draws on `full-10` (seeds 1 and 2) and the release run's draw on each revision pass; the other windows were not run. | listed |
 | Mutants | 4 survivors of 50 | Survivors 30, 95, 105 and 106 stay, each with its reason in `runs/mutants-1.rst`; the bars pass. | listed |
-| Hold margin at the next level | +8.9 ps at FF | The machine's notes put hold at a top 4 to 6 ps worse than in the block alone; the block keeps +8.9 ps (`doc/integration.rst`). | listed |
+| Hold margin at the next level | +8.9 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
 | A1 proof 1 | no counterexample seen | On two bad inputs the first proof of the A1 chain ran out of time rather than giving NOT EQUIVALENT; the rule still fails on them (`runs/a1-proof-chain.rst`). | listed |
 
 What closed in this round (records in `runs/`):
