@@ -52,7 +52,7 @@ those runs unless its row names another.
 | LVS | clean | clean | clean | lvs |
 | RTL comparison | every register | 7 of 7 items | 7 of 7 items, against the patched RTL | rtl |
 | Equivalence with the RTL | proved | EQUIVALENT | tie, clip and both EQUIVALENT | `make equivalence EQ_STAGE=final`, `make a1-equivalence` (`runs/a1-proof-chain.rst`) |
-| Spare cells | 40 um, under 3% of cell area | 35.8 um, 0.72%, 33 clusters | 10 spares used, 0.7 to 25.3 um from their logic; no cell placed, moved or resized | `make check`; `make a1-spares`; frozen and goals |
+| Spare cells | 40 um, under 3% of cell area | 35.8 um, 0.72%, 33 clusters | 10 spares used, 1.1 to 25.3 um from the logic they join; no cell placed, moved or resized | `make check`; `make a1-spares` (`runs/a1-spares.rpt`); frozen and goals |
 | GDS XOR A0 against A1 | no device-layer difference | | none; 709 metal and via shapes changed | `make a1-xor` |
 | Scan | full scan, 100 MHz shift | 18 chains, 15,981 flops, flush passes | | `make scan-flush` |
 | Coverage, mutants | 90%, bars | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | | coverage, mutants |
