@@ -93,7 +93,8 @@ its budget must leave room for it.
 Hand-off views
 --------------
 
-``make views`` writes the views of revision A0 from its final database,
+``make handoff`` builds the views of both revisions. ``make views`` writes the
+views of revision A0 from its final database,
 ``build/frc/final/``, into ``build/frc/views/``. ``make views-a1`` runs the
 same rules on the database of the A1 respin, ``build/a1/both/final/``, and
 writes into ``build/a1/both/views/``. Each target builds its database first

@@ -8,9 +8,12 @@ VIEWS_FILES := $(addprefix $(VIEWS_OUT)/,frc.gds frc.lef frc.v frc.spef frc_func
 VIEWS_RUN = FLOW_ROOT=$(CURDIR) VIEWS_ODB=$(VIEWS_DB)/frc.odb VIEWS_OUT=$(VIEWS_OUT) laypnr -threads $(VIEWS_THREADS) -exit
 A1_BUILD ?= build/a1/both
 
-.PHONY: views views-a1
+.PHONY: views views-a1 handoff
 
 views: $(VIEWS_OUT)/manifest.txt
+
+# The views of both revisions
+handoff: views views-a1
 
 # A1 takes the same rules on the database of its ECO
 views-a1: $(A1_BUILD)/final/frc.odb $(A1_BUILD)/final/frc.def $(A1_BUILD)/final/frc.v $(A1_BUILD)/final/frc.gds

@@ -111,7 +111,7 @@ Excerpts of its reports are kept in `runs/`.
 | `make xcheck`, `make cdc-cases` | the four-state run; each crossing assertion seen failing on a broken copy |
 | `make a1` | revision A1: both changes on the routed A0, into `build/a1/both/final/` (`a1-tie`, `a1-clip` for each alone) |
 | `make a1-equivalence`, `a1-timing`, `a1-spares`, `a1-xor` | A1's proofs, timing, spare-cell report and GDS XOR against A0 |
-| `make views`, `make views-a1` | the hand-off views of A0 and A1: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
+| `make handoff` (`views`, `views-a1` for one revision) | the hand-off views of A0 and A1: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode |
 | `make signoff` | every stage of both revisions, the project's own checks, then the sign-off command on each (`SIGNOFF_FLAGS=--record` renews the record) |
 
 Each stage saves its database under `build/frc/STAGE/` (A1 under
