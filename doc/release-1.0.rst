@@ -91,5 +91,7 @@ What the runs did not cover, or covered in part:
   alone (``doc/integration.rst``).
 - The macros' timing views are typical only, so paths through them are
   estimates at SS and FF (a note of the slack check).
-- ``signoff run --release`` (the release bars) runs after the release run, in
-  the project tree on copies of its build; its verdicts are not yet in.
+- ``signoff run --release`` (the release bars) ran after the release run,
+  in the project tree on copies of its build: A0 gives SIGNOFF PASS (29
+  passed, lock and record among them). A1's run was not yet in when this
+  note was written.

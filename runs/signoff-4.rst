@@ -174,3 +174,55 @@ simulation passes 24 of 24 runs with both A1 switches set. Setup (+23.0
 ps), hold (+8.9 ps), IR drop (2.12% and 2.39%), DRC (0) and LVS are A0's.
 
 The record (``runs/signoff.csv``) gained 15 figures for each revision.
+
+4. Release bars
+---------------
+
+After the release run, its build (``full-12`` and A1 on it) was copied into
+the project tree's ``build/``, and the release bars ran there, one whole
+run at a time, without renewing the record::
+
+  signoff run signoff/frc.toml --release -j 12
+  signoff run signoff/frc-a1.toml --release -j 12
+
+A0 (45 minutes)::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  size         2 of 2 items passed, 89 s
+  PASS  placement    4 of 4 items passed, 108 s
+  PASS  grid         7 of 7 items passed, 110 s
+  PASS  structure    7 of 7 items passed, 118 s
+  PASS  design       14 of 14 items passed, 118 s
+  PASS  bench        16 of 16 items passed, 144 s
+  PASS  coverage     3 of 3 items passed, 183 s
+  PASS  macros       15 of 15 items passed, 335 s
+  PASS  crossings    6 of 6 items passed, 364 s
+  PASS  equiv        6 of 6 items passed, 463 s
+  PASS  electrical   13 of 13 items passed, 657 s
+  PASS  parasitics   3 of 3 items passed, 665 s
+  PASS  slack        36 of 36 items passed, 678 s
+  PASS  corners      11 of 11 items passed, 689 s
+  PASS  lvs          7 of 7 items passed, 784 s
+  PASS  power        4 of 4 items passed, 1499 s
+  PASS  gatesim      24 of 24 items passed, 1698 s
+  PASS  ir           2 of 2 items passed, 1852 s
+  PASS  routing      6 of 6 items passed, 2023 s
+  PASS  drc          3 of 3 items passed, 2089 s
+  PASS  clocks       16 of 16 items passed, 2125 s
+  PASS  constrained  19 of 19 items passed, 2125 s
+  PASS  exceptions   3 of 3 items passed, 2125 s
+  PASS  sdc          21 of 21 items passed, 2126 s
+  PASS  mutants      2 of 2 items passed, 2157 s
+  PASS  rtl          7 of 7 items passed, 2693 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        5 of 5 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS frc-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+In the project tree ``lock`` compares with the specification's lock and
+passes, and ``record`` compares the run's figures with the rows of
+``runs/signoff.csv`` that the release run wrote: 17 of 17 items pass.
