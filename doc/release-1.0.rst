@@ -35,8 +35,9 @@ two parts in that clone:
 An earlier A1 part at 30e26fc was stopped in its proofs, since that
 commit's single proof of the clip change had ended INCONCLUSIVE before.
 Between 87d51ac and the commit that declares 1.0, only documents, run
-records, ``runs/signoff.csv`` and the removal of the unused
-``tools/a1_hints.py`` changed. A single clean-checkout run of ``make
+records, ``runs/signoff.csv``, the removal of the unused
+``tools/a1_hints.py`` and the ``handoff`` target of ``tools/views.mk``
+changed; none of them is read by ``make signoff``. A single clean-checkout run of ``make
 signoff`` at one commit, both parts together, was not made.
 
 3. Sign-off verdicts
