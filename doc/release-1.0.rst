@@ -94,5 +94,4 @@ What the runs did not cover, or covered in part:
   estimates at SS and FF (a note of the slack check).
 - ``signoff run --release`` (the release bars) ran after the release run,
   in the project tree on copies of its build: A0 gives SIGNOFF PASS (29
-  passed, lock and record among them). A1's run was not yet in when this
-  note was written.
+  passed) and A1 SIGNOFF PASS (30 passed), lock and record among them.

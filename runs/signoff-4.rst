@@ -223,6 +223,45 @@ A0 (45 minutes)::
   PASS  record       17 of 17 items passed, 0 s
   SIGNOFF PASS frc-a0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+A1 (46 minutes)::
+
+  PASS  lock         1 of 1 items passed, 0 s
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  N/A   antenna      the kit has no antenna rules
+  PASS  grid         7 of 7 items passed, 131 s
+  PASS  size         2 of 2 items passed, 142 s
+  PASS  placement    4 of 4 items passed, 148 s
+  PASS  structure    7 of 7 items passed, 170 s
+  PASS  design       14 of 14 items passed, 183 s
+  PASS  bench        16 of 16 items passed, 198 s
+  PASS  macros       15 of 15 items passed, 382 s
+  PASS  coverage     3 of 3 items passed, 387 s
+  PASS  crossings    6 of 6 items passed, 398 s
+  PASS  equiv        6 of 6 items passed, 644 s
+  PASS  parasitics   3 of 3 items passed, 694 s
+  PASS  electrical   13 of 13 items passed, 695 s
+  PASS  slack        36 of 36 items passed, 729 s
+  PASS  corners      11 of 11 items passed, 746 s
+  PASS  frozen       6 of 6 items passed, 932 s
+  PASS  mutants      2 of 2 items passed, 1077 s
+  PASS  lvs          7 of 7 items passed, 1184 s
+  PASS  gatesim      24 of 24 items passed, 1610 s
+  PASS  power        4 of 4 items passed, 1897 s
+  PASS  clocks       16 of 16 items passed, 2097 s
+  PASS  constrained  19 of 19 items passed, 2097 s
+  PASS  exceptions   3 of 3 items passed, 2097 s
+  PASS  sdc          21 of 21 items passed, 2098 s
+  PASS  routing      6 of 6 items passed, 2102 s
+  PASS  ir           2 of 2 items passed, 2209 s
+  PASS  drc          3 of 3 items passed, 2252 s
+  PASS  rtl          7 of 7 items passed, 2754 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        9 of 9 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS frc-a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 In the project tree ``lock`` compares with the specification's lock and
 passes, and ``record`` compares the run's figures with the rows of
-``runs/signoff.csv`` that the release run wrote: 17 of 17 items pass.
+``runs/signoff.csv`` that the release run wrote: 17 of 17 items pass, on
+each revision.

@@ -62,7 +62,7 @@ those runs unless its row names another.
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: running | The release run renewed the record without `--release`. The bars ran after it in the project tree, on copies of the release run's build (`runs/signoff-4.rst`). | A0 passes; A1 running |
+| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: SIGNOFF PASS, 30 passed | The release run renewed the record without `--release`. The bars ran after it in the project tree, on copies of the release run's build (`runs/signoff-4.rst`). | both pass |
 | DRC coverage | 131 of 651 windows a run | The deck samples windows. Two draws on `full-10` (seeds 1 and 2) and the release run's draw on each revision pass; the other windows were not run. | listed |
 | Mutants | 4 survivors of 50 | Survivors 30, 95, 105 and 106 stay, each with its reason in `runs/mutants-1.rst`; the bars pass. | listed |
 | Hold margin at the next level | +8.9 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
