@@ -58,7 +58,7 @@ those runs unless its row names another.
 | Coverage, mutants | 90%, bars | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | | coverage, mutants |
 | Gate-level simulation | every run | 24 of 24 | 24 of 24, with both A1 switches | gatesim |
 
-## Open items
+## Open items and limits of what was checked
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
