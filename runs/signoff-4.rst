@@ -32,7 +32,7 @@ All pass::
 
 It took 56 minutes. Verdict and checks, as printed::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         there is no [lock folder], so nothing was compared
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   frozen       the configuration freezes nothing
   N/A   antenna      the kit has no antenna rules
@@ -68,7 +68,8 @@ It took 56 minutes. Verdict and checks, as printed::
   N/A   record       15 figures were written to runs/signoff.csv, not compared
   SIGNOFF PASS frc-a0: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-``lock`` is N/A in the clone, which has no lock folder beside it. In the
+``lock`` is N/A in the clone, which has no lock folder beside it (its
+path is shortened to ``[lock folder]`` in the excerpts here). In the
 project tree, ``signoff run signoff/frc.toml --only lock`` passes (2 of 2
 items), and so does the A1 configuration's (1 of 1).
 
@@ -128,7 +129,7 @@ A1's own checks::
 ``signoff-a1-2`` took 57 minutes. Verdict and checks, as printed::
 
   N/A   rebuilt      no [[rebuilt]] view is listed
-  N/A   lock         there is no ../shared/lock, so nothing was compared
+  N/A   lock         there is no [lock folder], so nothing was compared
   N/A   antenna      the kit has no antenna rules
   PASS  grid         7 of 7 items passed, 133 s
   PASS  size         2 of 2 items passed, 140 s
