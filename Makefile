@@ -1,7 +1,16 @@
 # Brackley-FRC build
 
 BLOCK := frc
+
+# Part: release (revisions A0 and A1, 841.75 ps) or the speed grade fast (765 ps, tools/fast.mk)
+VARIANT ?= release
+ifeq ($(VARIANT),fast)
+BUILD ?= build/$(BLOCK)-fast
+else ifeq ($(VARIANT),release)
 BUILD ?= build/$(BLOCK)
+else
+$(error VARIANT is release or fast)
+endif
 
 # Sources
 PKG_CANDS := $(shell sed -n 's/.*CANDS_PER_PASS *= *\([0-9]*\);.*/\1/p' rtl/frc_pkg.sv)
@@ -14,10 +23,18 @@ endif
 DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 RTL := $(patsubst rtl/frc_pkg.sv,$(PKG),$(DESIGN_FILES))
 
+# Each mode's constraints; both read the clock periods of constraints/frc_period.sdc
 SDC_FUNC := constraints/frc_func.sdc
 SDC_SHIFT := constraints/frc_shift.sdc
+SDC_PERIOD := constraints/frc_period.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 FLOW_SETUP := flow/frc/setup.tcl flow/frc/constraints.tcl
+
+# The fast part: its RTL copy, constraints and stage settings
+ifeq ($(VARIANT),fast)
+include tools/fast_variant.mk
+endif
+SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PERIOD) $(SDC_GRADE)
 
 # Rewrite a stage's stamp only when the content of its inputs changes
 # $(call stamp,files,settings)
@@ -37,6 +54,8 @@ include tools/checks.mk
 include tools/a1.mk
 include tools/xor.mk
 include tools/views.mk
+include tools/fast.mk
+-include tools/fast_bench.mk tools/fast_checks.mk
 
 $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 	@mkdir -p $(@D)
@@ -44,16 +63,16 @@ $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 
 # Stage stamps
 $(BUILD)/synth/inputs.sha: $(RTL) FORCE
-	$(call stamp,$(RTL) $(SDC_FUNC) $(SYNTH_SCRIPT),$(CANDS_PER_PASS))
+	$(call stamp,$(RTL) $(SDC_FUNC) $(SDC_PERIOD) $(SDC_GRADE) $(SYNTH_SCRIPT),$(CANDS_PER_PASS))
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/frc.v FORCE
-	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/floorplan.tcl flow/frc/scan_swap.tcl,)
+	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) $(FLOW_SETTINGS_floorplan) flow/frc/floorplan.tcl flow/frc/scan_swap.tcl,)
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/frc.odb FORCE
-	$(call stamp,$(BUILD)/floorplan/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/pdn.tcl,)
+	$(call stamp,$(BUILD)/floorplan/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) $(FLOW_SETTINGS_pdn) flow/frc/pdn.tcl,)
 
 $(BUILD)/place/inputs.sha: $(BUILD)/pdn/frc.odb FORCE
-	$(call stamp,$(BUILD)/pdn/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) flow/frc/place.tcl flow/frc/spares.tcl flow/frc/scan_stitch.tcl,)
+	$(call stamp,$(BUILD)/pdn/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) $(FLOW_SETTINGS_place) flow/frc/place.tcl flow/frc/spares.tcl flow/frc/scan_stitch.tcl,)
 
 synth: $(BUILD)/synth/frc.v
 floorplan: $(BUILD)/floorplan/frc.odb

@@ -2,9 +2,10 @@
 
 # Times in ps and loads in fF, the units of the cell libraries.
 
-# Clocks
-create_clock -name clk_core -period 841.75 [get_ports clk_core]
-create_clock -name clk_fab -period 1000 [get_ports clk_fab]
+# Clocks, at the periods of constraints/frc_period.sdc
+source constraints/frc_period.sdc
+create_clock -name clk_core -period $core_period [get_ports clk_core]
+create_clock -name clk_fab -period $fab_period [get_ports clk_fab]
 
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_fab]
@@ -57,11 +58,11 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {pix_valid pix_data*}]
 
 # Scan ports
 # In functional mode scan_in is held and scan_out is not sampled, so each scan port is bounded to one core period.
-set_max_delay 841.75 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 # A held input has no hold requirement.
 set_false_path -hold -from [get_ports scan_in*]
 # The last flop of each chain drives its scan output, which shift mode times against the scan clock.
-set_max_delay 841.75 -ignore_clock_latency -to [get_ports scan_out*]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports scan_out*]
 # An output that is not sampled has no hold requirement.
 set_false_path -hold -to [get_ports scan_out*]
 
@@ -69,40 +70,40 @@ set_false_path -hold -to [get_ports scan_out*]
 
 # Gray pointers of the three FIFOs, both ways
 set gray_inputs [get_pins *g_sync*.u_sync.stage1*/D]
-# A core pointer can step at each edge of clk_core, so its bits are bounded to that period of 841.75 ps.
+# A core pointer can step at each edge of clk_core, so its bits are bounded to the core period.
 # A longer bound would let bits of two steps reach the synchronizer in one sample.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_core] -to $gray_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $gray_inputs
 # The first flop of the synchronizer takes the pointer a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to $gray_inputs
-# A fabric pointer steps at most once in 1000 ps and clk_core samples it every 841.75 ps, so it takes the shorter period.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_fab] -to $gray_inputs
+# A fabric pointer steps at most once a fabric period and clk_core samples it once a core period, so it takes the shorter.
+set_max_delay [expr {min($core_period, $fab_period)}] -ignore_clock_latency -from [get_clocks clk_fab] -to $gray_inputs
 # The first flop of the synchronizer takes the pointer a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_fab] -to $gray_inputs
 
 # Single-bit levels and handshakes
 set bit_inputs [get_pins *u_sync_*.stage1*/D]
 # A bit into clk_core is bounded to one core period, so it reaches the first flop within one sample.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_fab] -to $bit_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to $bit_inputs
 # The first flop takes the change a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_fab] -to $bit_inputs
 # A bit into clk_fab is bounded to one fabric period, so it reaches the first flop within one sample.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to $bit_inputs
+set_max_delay $fab_period -ignore_clock_latency -from [get_clocks clk_core] -to $bit_inputs
 # The first flop takes the change a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to $bit_inputs
 
 # Request FIFO entries, written on clk_core and read on clk_fab only after their gray pointer has crossed
 set request_entries [get_cells u_cdc.u_rq.entry*]
 # An entry is bounded like that pointer, so its data settle at the reading flops before the pointer that announces them has passed its synchronizer.
-set_max_delay 841.75 -ignore_clock_latency -from $request_entries -to [get_clocks clk_fab]
+set_max_delay $core_period -ignore_clock_latency -from $request_entries -to [get_clocks clk_fab]
 # An entry holds from its write until the read side has taken it, so it has no hold check.
 set_false_path -hold -from $request_entries -to [get_clocks clk_fab]
 
 # Reset
 # rst_n is asynchronous at the pin and reaches only the first stage of each reset synchronizer.
-set_max_delay 841.75 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_core.u_sync.stage1*/D]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_core.u_sync.stage1*/D]
 # Its first flop may take the change a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rst_core.u_sync.stage1*/D]
 # rst_n also reaches the first stage of the clk_fab reset synchronizer.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_fab.u_sync.stage1*/D]
+set_max_delay $fab_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_rst_fab.u_sync.stage1*/D]
 # Its first flop may take the change a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins u_rst_fab.u_sync.stage1*/D]

@@ -3,8 +3,11 @@
 # Times in ps and loads in fF, the units of the cell libraries.
 
 # Clocks: both ports carry the 100 MHz scan clock
-create_clock -name clk_core -period 10000 [get_ports clk_core]
-create_clock -name clk_fab -period 10000 [get_ports clk_fab]
+# The functional periods of constraints/frc_period.sdc set the crossing bounds below.
+source constraints/frc_period.sdc
+set shift_period 10000
+create_clock -name clk_core -period $shift_period [get_ports clk_core]
+create_clock -name clk_fab -period $shift_period [get_ports clk_fab]
 
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -setup 30 [get_clocks clk_fab]
@@ -72,35 +75,35 @@ set_output_delay {*}$core_arrival -min 0 [get_ports {pix_valid pix_data*}]
 
 # Gray pointers of the three FIFOs, both ways
 set gray_inputs [get_pins *g_sync*.u_sync.stage1*/D]
-# The pointers keep their functional bound of 841.75 ps, so that both modes hold these wires to the same limit.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_core] -to $gray_inputs
+# The pointers keep their functional bound of one core period, so that both modes hold these wires to the same limit.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $gray_inputs
 # The first flop of the synchronizer takes the pointer a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to $gray_inputs
-# The pointers into clk_core keep the same functional bound of 841.75 ps.
-set_max_delay 841.75 -ignore_clock_latency -from [get_clocks clk_fab] -to $gray_inputs
+# The pointers into clk_core keep their functional bound, the shorter of the two periods.
+set_max_delay [expr {min($core_period, $fab_period)}] -ignore_clock_latency -from [get_clocks clk_fab] -to $gray_inputs
 # The first flop of the synchronizer takes the pointer a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_fab] -to $gray_inputs
 
 # Single-bit levels and handshakes
 set bit_inputs [get_pins *u_sync_*.stage1*/D]
 # A bit into clk_core is bounded to one period of the scan clock, so it reaches the first flop within one sample.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fab] -to $bit_inputs
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_fab] -to $bit_inputs
 # The first flop takes the change a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_fab] -to $bit_inputs
 # A bit into clk_fab is bounded to one period of the scan clock, so it reaches the first flop within one sample.
-set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_core] -to $bit_inputs
+set_max_delay $shift_period -ignore_clock_latency -from [get_clocks clk_core] -to $bit_inputs
 # The first flop takes the change a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_clocks clk_core] -to $bit_inputs
 
 # Request FIFO entries, written on clk_core and read on clk_fab only after their gray pointer has crossed
 set request_entries [get_cells u_cdc.u_rq.entry*]
-# The entries keep their functional bound of 841.75 ps, the bound of the pointer that announces them.
-set_max_delay 841.75 -ignore_clock_latency -from $request_entries -to [get_clocks clk_fab]
+# The entries keep their functional bound of one core period, the bound of the pointer that announces them.
+set_max_delay $core_period -ignore_clock_latency -from $request_entries -to [get_clocks clk_fab]
 # An entry holds from its write until the read side has taken it, so it has no hold check.
 set_false_path -hold -from $request_entries -to [get_clocks clk_fab]
 
 # Reset
 # rst_n is asynchronous at the pin and reaches only the first stage of each reset synchronizer.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_rst_core.u_sync.stage1*/D u_rst_fab.u_sync.stage1*/D}]
+set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {u_rst_core.u_sync.stage1*/D u_rst_fab.u_sync.stage1*/D}]
 # Its first flop may take the change a cycle early or late, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n] -to [get_pins {u_rst_core.u_sync.stage1*/D u_rst_fab.u_sync.stage1*/D}]

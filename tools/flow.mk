@@ -21,7 +21,7 @@ define layout_stage
 $(BUILD)/$(1)/frc.odb: $(BUILD)/$(1)/inputs.sha
 	@echo "make: layout stage $(1)"
 	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=$(1) FLOW_OUT=$$(@D) FLOW_INPUT=$(2) \
-	  FLOW_NETLIST=$(BUILD)/synth/frc.v FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_NETLIST=$(BUILD)/synth/frc.v FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) $(FLOW_VARIANT_ENV) \
 	  laypnr -threads $(PNR_THREADS) -exit flow/lib/stage.tcl > $$(@D)/$(1).log 2>&1 || { tail -30 $$(@D)/$(1).log; exit 1; }
 	grep "^flow:" $$(@D)/$(1).log
 	$$(call no_unmatched_constraints,$$(@D)/$(1).log)
@@ -39,14 +39,14 @@ $(eval $(call layout_stage,place,$(BUILD)/pdn/frc.odb))
 # Timing of a saved stage in a fresh session
 $(BUILD)/place/place.timing.rpt: $(BUILD)/place/frc.odb flow/frc/report.tcl
 	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=report FLOW_OUT=$(@D) FLOW_INPUT=$< \
-	  FLOW_REPORT_NAME=place FLOW_SDC=$(SDC_FUNC) \
+	  FLOW_REPORT_NAME=place FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) $(FLOW_VARIANT_ENV) \
 	  laypnr -threads $(PNR_THREADS) -exit flow/lib/stage.tcl > $(@D)/report.log 2>&1 || { tail -30 $(@D)/report.log; exit 1; }
 	grep "^flow:" $(@D)/report.log
 	$(call no_unmatched_constraints,$(@D)/report.log)
 
 # Static IR estimate on the placed design, before routing
 $(BUILD)/place/ir.log: $(BUILD)/place/frc.odb flow/frc/ir.tcl
-	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=ir FLOW_OUT=$(@D)/ir FLOW_INPUT=$< FLOW_SDC=$(SDC_FUNC) \
+	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=ir FLOW_OUT=$(@D)/ir FLOW_INPUT=$< FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) $(FLOW_VARIANT_ENV) \
 	  laypnr -threads $(PNR_THREADS) -exit flow/lib/stage.tcl > $@.tmp 2>&1 || { tail -30 $@.tmp; exit 1; }
 	mv $@.tmp $@
 	grep "^flow:" $@
@@ -87,3 +87,16 @@ $(BUILD)/equivalence-$(EQ_STAGE)/pass: $(BUILD)/$(EQ_STAGE)/frc.v $(BUILD)/synth
 	cd $$dir && { eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -8 eqcheck.log; exit 1; }; }; \
 	grep "Verdict" eqcheck.log
 	touch $@
+
+# Classes of a stage's worst setup paths (flow/frc/path_classes.tcl): make path-classes CLASS_STAGE=place
+CLASS_STAGE ?= place
+PATH_COUNT ?= 200
+.PHONY: path-classes
+# It reads the saved stage as it is, and builds nothing, so that it may run beside the flow.
+path-classes:
+	test -f $(BUILD)/$(CLASS_STAGE)/frc.odb
+	mkdir -p $(BUILD)/$(CLASS_STAGE)/classes
+	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=path_classes FLOW_OUT=$(BUILD)/$(CLASS_STAGE)/classes FLOW_INPUT=$(BUILD)/$(CLASS_STAGE)/frc.odb \
+	  FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) PATH_COUNT=$(PATH_COUNT) \
+	  laypnr -threads 4 -exit flow/lib/stage.tcl > $(BUILD)/$(CLASS_STAGE)/classes/classes.log 2>&1 || { tail -30 $(BUILD)/$(CLASS_STAGE)/classes/classes.log; exit 1; }
+	grep "^flow: path class" $(BUILD)/$(CLASS_STAGE)/classes/classes.log

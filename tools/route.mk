@@ -1,19 +1,19 @@
 # Clock tree, routing, ECO and final stages
 
-ROUTE_SETUP := $(FLOW_LIB) $(FLOW_SETUP) $(SDC_FUNC) $(SDC_SHIFT) flow/frc/scenes.tcl
+ROUTE_SETUP := $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) flow/frc/scenes.tcl
 
 # Stage stamps
 $(BUILD)/cts/inputs.sha: $(BUILD)/place/frc.odb FORCE
-	$(call stamp,$(BUILD)/place/frc.odb $(ROUTE_SETUP) flow/frc/cts.tcl,)
+	$(call stamp,$(BUILD)/place/frc.odb $(ROUTE_SETUP) $(FLOW_SETTINGS_cts) flow/frc/cts.tcl,)
 
 $(BUILD)/route/inputs.sha: $(BUILD)/cts/frc.odb FORCE
-	$(call stamp,$(BUILD)/cts/frc.odb $(ROUTE_SETUP) flow/frc/route.tcl,)
+	$(call stamp,$(BUILD)/cts/frc.odb $(ROUTE_SETUP) $(FLOW_SETTINGS_route) flow/frc/route.tcl,)
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/frc.odb FORCE
-	$(call stamp,$(BUILD)/route/frc.odb $(ROUTE_SETUP) flow/frc/eco.tcl,)
+	$(call stamp,$(BUILD)/route/frc.odb $(ROUTE_SETUP) $(FLOW_SETTINGS_eco) flow/frc/eco.tcl,)
 
 $(BUILD)/final/inputs.sha: $(BUILD)/eco/frc.odb FORCE
-	$(call stamp,$(BUILD)/eco/frc.odb $(ROUTE_SETUP) flow/frc/final.tcl,)
+	$(call stamp,$(BUILD)/eco/frc.odb $(ROUTE_SETUP) $(FLOW_SETTINGS_final) flow/frc/final.tcl,)
 
 $(eval $(call layout_stage,cts,$(BUILD)/place/frc.odb))
 $(eval $(call layout_stage,route,$(BUILD)/cts/frc.odb))

@@ -1,7 +1,9 @@
 # Final layout of frc
 
 # Check the nets that the respin joins
-keep_respin_nets
+if {[setting respin_nets 1]} {
+  keep_respin_nets
+}
 
 # Fill the rows, with decoupling cells where they fit
 # Each threshold's implant needs fillers of its own.

@@ -148,9 +148,15 @@ set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$margin + $clock
 set_io_pin_constraint -region [format "right:%.2f-%.2f" 5.0 [expr {$margin + $row_y - 5.0}]] -pin_names [get_ports pix_*]
 set_io_pin_constraint -region [format "left:%.2f-%.2f" 5.0 [expr {$margin + $row_y - 5.0}]] -pin_names [get_ports scan_*]
 place_pins -hor_layers M4 -ver_layers M5
+# A part that drops into the released one's place takes its pins from that part's routed DEF.
+if {[setting pins_def ""] ne ""} {
+  pins_from_def [setting pins_def ""]
+}
 
 # Swap every flop for its scan twin
 source $block_dir/scan_swap.tcl
 
 # Keep the nets that the respin joins
-keep_respin_nets
+if {[setting respin_nets 1]} {
+  keep_respin_nets
+}

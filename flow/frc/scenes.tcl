@@ -15,10 +15,15 @@ set slow_libs [concat [lmap lib [get_libs *_SS_*] { get_name $lib }] $macro_libs
 set fast_libs [concat [lmap lib [get_libs *_FF_*] { get_name $lib }] $macro_libs]
 
 # Read both modes' constraints
-# The first named mode replaces the one that the stage runner read.
+# The first named mode replaces the one that the stage runner read. FLOW_SDC_SHIFT names the shift mode's
+# file of a part other than the release one.
 proc read_frc_modes {} {
   read_sdc -mode func $::env(FLOW_SDC)
-  read_sdc -mode shift $::env(FLOW_ROOT)/constraints/frc_shift.sdc
+  if {[info exists ::env(FLOW_SDC_SHIFT)]} {
+    read_sdc -mode shift $::env(FLOW_SDC_SHIFT)
+  } else {
+    read_sdc -mode shift $::env(FLOW_ROOT)/constraints/frc_shift.sdc
+  }
 
   # Shift mode holds scan_en at 1, which leaves the registers behind clock gates untimed in this timer,
   # and functional mode holds it at 0, which leaves the scan inputs untimed. Scan_en stays free here,

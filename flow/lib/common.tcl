@@ -300,15 +300,88 @@ proc remove_grid_cut_keepouts {} {
 # tie rule. While setup repair runs, those registers take 100 ps more setup uncertainty in the
 # functional mode: 125 ps, the 25 ps of clk_core in constraints/frc_func.sdc and the 100.
 # The stage reports, the views and sign-off time them without it.
+# A part without the metal-only respin sets compare_margin_ps to 0, which leaves the uncertainty as it is.
 proc compare_margin {state} {
+  set margin [setting compare_margin_ps 100]
+  if {$margin == 0} {
+    puts "flow: compare margin not used by this part"
+    return
+  }
   set pins [get_pins -quiet -of_objects [get_cells -quiet u_rep.u_cmp.*] -filter "is_clock==1"]
   if {![llength $pins]} {
     error "flow: no clock pin of a u_rep.u_cmp register found"
   }
   if {$state eq "on"} {
-    set_clock_uncertainty -setup 125 $pins
+    set_clock_uncertainty -setup [expr {25 + $margin}] $pins
   } else {
     unset_clock_uncertainty -setup $pins
   }
   puts "flow: compare margin $state at [llength $pins] registers of u_rep.u_cmp"
+}
+
+# Stage settings of a part other than the release one
+# The stage runner reads flow/BLOCK/VARIANT/STAGE.tcl, where it exists, before the stage's own script. That
+# file sets entries of ::flow_settings and may define procs named hook_NAME. A stage asks for a setting with
+# its release value as the default, and calls each hook at its point, so that the release part, which has
+# no such file, runs exactly its own commands.
+proc setting {name default} {
+  if {[info exists ::flow_settings($name)]} { return $::flow_settings($name) }
+  return $default
+}
+proc run_hook {name} {
+  if {[llength [info procs ::hook_$name]]} {
+    puts "flow: hook $name of the variant's settings"
+    ::hook_$name
+  }
+}
+
+# Give each port the pin shapes of a routed DEF, layer, box and placement status alike
+# The speed grade reuses the pins of the released part, so that it drops into the same place.
+proc pins_from_def {def_file} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set file [open $def_file]
+  set text [read $file]
+  close $file
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units]} { error "flow: no units in $def_file" }
+  set scale [expr {double([$tech getDbUnitsPerMicron]) / $def_units}]
+  if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count body]} { error "flow: no PINS section in $def_file" }
+  set placed 0
+  set supplies 0
+  foreach entry [split $body ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $entry -> name]} continue
+    # The supply pins are the power grid's, which its own stage builds.
+    if {[regexp {\+ USE (POWER|GROUND)} $entry]} {
+      incr supplies
+      continue
+    }
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer_name lx0 ly0 lx1 ly1]} {
+      error "flow: pin $name of $def_file has no layer box"
+    }
+    if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> status px py orient]} {
+      error "flow: pin $name of $def_file is not placed"
+    }
+    # The box is given in the pin's own frame: turn it by the pin's orientation, then move it to its point.
+    switch $orient {
+      N  { set corners [list $lx0 $ly0 $lx1 $ly1] }
+      S  { set corners [list [expr {-$lx0}] [expr {-$ly0}] [expr {-$lx1}] [expr {-$ly1}]] }
+      E  { set corners [list [expr {-$ly0}] $lx0 [expr {-$ly1}] $lx1] }
+      W  { set corners [list $ly0 [expr {-$lx0}] $ly1 [expr {-$lx1}]] }
+      default { error "flow: pin $name of $def_file has orientation $orient" }
+    }
+    lassign $corners x0 y0 x1 y1
+    set box [lmap value [list [expr {min($x0, $x1) + $px}] [expr {min($y0, $y1) + $py}] \
+      [expr {max($x0, $x1) + $px}] [expr {max($y0, $y1) + $py}]] { expr {round($value * $scale)} }]
+    set bterm [$block findBTerm [string map {"\\\[" "\[" "\\\]" "\]"} $name]]
+    if {$bterm eq "NULL"} { error "flow: pin $name of $def_file is no port of this netlist" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer_name] {*}$box
+    $bpin setPlacementStatus $status
+    incr placed
+  }
+  if {$placed + $supplies != $count || $placed != [llength [$block getBTerms]]} {
+    error "flow: $def_file gives $placed of its $count pins, for [llength [$block getBTerms]] ports"
+  }
+  puts "flow: $placed pins placed as in $def_file, its $supplies supply pins left to the power grid"
 }

@@ -18,11 +18,18 @@ if {$::env(FLOW_INPUT) eq "netlist"} {
 }
 source $block_dir/constraints.tcl
 
-# Run the stage's own script
+# The settings of a variant's stage, then the stage's own script
 puts "flow: stage $stage of $block"
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+  set settings $block_dir/$::env(FLOW_VARIANT)/$stage.tcl
+  if {[file exists $settings]} {
+    puts "flow: settings of variant $::env(FLOW_VARIANT) from $settings"
+    source $settings
+  }
+}
 source $block_dir/$stage.tcl
 
-if {$stage ni {report ir}} {
+if {$stage ni {report ir path_classes}} {
   save_stage $out_dir $block
 }
 puts "flow: stage $stage done"

@@ -1,0 +1,18 @@
+# The speed grade fast, as the release part's make reaches it
+# make VARIANT=fast builds fast in build/frc-fast (tools/fast_variant.mk); these targets call it so.
+
+FAST_BUILD := build/frc-fast
+
+.PHONY: fast signoff-fast
+
+# fast to GDS, with its clock report
+fast:
+	$(MAKE) VARIANT=fast final clocks
+
+# Whole sign-off of fast: its layout to GDS, the project's own checks, then the sign-off command
+# The command stands on a line of its own, without $(MAKE), so that make -n prints it and runs nothing.
+signoff-fast:
+	@rm -f $(FAST_BUILD)/signoff.failed
+	$(MAKE) VARIANT=fast final clocks fast-checks || touch $(FAST_BUILD)/signoff.failed
+	signoff run signoff/frc-fast.toml $(SIGNOFF_FLAGS) || touch $(FAST_BUILD)/signoff.failed
+	test ! -e $(FAST_BUILD)/signoff.failed
