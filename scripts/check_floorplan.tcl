@@ -49,6 +49,50 @@ if {abs($ratio - 1.5) > 0.005} {
   pass [format "die %.3f x %.3f um, ratio %.4f, core %.3f x %.3f um" $die_width $die_height $ratio $core_width $core_height]
 }
 
+# Check the outline against the released part's DEF, where this part drops into its place
+# Die and rows are read from the head of that DEF; its rows use the same site as this layout's.
+if {[info exists ::env(CHECK_OUTLINE_DEF)]} {
+  set released $::env(CHECK_OUTLINE_DEF)
+  set site_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+  set units 0
+  set released_die {}
+  set row_boxes {}
+  set channel [open $released]
+  while {[gets $channel line] >= 0 && ![string match "COMPONENTS *" $line]} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> a b c d]} {
+      set released_die [list $a $b $c $d]
+    }
+    if {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line -> x y count step]} {
+      lappend row_boxes [list $x $y [expr {$x + $count * $step}]]
+    }
+  }
+  close $channel
+  if {!$units || ![llength $released_die] || ![llength $row_boxes]} {
+    fail "$released has no UNITS, DIEAREA or rows"
+  } else {
+    set released_die [lmap value $released_die { expr {double($value) / $units} }]
+    set released_core [list \
+      [expr {[tcl::mathfunc::min {*}[lmap row $row_boxes { lindex $row 0 }]] / double($units)}] \
+      [expr {[tcl::mathfunc::min {*}[lmap row $row_boxes { lindex $row 1 }]] / double($units)}] \
+      [expr {[tcl::mathfunc::max {*}[lmap row $row_boxes { lindex $row 2 }]] / double($units)}] \
+      [expr {[tcl::mathfunc::max {*}[lmap row $row_boxes { lindex $row 1 }]] / double($units) + $site_height}]]
+    set differs 0
+    foreach a [list $die_x0 $die_y0 $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1] b [concat $released_die $released_core] {
+      if {abs($a - $b) > 1e-6} {
+        set differs 1
+      }
+    }
+    if {$differs} {
+      set box "%.3f %.3f %.3f %.3f"
+      fail [format "die $box and core $box um are not those of %s, die $box and core $box um" \
+        $die_x0 $die_y0 $die_x1 $die_y1 $core_x0 $core_y0 $core_x1 $core_y1 $released {*}$released_die {*}$released_core]
+    } else {
+      pass [format "die and core the same as in %s, core %.3f %.3f %.3f %.3f um" $released {*}$released_core]
+    }
+  }
+}
+
 # Check the keep-out: 35 x 35 um centred on the north edge and blocked on M1 to M7
 set keepout_x0 [expr {($die_x0 + $die_x1) / 2 - 17.5}]
 set keepout_x1 [expr {$keepout_x0 + 35.0}]

@@ -22,19 +22,26 @@ set pin_sides {
 }
 
 # Read the arguments
+# A part that drops into the released one's place gives that part's DEF (-outline, or CHECK_OUTLINE_DEF):
+# its outline is then the released one, and its utilization is reported, not held to the target.
 set netlist ""
 set lefs {}
 set def ""
+set outline_def ""
+if {[info exists env(CHECK_OUTLINE_DEF)]} {
+  set outline_def $env(CHECK_OUTLINE_DEF)
+}
 for {set index 0} {$index < $argc} {incr index} {
   set argument [lindex $argv $index]
   switch -- $argument {
     -netlist { set netlist [lindex $argv [incr index]] }
     -lef { lappend lefs [lindex $argv [incr index]] }
+    -outline { set outline_def [lindex $argv [incr index]] }
     default { set def $argument }
   }
 }
 if {$def eq ""} {
-  puts "usage: tclsh check_layout.tcl ?-netlist SYNTH.v? ?-lef FILE ...? DESIGN.def"
+  puts "usage: tclsh check_layout.tcl ?-netlist SYNTH.v? ?-lef FILE ...? ?-outline RELEASED.def? DESIGN.def"
   exit 1
 }
 if {![llength $lefs]} {
@@ -306,6 +313,45 @@ if {![llength $rows]} {
 }
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
+# Die and core box of the released part, from the head of its DEF
+proc released_outline {path} {
+  if {[catch {open $path} channel]} {
+    puts "FAIL read: $channel"
+    exit 1
+  }
+  set units 0
+  set die {}
+  set rows {}
+  while {[gets $channel line] >= 0 && ![string match "COMPONENTS *" $line]} {
+    regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units
+    if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> a b c d]} {
+      set die [list $a $b $c $d]
+    }
+    if {[regexp {^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)} $line -> x y count step]} {
+      lappend rows [list $x $y [expr {$x + $count * $step}]]
+    }
+  }
+  close $channel
+  if {!$units || ![llength $die] || [llength $rows] < 2} {
+    puts "FAIL read: $path has no UNITS, DIEAREA or rows"
+    exit 1
+  }
+  set ys [lsort -integer -unique [lmap row $rows { lindex $row 1 }]]
+  set height [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set core [list [tcl::mathfunc::min {*}[lmap row $rows { lindex $row 0 }]] [lindex $ys 0] \
+    [tcl::mathfunc::max {*}[lmap row $rows { lindex $row 2 }]] [expr {[lindex $ys end] + $height}]]
+  list [lmap value $die { expr {double($value) / $units} }] [lmap value $core { expr {double($value) / $units} }]
+}
+
+proc same_box {box other} {
+  foreach a $box b $other {
+    if {abs($a - $b) > 1e-6} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # 1. Starting utilization: synthesized cells and macros over the core
 set macro_area 0.0
 set cell_area 0.0
@@ -341,9 +387,24 @@ if {$netlist eq ""} {
   }
   set utilization [expr {($synth_area + $macro_area) / $core_area}]
   set now [expr {($cell_area + $macro_area) / $core_area}]
-  set text [format "start %.1f%% (%.0f um2 of cells and %.0f um2 of macros in %.0f um2 of core), now %.1f%%, target %.0f%%" \
-    [expr {100 * $utilization}] $synth_area $macro_area $core_area [expr {100 * $now}] [expr {100 * $start_utilization}]]
-  report [expr {![llength $unknown] && $synth_area > 0 && abs($utilization - $start_utilization) <= $utilization_tolerance}] utilization $text
+  if {$outline_def eq ""} {
+    set text [format "start %.1f%% (%.0f um2 of cells and %.0f um2 of macros in %.0f um2 of core), now %.1f%%, target %.0f%%" \
+      [expr {100 * $utilization}] $synth_area $macro_area $core_area [expr {100 * $now}] [expr {100 * $start_utilization}]]
+    report [expr {![llength $unknown] && $synth_area > 0 && abs($utilization - $start_utilization) <= $utilization_tolerance}] utilization $text
+  } else {
+    lassign [released_outline $outline_def] released_die released_core
+    set die_box [list $die_x0 $die_y0 $die_x1 $die_y1]
+    set core_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+    set same [expr {[same_box $die_box $released_die] && [same_box $core_box $released_core]}]
+    set text [format "start %.1f%% (%.0f um2 of cells and %.0f um2 of macros in %.0f um2 of core), now %.1f%%, reported in the outline of %s, not held to %.0f%%" \
+      [expr {100 * $utilization}] $synth_area $macro_area $core_area [expr {100 * $now}] $outline_def [expr {100 * $start_utilization}]]
+    append text [format ", die %.3f x %.3f um and core %.3f x %.3f um" \
+      [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}]]
+    if {!$same} {
+      append text [format " against the released die %.3f %.3f %.3f %.3f and core %.3f %.3f %.3f %.3f um" {*}$released_die {*}$released_core]
+    }
+    report [expr {![llength $unknown] && $synth_area > 0 && $same}] utilization $text
+  }
 }
 
 # 2. Keep-out: no cell, pin or signal wire inside
