@@ -14,7 +14,7 @@ SDC_GRADE := constraints/frc_func.sdc constraints/frc_shift.sdc
 FAST_A0_DEF ?= build/frc/final/frc.def
 
 FLOW_VARIANT_ENV := FLOW_VARIANT=fast FLOW_A0_DEF=$(FAST_A0_DEF)
-$(foreach stage,floorplan pdn place cts route eco final,$(eval FLOW_SETTINGS_$(stage) := $(wildcard flow/frc/fast/$(stage).tcl)))
+$(foreach stage,floorplan pdn place cts route eco final ir,$(eval FLOW_SETTINGS_$(stage) := $(wildcard flow/frc/fast/$(stage).tcl)))
 FLOW_SETTINGS_floorplan += $(FAST_A0_DEF)
 
 # Patched copy of the RTL

@@ -45,7 +45,7 @@ $(BUILD)/place/place.timing.rpt: $(BUILD)/place/frc.odb flow/frc/report.tcl
 	$(call no_unmatched_constraints,$(@D)/report.log)
 
 # Static IR estimate on the placed design, before routing
-$(BUILD)/place/ir.log: $(BUILD)/place/frc.odb flow/frc/ir.tcl
+$(BUILD)/place/ir.log: $(BUILD)/place/frc.odb flow/frc/ir.tcl $(FLOW_SETTINGS_ir)
 	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=ir FLOW_OUT=$(@D)/ir FLOW_INPUT=$< FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) $(FLOW_VARIANT_ENV) \
 	  laypnr -threads $(PNR_THREADS) -exit flow/lib/stage.tcl > $@.tmp 2>&1 || { tail -30 $@.tmp; exit 1; }
 	mv $@.tmp $@

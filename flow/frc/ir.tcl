@@ -201,7 +201,8 @@ set pitch 50.0
 lassign [list 0 0 [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] xMax]] [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]] die_x0 die_y0 die_x1 die_y1
 set limit_pct 2.5
 set limit [expr {$supply * $limit_pct / 100}]
-set toml $::env(FLOW_ROOT)/signoff/frc.toml
+# The feed points of the part's own sign-off configuration
+set toml $::env(FLOW_ROOT)/[setting signoff_config signoff/frc.toml]
 set off_wires {}
 foreach net {VDD VSS} start {25.0 50.0} volts [list $supply 0.0] {
   set straps [full_straps $net]
