@@ -119,14 +119,16 @@ eco: $(BUILD)/eco/frc.odb
 final: $(BUILD)/final/frc.gds $(BUILD)/final/frc.def
 clocks: $(BUILD)/final/clock.rpt
 
-# Whole sign-off of both revisions: each layout to GDS, the project's own checks, then the sign-off command
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. A1 is judged even where A0 fails.
+# Whole sign-off of both revisions and of the speed grade fast: each layout to GDS, the project's own checks,
+# then the sign-off command. SIGNOFF_FLAGS=--record renews runs/signoff.csv. A1 and fast are judged even where
+# A0 fails.
 # The command stands on a line of its own, without $(MAKE), so that make -n prints it and runs nothing.
 signoff: final clocks check scan-flush slvt xcheck equivalence
 	$(MAKE) equivalence EQ_STAGE=final
 	@rm -f $(BUILD)/signoff.failed
 	signoff run signoff/frc.toml $(SIGNOFF_FLAGS) || touch $(BUILD)/signoff.failed
 	$(MAKE) signoff-a1 || touch $(BUILD)/signoff.failed
+	$(MAKE) signoff-fast || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 early: $(BUILD)/place/frc.def

@@ -3,6 +3,10 @@
 
 FAST_BUILD := build/frc-fast
 
+# The command's flags for fast, those of the release part unless named: a release run can judge A0 and A1
+# against their records (--release) while it records fast (--record).
+SIGNOFF_FAST_FLAGS ?= $(SIGNOFF_FLAGS)
+
 .PHONY: fast signoff-fast
 
 # fast to GDS, with its clock report
@@ -14,5 +18,5 @@ fast:
 signoff-fast:
 	@rm -f $(FAST_BUILD)/signoff.failed
 	$(MAKE) VARIANT=fast final clocks fast-checks || touch $(FAST_BUILD)/signoff.failed
-	signoff run signoff/frc-fast.toml $(SIGNOFF_FLAGS) || touch $(FAST_BUILD)/signoff.failed
+	signoff run signoff/frc-fast.toml $(SIGNOFF_FAST_FLAGS) || touch $(FAST_BUILD)/signoff.failed
 	test ! -e $(FAST_BUILD)/signoff.failed
