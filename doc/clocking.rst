@@ -123,3 +123,25 @@ drivers with the ports under case analysis included, which keeps a buffer
 tree on ``scan_en``. In run ``route-4`` it drives the test enables of 15,999
 scan flip-flops and 1,872 clock gates through a port buffer and the tree
 that placement built, with no slew or capacitance violation.
+
+Speed grade fast
+----------------
+
+The speed grade ``fast`` runs ``clk_core`` at 765 ps in mode ``func``
+(``spec.rst``, Speed grade fast). Its trees are built by the same
+``flow/frc/cts.tcl``, with the same skew and slew targets and the same
+40 ps advance of the band macros. The advance stays unless a timing report
+shows slack on both sides of the macros, because a larger advance is taken
+from the address-to-macro step of the block-to-block loop. The figures above
+are the release part's. ``make fast`` writes those of fast to
+``build/frc-fast/final/clock.rpt``.
+
+The crossings between the two trees keep their rules at 765 ps. Every bound
+that the core period sets follows from ``core_period`` in
+``constraints/frc_period.sdc``, so in fast the gray pointers both ways and
+the request FIFO entries are bounded to 765 ps in both modes, and the single
+bits and ``rst_n`` into ``clk_core`` and the scan ports to 765 ps in mode
+``func``. The single bits and ``rst_n`` into ``clk_fab`` keep 1000 ps in
+mode ``func``, and every bound of one scan-clock period in mode ``shift``
+keeps 10 ns, as in the release part. ``spec.rst`` lists every bound of both parts under
+Crossing bounds.

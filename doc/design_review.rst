@@ -291,3 +291,76 @@ that stops the respin and asked for four things, listed under R-1.
        at least 10 fF, so 5 fF in both failed the sdc check.
      - sign-off sdc check, both modes
      - passes
+
+Speed grade review
+------------------
+
+The plan of the speed grade ``fast`` (765 ps, revision A1's function, A0's
+outline and pins) was read against the requirements before its first
+layout. Each row is tested by the run or check it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - SG-1
+     - A0's worst VSS point read 2.39% in the release run. At 765 ps the
+       command's power rises about 7% and the clock tree's 10%, so VSS was
+       estimated at 2.55 to 2.63% against 2.5%, with M8 and M9 at their
+       spacing limits and M9 carrying the LEF's supply pins.
+     - serious
+     - The margin is to come from where the current is drawn, with the
+       feed points as the specification states them, and a supply-pin
+       change stated as a LEF difference. ``make VARIANT=fast ir`` measures
+       the first placement; the sign-off's ir check judges the routed
+       layout.
+     - ``make VARIANT=fast ir`` on ``fast-1`` (1.43% VDD, 2.06% VSS, as
+       A0's estimate); the ir check of ``signoff-fast-1`` (2.31% VDD,
+       2.47% VSS, 189.5 mW); ``make VARIANT=fast lef-compare`` (supply
+       pins equal to A0's)
+     - passes, with 0.24 mV of VSS margin (listed)
+   * - SG-2
+     - A core gray-pointer bit routed in 800 ps passes an 841.75 ps bound,
+       but at 765 ps the pointer steps again before it lands, so a fabric
+       sample can see a code that is none of the pointer's values.
+     - serious
+     - Every bound that the core period sets follows from ``core_period``
+       in ``constraints/frc_period.sdc``, in both modes: 765 ps for fast,
+       841.75 ps for the release part (``spec.rst``, Crossing bounds).
+     - the sdc, crossings and constrained checks of ``frc-fast`` in both
+       modes; every bench run of ``make fast-bench`` at 765 ps, with the
+       crossing checker bound in
+     - passes
+   * - SG-3
+     - A block needs 30.2 beats, so at 765 ps and 80 cycles 400 ns of read
+       latency needs about 200 beats in flight, against 194 at 841.75 ps,
+       while the integration notes named only timing views and power as
+       differences.
+     - moderate
+     - The stress run at 400 ns is measured at 765 ps; the integration
+       notes state the reads in flight and bursts outstanding of fast.
+     - the stress run of ``design-fast.json`` (73.26 cycles a block at
+       765 ps and 400 ns, as at 841.75 ps; ``runs/fast-bench-1.rst``);
+       ``integration.rst``, Speed grade fast
+     - passes
+   * - SG-4
+     - In A0's placed run, the paths within 77 ps of the worst included
+       the cost add and the located band request on the 10-cycle loop, the
+       interpolator and the FIFO ``free_ready`` logic, not only the SAD
+       lanes; a larger macro clock advance would take time from the loop's
+       address-to-macro step.
+     - moderate
+     - The first placed run at 765 ps classes its worst 200 paths, and
+       each class gets its own fix; the macro clock advance stays unless
+       both sides of the macros show slack.
+     - ``make VARIANT=fast path-classes`` at placement, after the tree and
+       on the final layout of ``fast-1`` (``runs/fast-1-first-layout.rst``):
+       no class negative, macro address pins +61.2 ps, advance kept at
+       40 ps
+     - passes

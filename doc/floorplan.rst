@@ -277,3 +277,31 @@ keep-out is blocked on M1 to M7, that the luma row stands in its two frame
 groups with each pair facing its channel, that every signal pin is at M7 or
 below, and that supply straps lie on M1, M8 and M9 only. ``make slvt``
 counts the SLVT share of each netlist against the specification's 32%.
+
+Speed grade fast
+----------------
+
+The speed grade ``fast`` (``spec.rst``, Speed grade fast) is laid out by the
+same scripts with the settings of ``flow/frc/fast/``, into
+``build/frc-fast/``.
+
+- Outline and keep-out: ``flow/frc/floorplan.tcl`` computes them from the
+  same numbers as A0's: die 300.888 x 200.610 um, core 296.568 x 196.290 um
+  (5,492 sites by 727 rows), keep-out 132.948 165.610 167.948 200.610 um.
+  The sign-off holds die and core to A0's routed DEF (``[frozen]`` outline
+  of ``signoff/frc-fast.toml``), and so do ``make VARIANT=fast check`` and
+  its floorplan check.
+- Utilization: the outline is A0's, so the starting utilization is reported,
+  not held to 52%. fast's synthesized cells take 12,490.5 um2 against A0's
+  12,387 um2, 52.2% of the core with the macros (run ``fast-1``,
+  ``runs/fast-1-first-layout.rst``).
+- Macros: the 19 macros stand where A0's stand. No path report or IR report
+  of fast gave a reason to move one: on the final layout of ``fast-1`` the
+  macro address pins have +61.2 ps and no macro read path is among the worst
+  3,000, and the static drop is within its limit on both rails.
+- Pins: each of the 424 signal pins takes its layer, shape and place from
+  A0's routed DEF (``pins_from_def`` in ``flow/lib/common.tcl``). The
+  supply pins are the grid's, which is A0's; fast's LEF abstract equals A0's
+  (``make VARIANT=fast lef-compare``).
+- Power grid, taps, spares and scan: as A0's, with the same scripts and
+  settings.

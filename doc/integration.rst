@@ -53,7 +53,8 @@ all with one ID and in order. The interface allows 16 beats a burst, and the
 fill scheduler uses at most 6. Tie ARID, ARLOCK, ARCACHE, ARPROT and ARQOS to
 the values your interconnect expects. The interconnect must accept at least
 33 outstanding bursts (194 beats, 400 ns at the fabric's rate) for the block
-to hold its throughput at the longest read latency it was specified for.
+to hold its throughput at the longest read latency it was specified for. The
+speed grade fast needs 36 (216 beats; Speed grade fast, Reads in flight).
 
 Frames in memory
 ----------------
@@ -174,10 +175,10 @@ kinds of arc in the Liberty views stand for no requirement of the block:
 Layout views
 ~~~~~~~~~~~~
 
-The abstract's outline is the die, 299.916 x 201.420 um. It has 257 signal
+The abstract's outline is the die, 300.888 x 200.610 um. It has 257 signal
 pins on the south edge (M5), 130 on the east edge and 37 on the west edge
-(M4). The keep-out for the SoC's monitor spans 132.462 to 167.462 um in x and
-166.420 to 201.420 um in y. It is open on M1 to M7 and the implant layers, so
+(M4). The keep-out for the SoC's monitor spans 132.948 to 167.948 um in x and
+165.610 to 200.610 um in y. It is open on M1 to M7 and the implant layers, so
 that you can place and wire the monitor there, and blocked on M8 and M9,
 whose straps cross it. The LEF states the keep-out in a comment above the
 macro.
@@ -234,3 +235,82 @@ The A1 respin makes its two changes with spare cells of the A0 layout.
 cells that A1 left unused, and so what a later metal-only change can take.
 In the release run (``runs/signoff-4.rst``), A1 takes 10 of the 594 spare
 cells in the 33 clusters, and 584 remain for a later change.
+
+Speed grade fast
+----------------
+
+The speed grade ``fast`` takes the place of the release part, with
+``clk_core`` at 1.307 GHz (765 ps). It has the function of revision A1,
+with both package switches set, and its layout is new from RTL (``spec.rst``,
+Speed grade fast). Everything on this page holds for fast, except what this
+section lists.
+
+What stays as in A0
+~~~~~~~~~~~~~~~~~~~
+
+- The outline of the abstract, 300.888 x 200.610 um, and the keep-out at
+  the same place, open on M1 to M7 and the implant layers.
+- Every signal pin, with the layer, shape, position and order of A0's
+  abstract. The floorplan of fast takes them from A0's routed DEF, and
+  ``make VARIANT=fast lef-compare`` fails on any signal pin of fast's
+  abstract that differs from A0's.
+- The ports, words, registers and reset behaviour of ``interface.rst``. The
+  CLIP register records clipped vectors, as at stepping A1.
+- The modes, ``func`` and ``shift``, and the 18 scan chains with their
+  clocks and ports.
+- The 19 SRAM macros.
+- ``clk_fab`` at 1.0 GHz, the 10 ns scan clock, and the budgets and loads
+  of Interface timing.
+- The feed points of Power feed, which the sign-off of fast also takes.
+
+What differs from A0
+~~~~~~~~~~~~~~~~~~~~
+
+Timing views
+   The SDC files of fast are its mode constraints at 765 ps,
+   ``constraints/frc_fast_func.sdc`` and ``frc_fast_shift.sdc``, and its
+   Liberty views are timed at that period. ``make VARIANT=fast views``
+   writes the views from ``build/frc-fast/final/`` into
+   ``build/frc-fast/views/``. Every crossing bound that the core period
+   sets is 765 ps (``spec.rst``, Crossing bounds). Flat timing in the SoC
+   can read hold a few ps worse than the block's own views, as for A0.
+
+   Worst hold slack at FF, in each mode: given by run ``make signoff-fast`` (not yet run)
+
+Power
+   The power rises with the core clock.
+
+   Power on the workload at TT: given by run ``make signoff-fast`` (not yet run)
+
+   Static drop per rail, ``VDD`` and ``VSS``: given by run ``make signoff-fast`` (not yet run)
+
+Supply pins
+   ``VDD`` and ``VSS`` stay pins on the M9 straps. A change to the power
+   grid of fast that moves a strap changes the supply pins of the abstract,
+   and ``make VARIANT=fast lef-compare`` lists each such shape as a LEF
+   difference.
+
+   fast keeps A0's grid, so no supply pin differs: ``make VARIANT=fast
+   lef-compare`` on ``fast-1`` finds the outline, the 424 signal pins, the
+   112 M9 shapes of ``VDD`` and the 114 of ``VSS`` equal to A0's, and the
+   two abstracts have the same SHA-256.
+
+Reads in flight
+   The bench's stress run at 400 ns read latency, with gaps in the read
+   data, gives 73.26 cycles a block at 765 ps, as at 841.75 ps (run
+   ``fast-bench-1``, ``runs/fast-bench-1.rst``). The band space does not
+   limit the reads in flight at 765 ps: the RTL lets up to 720 beats be
+   outstanding in a block row after the first.
+
+   The bench's picture needs 24.0 beats a block (6,144 beats in 1,169
+   bursts for 256 blocks). At 73.26 cycles and 400 ns, Little's law gives
+   171 beats and 32.6 bursts in flight at 765 ps, against 156 and 29.6 at
+   841.75 ps.
+
+   A 3840-pixel picture needs 30.2 beats a block (est.). At 73.26 cycles
+   (56.0 ns) and 400 ns that is 216 beats in flight, 36 bursts of 6 beats;
+   at the limit of 80 cycles (61.2 ns), 197 beats, 33 bursts.
+
+   For fast, the interconnect must accept at least 36 outstanding bursts
+   (216 beats) to hold 74 cycles a block at 400 ns, against 33 bursts (194
+   beats) for the release part; 33 bursts hold fast at 80 cycles.

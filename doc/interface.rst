@@ -28,7 +28,8 @@ Ports
      - in
      - 1
      -
-     - Core clock, 1.188 GHz (841.75 ps)
+     - Core clock, 1.188 GHz (841.75 ps), and 1.307 GHz (765 ps) in the
+       speed grade ``fast``
    * - ``clk_fab``
      - in
      - 1

@@ -341,8 +341,8 @@ The two clocks are asynchronous. Signals cross only at these places:
   synchronizer
 - ``rst_n`` into each domain's reset synchronizer
 
-Every crossing is bounded in the constraints to one period of the receiving
-clock, and its hold check is removed.
+Every crossing is bounded in the constraints by a maximum delay, and its hold
+check is removed. Speed grade fast lists the bounds of both parts.
 
 Setup is signed off at SS (0.63 V, 100 C) with 5% on-chip variation on cells
 and nets and 10% on the macros, whose views are typical only. Hold is signed
@@ -370,3 +370,164 @@ read data, for the sticky clip flag. The nets that the respin joins are kept
 by synthesis and layout: ``u_vfe.clip``, ``u_vfe.start_take`` (the frame start
 that clears the flag), ``u_cfg.read_data[0]`` and the tie rule's net. The CLIP
 read hold already exists at stepping A0.
+
+Speed grade fast
+----------------
+
+The speed grade ``fast`` is the level ``frc`` with ``clk_core`` at 765 ps
+(1.307 GHz) in mode ``func``, 10% faster than the release part, so that it
+can take the release part's place in the SoC. It is signed off as
+``frc-fast`` by ``signoff/frc-fast.toml``, which includes the limits in
+``signoff/frc-fast.limits.toml``. ``make VARIANT=fast`` builds it in
+``build/frc-fast/``.
+
+Clocks
+~~~~~~
+
+============  ============  ==========  =========
+Clock         Release part  fast        Shift
+============  ============  ==========  =========
+``clk_core``  841.75 ps     765 ps      10 ns
+``clk_fab``   1000 ps       1000 ps     10 ns
+============  ============  ==========  =========
+
+Both parts take their periods from ``constraints/frc_period.sdc``, the one
+place where they are set. The uncertainty, the on-chip variation and the
+corners of fast are those of the release part (Clocks and resets).
+
+Function
+~~~~~~~~
+
+fast has the function of stepping A1. Both package switches,
+``TIE_KEEP_LAST`` and ``CLIP_FLAG``, are set: equal costs keep the last
+scored candidate, and the CLIP register records clipped vectors. The RTL of
+fast is a copy of the release RTL with ``eco/tie_rule.patch`` and
+``eco/clip_flag.patch`` applied. It is laid out from that RTL on all layers,
+and no metal-only step follows.
+
+The tie rule awaits the customer's approval of picture quality, so it stays
+a package switch. fast must also pass the bench with ``TIE_KEEP_LAST`` off
+and ``CLIP_FLAG`` on (``make fast-bench-tie-off``).
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The level, ``frc``, flat, with the top module ``frc``.
+- The die, 300.888 x 200.610 um, and the core, 296.568 x 196.290 um.
+- The keep-out, 35 x 35 um centred on the north edge.
+- The layer, position and order of every signal pin. The floorplan takes
+  them from the routed DEF of A0 (``build/frc/final/frc.def``), and the
+  sign-off holds the outline, the pins and the pin order to it.
+- The ports and everything seen at them (``interface.rst``).
+- The memories, the 19 macros of Memories.
+- The modes, ``func`` and ``shift``.
+- The port budgets, the drivers and the loads.
+- Every limit other than the core period.
+
+The outline is A0's, so the starting utilization of fast is reported and
+not held to 52%.
+
+What differs
+~~~~~~~~~~~~
+
+- Timing. ``clk_core`` has a period of 765 ps in mode ``func``, and every
+  crossing bound that the core period sets takes 765 ps (Crossing bounds
+  below).
+- Power. It rises with the clock. It is measured on the workload by the
+  sign-off run of fast, and ``integration.rst`` gives the figure.
+- Reads in flight. A block needs 30.2 AXI beats. At 765 ps and 80 cycles a
+  block (61.2 ns), that is 0.49 beats/ns, so a read latency of 400 ns needs
+  about 200 beats in flight (197.4), against 194 at 841.75 ps. These
+  figures are estimates from this arithmetic. The bench's stress run
+  at 400 ns measures the block at 765 ps, and ``integration.rst`` gives
+  its figure.
+- The layout. Every cell, wire and clock buffer comes from the new layout.
+  No metal-only respin follows, so the layout keeps no setup margin at the
+  compare stage of ``frc_cmp`` and no net for a respin.
+
+Note that 194 beats is the release part's figure at 74 cycles a block
+(0.485 beats/ns). At 74 cycles a block, fast draws 0.53 beats/ns, which is
+about 213 beats over 400 ns.
+
+Crossing bounds
+~~~~~~~~~~~~~~~
+
+Each bound is a ``set_max_delay -ignore_clock_latency`` with no hold check.
+A crossing ends at the first stage of its synchronizer, and the request FIFO
+entries end at the ``clk_fab`` registers that read them. The bounds in ps,
+as the mode constraints set them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 10 10 10 10
+
+   * - Crossing
+     - Rule
+     - ``func``, release
+     - ``func``, fast
+     - ``shift``, release
+     - ``shift``, fast
+   * - Gray pointers, ``clk_core`` to ``clk_fab``
+     - one core period, in both modes
+     - 841.75
+     - 765
+     - 841.75
+     - 765
+   * - Gray pointers, ``clk_fab`` to ``clk_core``
+     - the shorter of the two functional periods, in both modes
+     - 841.75
+     - 765
+     - 841.75
+     - 765
+   * - Request FIFO entries, to ``clk_fab``
+     - one core period, the bound of the pointer that announces them, in
+       both modes
+     - 841.75
+     - 765
+     - 841.75
+     - 765
+   * - Single bits into ``clk_core``
+     - one core period, and one scan-clock period in ``shift``
+     - 841.75
+     - 765
+     - 10,000
+     - 10,000
+   * - Single bits into ``clk_fab``
+     - one fabric period, and one scan-clock period in ``shift``
+     - 1000
+     - 1000
+     - 10,000
+     - 10,000
+   * - ``rst_n`` into ``u_rst_core``
+     - one core period, and one scan-clock period in ``shift``
+     - 841.75
+     - 765
+     - 10,000
+     - 10,000
+   * - ``rst_n`` into ``u_rst_fab``
+     - one fabric period, and one scan-clock period in ``shift``
+     - 1000
+     - 1000
+     - 10,000
+     - 10,000
+   * - ``scan_in`` and ``scan_out`` in mode ``func``
+     - one core period
+     - 841.75
+     - 765
+     - port delay 2,000
+     - port delay 2,000
+
+In mode ``shift`` the scan ports are not crossings. They are timed 2 ns from
+the scan clock, like the other port budgets.
+
+Every bound in the table that a functional period sets follows from
+``core_period`` and ``fab_period`` in ``constraints/frc_period.sdc``, and the
+scan-clock bounds follow from the 10 ns shift period of
+``constraints/frc_shift.sdc``. ``constraints/frc_fast_func.sdc`` and ``frc_fast_shift.sdc`` set
+the grade to fast and then read the release part's files, so that both parts
+have one set of constraints. A core gray pointer can step at each edge of
+``clk_core``, so each of its bits must reach the synchronizer within one
+core period. A bound left at 841.75 ps would pass a pointer bit routed in
+800 ps. At 765 ps the pointer steps again before that bit lands, so a
+fabric sample can see a code that is none of the pointer's values, and the
+request FIFO then repeats or drops a line request.

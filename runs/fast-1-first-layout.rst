@@ -134,8 +134,47 @@ skew 20.3 ps, band macros 38.8 ps before the register mean.
 
 The whole flow, synthesis to GDS, took under 25 minutes at 8 threads.
 
-6. Open after this run
+6. Sign-off checks on fast-1 (so_fast_t1)
+-----------------------------------------
+
+``signoff run signoff/frc-fast.toml --only timing,power,ir,frozen,goals
+--out build/fast-so/t1 -j 6`` on the final layout, as printed::
+
+  PASS  frozen       3 of 3 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  slack        36 of 36 items passed
+  PASS  corners      11 of 11 items passed
+  PASS  power        4 of 4 items passed
+  PASS  ir           2 of 2 items passed
+  ERROR goals        0 of 3 items passed
+  figures: power_mw=189.52 period_ns=0.765 setup_slack_ns=0.030636 hold_slack_ns=0.008146 ...
+
+``goals`` had no figure to judge, since ``--only`` left out the checks
+that measure them (bench, placement); the whole run judges it.
+
+================================  ==================  ==================
+Figure (sign-off)                 A0, ``signoff-4``   ``so_fast_t1``
+================================  ==================  ==================
+Setup, SS, func                   +23.0 ps            +30.6 ps
+Hold, FF, func                    --                  +9.7 ps
+Hold, worst (FF, shift)           +8.9 ps             +8.1 ps
+Power on the workload, TT         174.6 mW            189.5 mW
+Clock tree power                  --                  32.9 mW
+Static drop, VDD                  2.12%               2.31%
+Static drop, VSS                  2.39%               2.47% (17.27 mV)
+================================  ==================  ==================
+
+SG-1: the drop on VSS rose 0.08 points with 8.5% more power, and stays
+under the 2.5% limit by 0.24 mV. Its worst point is the top row at
+252.2 198.2 um, between the luma row and the east chroma pair on the north
+edge, 48 um above the last VSS feed row (y = 150 um); the worst VDD point is
+the vector-row macro ``u_rep.u_vrow1`` (191.2 50.1 um). No current was
+moved for this run: the margin is listed, not widened.
+
+7. Open after this run
 ----------------------
 
-- The sign-off command's figures of ``fast``: slack, power, ir, frozen
-  and the rest are judged by ``signoff run signoff/frc-fast.toml``.
+- The whole sign-off of ``fast`` (``signoff-fast-1``).
+- The VSS margin of 0.24 mV (0.03 points) leaves no room for a change
+  that adds current near the north edge.
