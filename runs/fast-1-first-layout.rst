@@ -166,11 +166,15 @@ Static drop, VSS                  2.39%               2.47% (17.27 mV)
 ================================  ==================  ==================
 
 SG-1: the drop on VSS rose 0.08 points with 8.5% more power, and stays
-under the 2.5% limit by 0.24 mV. Its worst point is the top row at
-252.2 198.2 um, between the luma row and the east chroma pair on the north
-edge, 48 um above the last VSS feed row (y = 150 um); the worst VDD point is
-the vector-row macro ``u_rep.u_vrow1`` (191.2 50.1 um). No current was
-moved for this run: the margin is listed, not widened.
+under the 2.5% limit by 0.24 mV. Its worst point is the clock buffer
+``clkbuf_7_141__f_clk_core`` in the top row at 252.7 198.2 um, between the
+luma row and the east chroma pair on the north edge, 48 um above the last
+VSS feed row (y = 150 um), as A0's worst VSS point was a clock buffer. The
+worst VDD point is the vector-row macro ``u_rep.u_vrow1`` (191.2 50.1 um).
+No current was moved for this run: the margin is listed, not widened. The
+plan's next source, if a change needs the margin, is that buffer and its
+neighbours on the north edge (clock buffers away from the points farthest
+from the feeds).
 
 7. Open after this run
 ----------------------

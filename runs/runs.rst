@@ -50,11 +50,13 @@ signoff-4     81,424     sign-off   +23.0 ps      met          0            +8.9
 signoff-a1-2  81,722     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-4.rst``
 fast-1        83,165     routed     +26.1 ps      +215.2 ps    0            +11.6 ps  0         0       --          ``fast-1-first-layout.rst``
 so_fast_t1    83,165     sign-off   +30.6 ps      met          --           +8.1 ps   --        --      --          ``fast-1-first-layout.rst``
+signoff-fast  83,146     sign-off   +30.6 ps      met          0            +8.1 ps   --        0       16,085      ``signoff-fast-1.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with
 ``make VARIANT=fast`` into ``build/frc-fast``. ``so_fast_t1`` is the
-command's timing, power, ir and frozen checks on ``fast-1`` (``--only``).
+command's timing, power, ir and frozen checks on ``fast-1`` (``--only``);
+``signoff-fast`` is the whole run ``signoff-fast-1`` on it, recorded.
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole
