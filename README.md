@@ -151,10 +151,12 @@ coverage and mutants checks, the flow through placement, the equivalence
 proof of the placed netlist, the early sign-off, the layout checks and
 their cases, the four-state check, the crossing cases, the bench at A1,
 and the sign-off's design and bench checks of fast. That last step adds
-about 45 seconds (39 and 47 s measured, `runs/fast-bench-1.rst`); it runs
-no second flow. CI takes about 33 minutes against an aim of 20, as before
-the speed grade: the flow through placement and the sign-off's mutants and
-early checks are most of it.
+under a minute (39 and 47 s in `runs/fast-bench-1.rst`, 36 s in the CI run
+below); it runs no second flow. A fresh clone of commit 730ef06 passed
+`.ci/run` with an empty HOME in 23 minutes on the shared machine
+(14:04 to 14:27 UTC); earlier runs took about 33 minutes, against an aim
+of 20. The sign-off's mutants and early checks and the crossing cases are
+most of it.
 
 ## Documents
 
