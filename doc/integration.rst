@@ -275,14 +275,25 @@ Timing views
    sets is 765 ps (``spec.rst``, Crossing bounds). Flat timing in the SoC
    can read hold a few ps worse than the block's own views, as for A0.
 
-   Worst hold slack at FF, in each mode: given by run ``make signoff-fast`` (not yet run)
+   Worst hold slack at FF (run ``signoff-fast-1``): +9.7 ps in mode
+   ``func``, +8.1 ps in mode ``shift``; A0 has +10.3 ps and +8.9 ps. The
+   Liberty view at FF, written without input drivers, reads +11.6 ps on
+   ``clk_core`` and +7.0 ps on ``clk_fab`` (A0's: +11.3 ps and +5.2 ps;
+   ``build/frc-fast/views/manifest.txt``). Setup at SS is +30.6 ps.
 
 Power
    The power rises with the core clock.
 
-   Power on the workload at TT: given by run ``make signoff-fast`` (not yet run)
+   Power on the workload at TT (run ``signoff-fast-1``): 189.5 mW, against
+   174.6 mW for A0 (+8.5%). The macros draw 134.2 mW of it and the clock
+   tree 32.9 mW.
 
-   Static drop per rail, ``VDD`` and ``VSS``: given by run ``make signoff-fast`` (not yet run)
+   Static drop with the feed points of Power feed (run ``signoff-fast-1``):
+   2.31% on ``VDD`` and 2.47% on ``VSS`` (17.27 mV), against 2.12% and
+   2.39% for A0 and the limit of 2.5%. The worst ``VSS`` point is a clock
+   buffer in the top row on the north edge. A grid of the SoC that feeds
+   the block's ``VSS`` straps farther apart than the specified 50 um pitch
+   leaves fast no margin.
 
 Supply pins
    ``VDD`` and ``VSS`` stay pins on the M9 straps. A change to the power
