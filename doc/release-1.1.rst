@@ -67,4 +67,82 @@ A1 final DEF                ``f764b9b4e9c030ef0002d43affe2b101046532c68c9147dece
 4. Release run
 --------------
 
-(written when the release run ends)
+The release run (``runs/signoff-5.rst``) is ``make signoff`` with the
+release bars, in a fresh clone of commit 661e31d with an empty ``build/``
+and the specification's lock folder beside it:
+
+- In the clone, make first built the prerequisites of ``make signoff``:
+  A0 from synthesis to GDS with its own checks, A1 on it with its proofs,
+  spare report, timing and XOR, and fast from its RTL to GDS with its own
+  checks.
+- The clone was then brought to 9af34dc, which adds only fast's rows of
+  ``runs/signoff.csv`` (from ``signoff-fast-1``) and documents, and ran::
+
+    make signoff SIGNOFF_FLAGS="--release -j 12" PNR_THREADS=8
+
+  Make rebuilt no stage. It ran each part's own checks again and the
+  command on A0, A1 and fast in turn, each with ``--release``, and ended
+  with exit 0.
+
+==========  =====================  ===========================================
+Part        Run                    Verdict
+==========  =====================  ===========================================
+A0          ``signoff-5``          SIGNOFF PASS: 29 passed, lock and record
+                                   (17 of 17) among them; not applicable:
+                                   frozen, antenna, rebuilt, levels, faults
+A1          ``signoff-a1-3``       SIGNOFF PASS: 30 passed, lock, frozen and
+                                   record (17 of 17) among them; not
+                                   applicable: antenna, rebuilt, levels,
+                                   faults
+fast        ``signoff-fast-2``     SIGNOFF PASS: 30 passed, lock, frozen and
+                                   record (16 of 16) among them; not
+                                   applicable: antenna, rebuilt, levels,
+                                   faults
+==========  =====================  ===========================================
+
+A0's and A1's figures equal release 1.0's (setup +23.0 ps, hold +8.9 ps,
+174.6 mW). fast's equal ``signoff-fast-1``'s, which recorded them at
+661e31d in the project tree on a layout with the same final netlist and DEF
+(SHA-256 ``e1d13aa7...`` and ``dea43950...``, ``runs/signoff-5.rst``).
+
+5. The speed grade's figures
+----------------------------
+
+- Core period 765 ps; setup +30.6 ps at SS; hold +8.1 ps at FF in shift
+  mode, +9.7 ps in functional mode.
+- 74 cycles a block at 200 ns and at 400 ns read latency (73.26 in the
+  stress run), with the tie rule on and off.
+- 189.5 mW on the workload at TT; static drop 2.31% on ``VDD`` and 2.47% on
+  ``VSS``.
+- 83,146 synthesized cells; SLVT 6.0% of the placed cells, 10.1% of the
+  final ones.
+- Die, core, keep-out, signal pins and pin order as A0's; its LEF abstract
+  equals A0's.
+- Reads in flight at 400 ns: 216 beats in 36 bursts of 6 for a 3840-pixel
+  picture at 74 cycles a block (est., ``doc/integration.rst``).
+
+6. Open items and limits of what was checked
+--------------------------------------------
+
+No sign-off check is open on any part: ``signoff/pending`` is empty.
+What the runs did not cover, or covered in part:
+
+- fast's ``VSS`` drop is 2.47% against 2.5%: 0.24 mV to spare. No current
+  was moved for it (``runs/fast-1-first-layout.rst``, SG-1 of
+  ``doc/design_review.rst``).
+- Reads in flight: the locked bench prints none at 400 ns. The figures
+  follow by Little's law from its totals, and for a 3840-pixel picture from
+  the estimate of 30.2 beats a block (``runs/fast-bench-1.rst``).
+- DRC: the deck samples 131 of the die's 651 windows in a run, for each
+  part.
+- RTL comparison of fast: 1,159 of 50,170 compare points rest on 20,000
+  random cycles, not on a proof; the equivalence prover proves fast's
+  placed and final netlists equal to its RTL.
+- Mutants: survivors 30, 95, 105 and 106 remain in each part, with their
+  reasons in ``runs/mutants-1.rst``; both bars pass.
+- Hold: +8.1 ps at FF for fast and +8.9 ps for A0 and A1. Flat timing at the
+  next level can read hold a few ps worse than the block alone.
+- The macros' timing views are typical only, so paths through them are
+  estimates at SS and FF (a note of the slack check).
+- The items of release 1.0's note (``doc/release-1.0.rst``, section 4)
+  stand for A0 and A1.

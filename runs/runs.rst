@@ -51,12 +51,18 @@ signoff-a1-2  81,722     sign-off   +23.0 ps      met          0            +8.9
 fast-1        83,165     routed     +26.1 ps      +215.2 ps    0            +11.6 ps  0         0       --          ``fast-1-first-layout.rst``
 so_fast_t1    83,165     sign-off   +30.6 ps      met          --           +8.1 ps   --        --      --          ``fast-1-first-layout.rst``
 signoff-fast  83,146     sign-off   +30.6 ps      met          0            +8.1 ps   --        0       16,085      ``signoff-fast-1.rst``
+signoff-5     81,424     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-5.rst``
+so-a1-3       81,722     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-5.rst``
+so-fast-2     83,146     sign-off   +30.6 ps      met          0            +8.1 ps   --        0       16,085      ``signoff-5.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with
 ``make VARIANT=fast`` into ``build/frc-fast``. ``so_fast_t1`` is the
 command's timing, power, ir and frozen checks on ``fast-1`` (``--only``);
 ``signoff-fast`` is the whole run ``signoff-fast-1`` on it, recorded.
+``signoff-5``, ``so-a1-3`` (``signoff-a1-3``) and ``so-fast-2``
+(``signoff-fast-2``) are release 1.1's release run of A0, A1 and fast, each
+with ``--release``, in a fresh clone of 661e31d.
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole

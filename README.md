@@ -17,9 +17,13 @@ checks pass, frozen among them) and is recorded.
 revision A1's function, laid out from RTL in A0's outline and pins
 (`doc/spec.rst`, Speed grade fast). Its whole sign-off `signoff-fast-1`
 (commit 661e31d, layout `fast-1`) ends in SIGNOFF PASS (29 checks pass, 5
-have nothing to judge) and is recorded in `runs/signoff.csv`. Release 1.1
-is not yet declared: its release run (`make signoff` of all three from a
-fresh clone, with the release bars) is under way.
+have nothing to judge) and is recorded in `runs/signoff.csv`.
+**Release 1.1 is declared** (`doc/release-1.1.rst`): in its release run
+(`runs/signoff-5.rst`), `make signoff` from a fresh clone of 661e31d with
+the release bars (`--release`) gives SIGNOFF PASS for A0 (`signoff-5`, 29
+passed), A1 (`signoff-a1-3`, 30 passed) and fast (`signoff-fast-2`, 30
+passed), lock and record among them. A0 and A1 rebuild there to release
+1.0's final netlists and layouts, with release 1.0's figures.
 
 ![Routed layout of frc](doc/layout.png)
 
@@ -43,7 +47,9 @@ fresh clone with an empty `build/`, in two parts in that clone: A0 at commit
 87d51ac, which changes only A1's proof rules (`make signoff-a1`, sign-off
 `signoff-a1-2`). Both sign-offs ran with `--record`. The fast column comes
 from `signoff-fast-1` (`runs/signoff-fast-1.rst`), the whole sign-off of
-layout `fast-1` at commit 661e31d with `--record`. A figure comes from
+layout `fast-1` at commit 661e31d with `--record`. Release 1.1's release
+run (`runs/signoff-5.rst`, a fresh clone of 661e31d, all three parts with
+`--release`) gave the same figures for each part. A figure comes from
 those runs unless its row names another.
 
 | Target | Limit | A0 result | A1 result | fast result | Source |
@@ -82,7 +88,7 @@ those runs unless its row names another.
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: SIGNOFF PASS, 30 passed | The release run renewed the record without `--release`. The bars ran after it in the project tree, on copies of the release run's build (`runs/signoff-4.rst`). | both pass |
+| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: 30 passed; fast: 30 passed | Release 1.1's release run ran every part with `--release` in a fresh clone (`runs/signoff-5.rst`). fast's record comes from `signoff-fast-1` in the project tree at the same commit, on a layout with the same final netlist and DEF. | all pass |
 | DRC coverage | 131 of 651 windows a run | The deck samples windows. Two draws on `full-10` (seeds 1 and 2) and the release run's draw on each revision pass; the other windows were not run. | listed |
 | Mutants | 4 survivors of 50 | Survivors 30, 95, 105 and 106 stay, each with its reason in `runs/mutants-1.rst`; the bars pass. | listed |
 | Hold margin at the next level | +8.9 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
@@ -90,7 +96,6 @@ those runs unless its row names another.
 | fast: VSS drop margin | 2.47% against 2.5% (17.27 mV, 0.24 mV to spare) | The worst VSS point is a clock buffer in the north edge's top row, 48 um from the last VSS feed row. No current was moved for fast; a change that adds current there needs that margin first (`runs/fast-1-first-layout.rst`). | listed |
 | fast: reads in flight | 216 beats, 36 bursts at 400 ns (est.) | The locked bench prints no reads in flight; the figures follow by Little's law from its totals and the 30.2 beats a block of a 3840-pixel picture (`doc/integration.rst`, `runs/fast-bench-1.rst`). | listed |
 | fast: hold margin at the next level | +8.1 ps at FF | As for A0, flat timing in the SoC can read hold a few ps worse. | listed |
-| Release 1.1 | | The release run of all three parts from a fresh clone, with `--release`, is under way. | open |
 
 What closed in this round (records in `runs/`):
 
@@ -104,6 +109,8 @@ What closed in this round (records in `runs/`):
   the layout.
 - A0 and A1 rebuilt on this machine with the new constraints give release
   1.0's final netlist and DEF digests (`doc/release-1.1.rst`).
+- Release 1.1: the release run of all three parts from a fresh clone, with
+  the release bars (`runs/signoff-5.rst`).
 
 The RTL of commit ae71c4e is revision A0's. Since the RTL freeze proposed at
 997480b, review findings changed it (`doc/design_review.rst`, R-1 and
