@@ -63,7 +63,7 @@ $(eval $(call views_sdc,shift,$(SDC_SHIFT)))
 # Functional constraints without input drivers, for the timing models
 # The model writer counts a clock port's driver into every arc, which would hide hold at the next level up.
 # A part's file that sources the release constraints (fast's) is flattened first, so that their drivers are
-# removed too. The clock periods file and the sign-off helper stay source lines, since they set no driver.
+# removed too. The clock periods file and the sign-off's sdc.tcl stay source lines, since they set no driver.
 $(VIEWS_OUT)/work/frc_func_model.sdc: $(SDC_FUNC) $(SDC_GRADE)
 	@mkdir -p $(@D)
 	awk '/^source constraints\// && $$2 != "$(SDC_PERIOD)" { \
