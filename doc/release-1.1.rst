@@ -105,6 +105,14 @@ A0's and A1's figures equal release 1.0's (setup +23.0 ps, hold +8.9 ps,
 661e31d in the project tree on a layout with the same final netlist and DEF
 (SHA-256 ``e1d13aa7...`` and ``dea43950...``, ``runs/signoff-5.rst``).
 
+After the release run, ``make handoff VIEWS_THREADS=4`` in the same clone
+(at 04699f2, which changes only documents and a comment of
+``tools/views.mk``) built the views of A0, A1 and fast. The three LEF
+abstracts have the same SHA-256 (``75b248e9...``). fast's views equal those
+written in the project tree from layout ``fast-1``, file for file, but for
+the GDS, which differs in 1,244 bytes, the first at byte 20 (the library's
+date record); the rest of that difference was not analysed.
+
 5. The speed grade's figures
 ----------------------------
 
