@@ -161,4 +161,13 @@ package frc_pkg;
     logic [119:0] data;
   } pix_item_t;
 
+  // Power recovery switches, all 0 at revisions A0 and A1; revision B0 sets them (eco/b0_*.patch)
+  // Each keeps every output and cycle count. Set to 0, its logic is not elaborated, so A0's netlist stays as released.
+  // MACRO_CLOCK_GATE: a clock gate on each macro clock pin, enabled by a superset of that port's enable.
+  // UNIT_CLOCK_GATE: a clock gate near the root of a unit's tree, open while the unit holds work or reset is asserted.
+  // HOLD_IDLE_DATA: load enables on wide holding registers, and datapath inputs held still while their result is unused.
+  parameter bit MACRO_CLOCK_GATE = 1'b0;
+  parameter bit UNIT_CLOCK_GATE  = 1'b0;
+  parameter bit HOLD_IDLE_DATA   = 1'b0;
+
 endpackage
