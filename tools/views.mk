@@ -8,12 +8,12 @@ VIEWS_FILES := $(addprefix $(VIEWS_OUT)/,frc.gds frc.lef frc.v frc.spef frc_func
 VIEWS_RUN = FLOW_ROOT=$(CURDIR) VIEWS_ODB=$(VIEWS_DB)/frc.odb VIEWS_OUT=$(VIEWS_OUT) laypnr -threads $(VIEWS_THREADS) -exit
 A1_BUILD ?= build/a1/both
 
-.PHONY: views views-a1 views-fast handoff
+.PHONY: views views-a1 views-fast views-b0 handoff
 
 views: $(VIEWS_OUT)/manifest.txt
 
-# The views of both revisions and of the speed grade fast
-handoff: views views-a1 views-fast
+# The views of both revisions, of the speed grade fast and of revision b0
+handoff: views views-a1 views-fast views-b0
 
 # A1 takes the same rules on the database of its ECO
 views-a1: $(A1_BUILD)/final/frc.odb $(A1_BUILD)/final/frc.def $(A1_BUILD)/final/frc.v $(A1_BUILD)/final/frc.gds
@@ -22,6 +22,10 @@ views-a1: $(A1_BUILD)/final/frc.odb $(A1_BUILD)/final/frc.def $(A1_BUILD)/final/
 # fast takes the same rules on its own routed database in build/frc-fast, with its own constraints
 views-fast:
 	$(MAKE) VARIANT=fast views
+
+# b0 takes the same rules on its own routed database in build/frc-b0, with the release constraints
+views-b0:
+	$(MAKE) VARIANT=b0 views
 
 # Copies of the database's GDS and netlist
 $(VIEWS_OUT)/frc.gds: $(VIEWS_DB)/frc.gds
@@ -89,6 +93,7 @@ $(VIEWS_OUT)/manifest.txt: $(VIEWS_OUT)/work/pins.log $(VIEWS_FILES)
 	  echo; \
 	  echo "Database: $(VIEWS_DB). frc.gds and frc.v are copies of its own; the others are written from frc.odb."; \
 	  $(if $(filter fast,$(VARIANT)),echo "Part: the speed grade fast with constraints $(SDC_FUNC) and $(SDC_SHIFT)";) \
+	  $(if $(filter b0,$(VARIANT)),echo "Part: revision b0 with constraints $(SDC_FUNC) and $(SDC_SHIFT), RTL patches $(B0_PATCHES)";) \
 	  echo "Commit: $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
 	  echo "Router: $$(laypnr --version)"; \
 	  echo "GDS writer of the final stage: $$(klayout -v)"; \
