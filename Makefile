@@ -63,7 +63,7 @@ $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 
 # Stage stamps
 $(BUILD)/synth/inputs.sha: $(RTL) FORCE
-	$(call stamp,$(RTL) $(SDC_FUNC) $(SDC_PERIOD) $(SDC_GRADE) $(SYNTH_SCRIPT),$(CANDS_PER_PASS))
+	$(call stamp,$(RTL) $(SDC_FUNC) $(SDC_PERIOD) $(SDC_GRADE) $(SYNTH_SCRIPT) $(SYNTH_SETTINGS),$(CANDS_PER_PASS))
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/frc.v FORCE
 	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) $(FLOW_SETTINGS_floorplan) flow/frc/floorplan.tcl flow/frc/scan_swap.tcl,)

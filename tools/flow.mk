@@ -4,6 +4,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SYNTH_THREADS ?= 4
 PNR_THREADS ?= 8
 SYNTH_SCRIPT := tools/synth.tcl
+# A part's synthesis settings, sourced by tools/synth.tcl; none for A0, A1 and fast
+SYNTH_SETTINGS ?=
 
 export PLATFORM_DIR
 
@@ -12,7 +14,7 @@ comma := ,
 $(BUILD)/synth/frc.v: $(BUILD)/synth/inputs.sha
 	@echo "make: synthesis into $(@D)"
 	rm -rf $(@D)/stages
-	SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SDC_FUNC) SYNTH_RTL="$(RTL)" \
+	SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SDC=$(SDC_FUNC) SYNTH_RTL="$(RTL)" SYNTH_SETTINGS="$(SYNTH_SETTINGS)" \
 	  gatesyn --run-record $(@D)/record.json tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	grep -E "FLOW-040|FLOW-042|Warning" $(@D)/synth.log || true
 

@@ -48,7 +48,12 @@ set_timing_derate -late 1.10 -net_delay
 set_dont_touch [get_nets {u_vfe.clip u_vfe.start_take u_cfg.read_data[0]}]
 
 # Gate clocks with the kit's ICG; its test enable is tied low until the scan step
-set_clock_gating -cells ICGx1_ASAP7_75t_R
+# A part's synthesis settings (SYNTH_SETTINGS: revision b0's flow/frc/b0/synth.tcl) may add options to the gating.
+set clock_gating_options {}
+if {[info exists ::env(SYNTH_SETTINGS)] && $::env(SYNTH_SETTINGS) ne ""} {
+  source $::env(SYNTH_SETTINGS)
+}
+set_clock_gating -cells ICGx1_ASAP7_75t_R {*}$clock_gating_options
 
 synthesize -stages $out/stages
 write_register_record $out/registers.txt
