@@ -2,6 +2,7 @@
 # Each of the PATH_COUNT worst paths into clk_core in functional mode at the slow corner (one an endpoint) is put
 # into the first class whose rule it meets, in the order below. The classes are those of the speed grade's closure
 # plan: each class gets its own fix. Macros are the instances named *.u_macro.
+#   macro_gate_enable  ends at the enable of a clock gate that drives a macro clock pin, itself or through a buffer
 #   macro_read      starts at a macro's output
 #   macro_address   ends at a macro's input
 #   free_ready      ends at or passes a register or net named *free_ready* (the read FIFOs' space logic)
@@ -42,9 +43,22 @@ proc unit_of {name} {
   return [lindex $parts 0]
 }
 
+# Find the enable pins of the clock gates that drive macro clock pins
+set ::macro_gate_enables {}
+foreach pin [get_pins -of_objects [get_cells -quiet *.u_macro] -filter "direction == input && is_clock"] {
+  set driver [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
+  while {[string match BUF* [get_property $driver ref_name]]} {
+    set driver [[lindex [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]] -filter "direction == output"] 0] instance]
+  }
+  if {[string match ICG* [get_property $driver ref_name]]} {
+    dict set ::macro_gate_enables [get_full_name $driver]/ENA 1
+  }
+}
+
 proc class_of {path} {
   set start [get_full_name [$path startpoint]]
   set end [get_full_name [$path endpoint]]
+  if {[dict exists $::macro_gate_enables $end]} { return macro_gate_enable }
   if {[string match *.u_macro/* $start]} { return macro_read }
   if {[string match *.u_macro/* $end]} { return macro_address }
   set names [list $end]
@@ -86,3 +100,36 @@ dict for {class slacks} $classes {
     [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$slacks]]
 }
 puts "flow: path classes of [llength $paths] paths in $report"
+
+# Every macro gate's enable, whether or not it is among the worst paths, on both clocks
+# The gate checks its enable one gate setup before the clock edge at its own clock pin, which the macro's clock
+# advance and the gate-to-pin delay put earlier than the check at the macro's enable pin.
+set enables [dict keys $::macro_gate_enables]
+if {![llength $enables]} {
+  puts "flow: path class macro_gate_enable: no clock gate drives a macro clock pin"
+} else {
+  set file [open $out_dir/macro_gate_enables.rpt w]
+  puts $file "# Setup paths into the enables of the [llength $enables] macro clock gates, functional mode, slow corner, $parasitics parasitics"
+  puts $file [format "# %8s  %-8s  %s  ->  %s" slack_ps clock startpoint endpoint]
+  # The timer gives the worst path of each enable in each path group: keep the worst of each enable.
+  set worst {}
+  foreach path [find_timing_paths -path_delay max -to [get_pins $enables] -group_path_count [llength $enables] -endpoint_path_count 1 -sort_by_slack] {
+    set slack [sta::time_sta_ui [$path slack]]
+    set end [get_full_name [$path endpoint]]
+    if {![dict exists $worst $end] || $slack < [lindex [dict get $worst $end] 0]} {
+      dict set worst $end [list $slack [get_name [$path endpoint_clock]] [get_full_name [$path startpoint]]]
+    }
+  }
+  set slacks {}
+  foreach entry [lsort -real -index 1 [lmap {end entry} $worst { list $end {*}$entry }]] {
+    lassign $entry end slack clock start
+    lappend slacks $slack
+    puts $file [format "%10.1f  %-8s  %s  ->  %s" $slack $clock $start $end]
+  }
+  close $file
+  if {[llength $slacks] != [llength $enables]} {
+    error "flow: timed paths into [llength $slacks] of the [llength $enables] macro gate enables"
+  }
+  puts [format "flow: path class %-24s %4d paths, worst %7.1f ps, best %7.1f ps (every macro gate, both clocks, in %s)" macro_gate_enable \
+    [llength $slacks] [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$slacks] $out_dir/macro_gate_enables.rpt]
+}
