@@ -64,7 +64,49 @@ foreach cell [concat [get_fanout -from $budget_inputs -endpoints_only -only_cell
   dict set port_cells [get_full_name $cell] 1
 }
 
+# Walk a clock's network from its port: the levels of tree cells above each sink, and the tree cells by kind
+# A level is one buffer, inverter or clock gate between the port and a clock pin.
+proc tree_of {port} {
+  set net [[[ord::get_db_block] findBTerm $port] getNet]
+  set frontier [list $net 0]
+  set levels {}
+  set cells {}
+  while {[llength $frontier]} {
+    set next {}
+    foreach {net level} $frontier {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} {
+          lappend levels $level
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          dict incr cells $master
+          lappend next [[$inst findITerm Y] getNet] [expr {$level + 1}]
+        } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          dict incr cells $master
+          lappend next [[$inst findITerm GCLK] getNet] [expr {$level + 1}]
+        } else {
+          lappend levels $level
+        }
+      }
+    }
+    set frontier [lmap value $next { set value }]
+  }
+  list $levels $cells
+}
+
 foreach clock {clk_core clk_fab} {
+  lassign [tree_of $clock] levels cells
+  set buffers [lsort [lmap master [dict keys $cells] { if {[string match ICG* $master]} continue; set master }]]
+  set gate_cells [lsort [lmap master [dict keys $cells] { if {![string match ICG* $master]} continue; set master }]]
+  puts [format "clock: %s %s %s sinks %d, levels %d to %d (mean %.1f)" $run $corner $clock [llength $levels] \
+    [tcl::mathfunc::min {*}$levels] [tcl::mathfunc::max {*}$levels] [expr {double([tcl::mathop::+ {*}$levels]) / [llength $levels]}]]
+  puts [format "clock: %s %s %s tree buffers %d: %s" $run $corner $clock [tcl::mathop::+ 0 {*}[lmap master $buffers { dict get $cells $master }]] \
+    [join [lmap master $buffers { format "%s %d" $master [dict get $cells $master] }] ", "]]
+  puts [format "clock: %s %s %s clock gates %d: %s" $run $corner $clock [tcl::mathop::+ 0 {*}[lmap master $gate_cells { dict get $cells $master }]] \
+    [join [lmap master $gate_cells { format "%s %d" $master [dict get $cells $master] }] ", "]]
+
   set registers {}
   set port_registers {}
   set band {}
@@ -72,12 +114,14 @@ foreach clock {clk_core clk_fab} {
   set gates {}
   set slew_worst 0.0
   set slew_pin ""
+  set slews {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
     set cell [$pin instance]
     set name [get_full_name $cell]
     set master [get_property [get_lib_cells -of_objects $cell] name]
     set time [arrival $pin]
     set slew [get_property $pin slew_max_rise]
+    lappend slews $slew
     if {$slew > $slew_worst} {
       set slew_worst $slew
       set slew_pin [get_full_name $pin]
@@ -121,4 +165,6 @@ foreach clock {clk_core clk_fab} {
       $run $corner $clock [llength $gates] [expr {$mean - $gate_mean}]]
   }
   puts [format "clock: %s %s %s worst clock-pin slew %.1f ps at %s" $run $corner $clock $slew_worst $slew_pin]
+  puts [format "clock: %s %s %s mean clock-pin slew %.1f ps over %d clock pins" $run $corner $clock \
+    [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}] [llength $slews]]
 }
