@@ -21,6 +21,8 @@ RTL := $(addprefix $(B0_SRC)/,$(B0_FILES))
 B0_A0_BUILD ?= build/frc
 B0_A0_DEF ?= $(B0_A0_BUILD)/final/frc.def
 
+# Synthesis and stage settings of b0
+SYNTH_SETTINGS := flow/frc/b0/synth.tcl
 FLOW_VARIANT_ENV := FLOW_VARIANT=b0 FLOW_A0_DEF=$(B0_A0_DEF)
 $(foreach stage,floorplan pdn place cts route eco final ir,$(eval FLOW_SETTINGS_$(stage) := $(wildcard flow/frc/b0/$(stage).tcl)))
 FLOW_SETTINGS_floorplan += $(B0_A0_DEF)
