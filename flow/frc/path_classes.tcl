@@ -46,10 +46,14 @@ proc unit_of {name} {
 # Find the enable pins of the clock gates that drive macro clock pins
 set ::macro_gate_enables {}
 foreach pin [get_pins -of_objects [get_cells -quiet *.u_macro] -filter "direction == input && is_clock"] {
-  set driver [[lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0] instance]
-  while {[string match BUF* [get_property $driver ref_name]]} {
-    set driver [[lindex [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $driver -filter "direction == input"]] -filter "direction == output"] 0] instance]
+  # Before the tree a pin may hang on the clock port itself, which no cell drives.
+  set source [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+  while {$source ne "" && [string match BUF* [get_property [$source instance] ref_name]]} {
+    set input [get_pins -of_objects [$source instance] -filter "direction == input"]
+    set source [lindex [get_pins -quiet -of_objects [get_nets -of_objects $input] -filter "direction == output"] 0]
   }
+  if {$source eq ""} continue
+  set driver [$source instance]
   if {[string match ICG* [get_property $driver ref_name]]} {
     dict set ::macro_gate_enables [get_full_name $driver]/ENA 1
   }
