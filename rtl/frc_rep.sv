@@ -1088,10 +1088,24 @@ module frc_rep
   assign early = tag_delay[BAND_RD_LAT-2];
 
   for (genvar g = 0; g < CANDS_PER_PASS; g++) begin : g_lane
+    logic lane_clk;
+    logic lane_busy;
+
+    // Run the lane's clock from its control beat until its last stage empties, and in reset
+    if (UNIT_CLOCK_GATE) begin : g_gate
+      frc_clock_gate u_gate (
+        .clk  (clk),
+        .en   (!rst_n || (beat_valid[BAND_RD_LAT-2] && early.lane[g].valid) || lane_busy),
+        .gclk (lane_clk)
+      );
+    end else begin : g_free
+      assign lane_clk = clk;
+    end
+
     frc_sad #(
       .TAG_W (TAG_W)
     ) u_sad (
-      .clk        (clk),
+      .clk        (lane_clk),
       .rst_n      (rst_n),
       .ctl_valid  (beat_valid[BAND_RD_LAT-2] && early.lane[g].valid),
       .ctl_first  (early.first),
@@ -1108,7 +1122,8 @@ module frc_rep
       .in_data    (rd_data),
       .out_valid  (lane_valid[g]),
       .out_sad    (lane_sad[g]),
-      .out_tag    (lane_tag[g])
+      .out_tag    (lane_tag[g]),
+      .busy       (lane_busy)
     );
   end
 

@@ -22,7 +22,8 @@ module frc_sad
   input  band_data_t       in_data,
   output logic             out_valid,
   output logic [15:0]      out_sad,
-  output logic [TAG_W-1:0] out_tag
+  output logic [TAG_W-1:0] out_tag,
+  output logic             busy
 );
 
   // Weighted pair (4 - f) a + f b with shifts and adds, f given one-hot
@@ -76,18 +77,36 @@ module frc_sad
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_first <= ctl_first;
-    in_last  <= ctl_last;
-    in_fx0   <= one_hot(ctl_fx0);
-    in_fy0   <= one_hot(ctl_fy0);
-    in_fx1   <= one_hot(ctl_fx1);
-    in_fy1   <= one_hot(ctl_fy1);
-    in_ox0   <= ctl_ox0;
-    in_oy0   <= ctl_oy0;
-    in_ox1   <= ctl_ox1;
-    in_oy1   <= ctl_oy1;
-    in_tag   <= ctl_tag;
+  if (HOLD_IDLE_DATA) begin : g_hold_control
+    always_ff @(posedge clk) begin
+      if (ctl_valid) begin
+        in_first <= ctl_first;
+        in_last  <= ctl_last;
+        in_fx0   <= one_hot(ctl_fx0);
+        in_fy0   <= one_hot(ctl_fy0);
+        in_fx1   <= one_hot(ctl_fx1);
+        in_fy1   <= one_hot(ctl_fy1);
+        in_ox0   <= ctl_ox0;
+        in_oy0   <= ctl_oy0;
+        in_ox1   <= ctl_ox1;
+        in_oy1   <= ctl_oy1;
+        in_tag   <= ctl_tag;
+      end
+    end
+  end else begin : g_free_control
+    always_ff @(posedge clk) begin
+      in_first <= ctl_first;
+      in_last  <= ctl_last;
+      in_fx0   <= one_hot(ctl_fx0);
+      in_fy0   <= one_hot(ctl_fy0);
+      in_fx1   <= one_hot(ctl_fx1);
+      in_fy1   <= one_hot(ctl_fy1);
+      in_ox0   <= ctl_ox0;
+      in_oy0   <= ctl_oy0;
+      in_ox1   <= ctl_ox1;
+      in_oy1   <= ctl_oy1;
+      in_tag   <= ctl_tag;
+    end
   end
 
   // Row interpolation
@@ -111,20 +130,42 @@ module frc_sad
   end
 
   // A window shared by several candidates starts up to one sample to the left
-  always_ff @(posedge clk) begin
-    s1_first <= in_first;
-    s1_last  <= in_last;
-    s1_fy0   <= in_fy0;
-    s1_fy1   <= in_fy1;
-    s1_oy0   <= in_oy0;
-    s1_oy1   <= in_oy1;
-    s1_tag   <= in_tag;
-    for (int r = 0; r < 2; r++) begin
-      for (int j = 0; j < 8; j++) begin
-        s1_h[0][r][j] <= in_ox0 ? blend_h(in_data.p0[r][j+1], in_data.p0[r][j+2], in_fx0)
-                                : blend_h(in_data.p0[r][j], in_data.p0[r][j+1], in_fx0);
-        s1_h[1][r][j] <= in_ox1 ? blend_h(in_data.p1[r][j+1], in_data.p1[r][j+2], in_fx1)
-                                : blend_h(in_data.p1[r][j], in_data.p1[r][j+1], in_fx1);
+  if (HOLD_IDLE_DATA) begin : g_hold_row
+    always_ff @(posedge clk) begin
+      if (in_valid) begin
+        s1_first <= in_first;
+        s1_last  <= in_last;
+        s1_fy0   <= in_fy0;
+        s1_fy1   <= in_fy1;
+        s1_oy0   <= in_oy0;
+        s1_oy1   <= in_oy1;
+        s1_tag   <= in_tag;
+        for (int r = 0; r < 2; r++) begin
+          for (int j = 0; j < 8; j++) begin
+            s1_h[0][r][j] <= in_ox0 ? blend_h(in_data.p0[r][j+1], in_data.p0[r][j+2], in_fx0)
+                                    : blend_h(in_data.p0[r][j], in_data.p0[r][j+1], in_fx0);
+            s1_h[1][r][j] <= in_ox1 ? blend_h(in_data.p1[r][j+1], in_data.p1[r][j+2], in_fx1)
+                                    : blend_h(in_data.p1[r][j], in_data.p1[r][j+1], in_fx1);
+          end
+        end
+      end
+    end
+  end else begin : g_free_row
+    always_ff @(posedge clk) begin
+      s1_first <= in_first;
+      s1_last  <= in_last;
+      s1_fy0   <= in_fy0;
+      s1_fy1   <= in_fy1;
+      s1_oy0   <= in_oy0;
+      s1_oy1   <= in_oy1;
+      s1_tag   <= in_tag;
+      for (int r = 0; r < 2; r++) begin
+        for (int j = 0; j < 8; j++) begin
+          s1_h[0][r][j] <= in_ox0 ? blend_h(in_data.p0[r][j+1], in_data.p0[r][j+2], in_fx0)
+                                  : blend_h(in_data.p0[r][j], in_data.p0[r][j+1], in_fx0);
+          s1_h[1][r][j] <= in_ox1 ? blend_h(in_data.p1[r][j+1], in_data.p1[r][j+2], in_fx1)
+                                  : blend_h(in_data.p1[r][j], in_data.p1[r][j+1], in_fx1);
+        end
       end
     end
   end
@@ -155,17 +196,35 @@ module frc_sad
     end
   end
 
-  always_ff @(posedge clk) begin
-    s2_first <= s1_first;
-    s2_last  <= s1_last;
-    s2_tag   <= s1_tag;
-    s2_oy0   <= s1_oy0;
-    s2_oy1   <= s1_oy1;
-    for (int j = 0; j < 8; j++) begin
-      s2_pel[0][0][j] <= blend_v(row_prev[0][j], s1_h[0][0][j], s1_fy0);
-      s2_pel[0][1][j] <= blend_v(s1_h[0][0][j], s1_h[0][1][j], s1_fy0);
-      s2_pel[1][0][j] <= blend_v(row_prev[1][j], s1_h[1][0][j], s1_fy1);
-      s2_pel[1][1][j] <= blend_v(s1_h[1][0][j], s1_h[1][1][j], s1_fy1);
+  if (HOLD_IDLE_DATA) begin : g_hold_column
+    always_ff @(posedge clk) begin
+      if (s1_valid) begin
+        s2_first <= s1_first;
+        s2_last  <= s1_last;
+        s2_tag   <= s1_tag;
+        s2_oy0   <= s1_oy0;
+        s2_oy1   <= s1_oy1;
+        for (int j = 0; j < 8; j++) begin
+          s2_pel[0][0][j] <= blend_v(row_prev[0][j], s1_h[0][0][j], s1_fy0);
+          s2_pel[0][1][j] <= blend_v(s1_h[0][0][j], s1_h[0][1][j], s1_fy0);
+          s2_pel[1][0][j] <= blend_v(row_prev[1][j], s1_h[1][0][j], s1_fy1);
+          s2_pel[1][1][j] <= blend_v(s1_h[1][0][j], s1_h[1][1][j], s1_fy1);
+        end
+      end
+    end
+  end else begin : g_free_column
+    always_ff @(posedge clk) begin
+      s2_first <= s1_first;
+      s2_last  <= s1_last;
+      s2_tag   <= s1_tag;
+      s2_oy0   <= s1_oy0;
+      s2_oy1   <= s1_oy1;
+      for (int j = 0; j < 8; j++) begin
+        s2_pel[0][0][j] <= blend_v(row_prev[0][j], s1_h[0][0][j], s1_fy0);
+        s2_pel[0][1][j] <= blend_v(s1_h[0][0][j], s1_h[0][1][j], s1_fy0);
+        s2_pel[1][0][j] <= blend_v(row_prev[1][j], s1_h[1][0][j], s1_fy1);
+        s2_pel[1][1][j] <= blend_v(s1_h[1][0][j], s1_h[1][1][j], s1_fy1);
+      end
     end
   end
 
@@ -216,24 +275,50 @@ module frc_sad
     end
   end
 
-  always_ff @(posedge clk) begin
-    s3_first <= s2_first;
-    s3_last  <= s2_last;
-    s3_tag   <= s2_tag;
-    for (int j = 0; j < 8; j++) begin
-      if (!keep_upper) begin
-        s3_diff[0][j] <= '0;
-      end else if (pel_upper[0][j] > pel_upper[1][j]) begin
-        s3_diff[0][j] <= pel_upper[0][j] - pel_upper[1][j];
-      end else begin
-        s3_diff[0][j] <= pel_upper[1][j] - pel_upper[0][j];
+  if (HOLD_IDLE_DATA) begin : g_hold_difference
+    always_ff @(posedge clk) begin
+      if (s2_valid) begin
+        s3_first <= s2_first;
+        s3_last  <= s2_last;
+        s3_tag   <= s2_tag;
+        for (int j = 0; j < 8; j++) begin
+          if (!keep_upper) begin
+            s3_diff[0][j] <= '0;
+          end else if (pel_upper[0][j] > pel_upper[1][j]) begin
+            s3_diff[0][j] <= pel_upper[0][j] - pel_upper[1][j];
+          end else begin
+            s3_diff[0][j] <= pel_upper[1][j] - pel_upper[0][j];
+          end
+          if (!keep_lower) begin
+            s3_diff[1][j] <= '0;
+          end else if (pel_lower[0][j] > pel_lower[1][j]) begin
+            s3_diff[1][j] <= pel_lower[0][j] - pel_lower[1][j];
+          end else begin
+            s3_diff[1][j] <= pel_lower[1][j] - pel_lower[0][j];
+          end
+        end
       end
-      if (!keep_lower) begin
-        s3_diff[1][j] <= '0;
-      end else if (pel_lower[0][j] > pel_lower[1][j]) begin
-        s3_diff[1][j] <= pel_lower[0][j] - pel_lower[1][j];
-      end else begin
-        s3_diff[1][j] <= pel_lower[1][j] - pel_lower[0][j];
+    end
+  end else begin : g_free_difference
+    always_ff @(posedge clk) begin
+      s3_first <= s2_first;
+      s3_last  <= s2_last;
+      s3_tag   <= s2_tag;
+      for (int j = 0; j < 8; j++) begin
+        if (!keep_upper) begin
+          s3_diff[0][j] <= '0;
+        end else if (pel_upper[0][j] > pel_upper[1][j]) begin
+          s3_diff[0][j] <= pel_upper[0][j] - pel_upper[1][j];
+        end else begin
+          s3_diff[0][j] <= pel_upper[1][j] - pel_upper[0][j];
+        end
+        if (!keep_lower) begin
+          s3_diff[1][j] <= '0;
+        end else if (pel_lower[0][j] > pel_lower[1][j]) begin
+          s3_diff[1][j] <= pel_lower[0][j] - pel_lower[1][j];
+        end else begin
+          s3_diff[1][j] <= pel_lower[1][j] - pel_lower[0][j];
+        end
       end
     end
   end
@@ -253,15 +338,31 @@ module frc_sad
     end
   end
 
-  always_ff @(posedge clk) begin
-    s4_first <= s3_first;
-    s4_last  <= s3_last;
-    s4_tag   <= s3_tag;
-    for (int g = 0; g < 4; g++) begin
-      s4_part[g] <= 12'(s3_diff[g/2][4*(g%2)])
-                  + 12'(s3_diff[g/2][4*(g%2)+1])
-                  + 12'(s3_diff[g/2][4*(g%2)+2])
-                  + 12'(s3_diff[g/2][4*(g%2)+3]);
+  if (HOLD_IDLE_DATA) begin : g_hold_part
+    always_ff @(posedge clk) begin
+      if (s3_valid) begin
+        s4_first <= s3_first;
+        s4_last  <= s3_last;
+        s4_tag   <= s3_tag;
+        for (int g = 0; g < 4; g++) begin
+          s4_part[g] <= 12'(s3_diff[g/2][4*(g%2)])
+                      + 12'(s3_diff[g/2][4*(g%2)+1])
+                      + 12'(s3_diff[g/2][4*(g%2)+2])
+                      + 12'(s3_diff[g/2][4*(g%2)+3]);
+        end
+      end
+    end
+  end else begin : g_free_part
+    always_ff @(posedge clk) begin
+      s4_first <= s3_first;
+      s4_last  <= s3_last;
+      s4_tag   <= s3_tag;
+      for (int g = 0; g < 4; g++) begin
+        s4_part[g] <= 12'(s3_diff[g/2][4*(g%2)])
+                    + 12'(s3_diff[g/2][4*(g%2)+1])
+                    + 12'(s3_diff[g/2][4*(g%2)+2])
+                    + 12'(s3_diff[g/2][4*(g%2)+3]);
+      end
     end
   end
 
@@ -280,11 +381,22 @@ module frc_sad
     end
   end
 
-  always_ff @(posedge clk) begin
-    s5_first <= s4_first;
-    s5_last  <= s4_last;
-    s5_tag   <= s4_tag;
-    s5_sum   <= 14'(s4_part[0]) + 14'(s4_part[1]) + 14'(s4_part[2]) + 14'(s4_part[3]);
+  if (HOLD_IDLE_DATA) begin : g_hold_sum
+    always_ff @(posedge clk) begin
+      if (s4_valid) begin
+        s5_first <= s4_first;
+        s5_last  <= s4_last;
+        s5_tag   <= s4_tag;
+        s5_sum   <= 14'(s4_part[0]) + 14'(s4_part[1]) + 14'(s4_part[2]) + 14'(s4_part[3]);
+      end
+    end
+  end else begin : g_free_sum
+    always_ff @(posedge clk) begin
+      s5_first <= s4_first;
+      s5_last  <= s4_last;
+      s5_tag   <= s4_tag;
+      s5_sum   <= 14'(s4_part[0]) + 14'(s4_part[1]) + 14'(s4_part[2]) + 14'(s4_part[3]);
+    end
   end
 
   // Accumulate the candidate
@@ -305,6 +417,13 @@ module frc_sad
         out_sad <= out_sad + 16'(s5_sum);
       end
     end
+  end
+
+  // Report a beat anywhere in the lane, for the lane's clock gate
+  if (UNIT_CLOCK_GATE) begin : g_busy
+    assign busy = in_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || out_valid;
+  end else begin : g_idle
+    assign busy = 1'b0;
   end
 
 endmodule
