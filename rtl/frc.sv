@@ -329,9 +329,22 @@ module frc
   pix_item_t pix_item;
   logic      pix_item_valid;
   logic      pix_item_ready;
+  logic      mc_clk;
+  logic      mc_busy;
+
+  // Run the compensator's clock while a block, a band response or any held work is there, and in reset
+  if (UNIT_CLOCK_GATE) begin : g_mc_gate
+    frc_clock_gate u_gate (
+      .clk  (clk_core),
+      .en   (!rst_core_n || rep_valid || mc_rd_data_valid || mc_busy),
+      .gclk (mc_clk)
+    );
+  end else begin : g_mc_free
+    assign mc_clk = clk_core;
+  end
 
   frc_mc u_mc (
-    .clk            (clk_core),
+    .clk            (mc_clk),
     .rst_n          (rst_core_n),
     .fcfg           (fcfg),
     .in_valid       (rep_valid),
@@ -345,7 +358,8 @@ module frc
     .out_valid      (pix_item_valid),
     .out_ready      (pix_item_ready),
     .out_item       (pix_item),
-    .blk_done       (mc_blk_done)
+    .blk_done       (mc_blk_done),
+    .busy           (mc_busy)
   );
 
   // Pixel packer

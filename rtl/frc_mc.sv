@@ -17,7 +17,8 @@ module frc_mc
   output logic       out_valid,
   input  logic       out_ready,
   output pix_item_t  out_item,
-  output logic       blk_done
+  output logic       blk_done,
+  output logic       busy
 );
 
   localparam int LANES        = 8;
@@ -675,6 +676,15 @@ module frc_mc
       assert (word_reserved <= 2'(OUTPUT_DEPTH))
         else $error("output space overcommitted");
     end
+  end
+
+  // Report any work held in the unit, for its clock gate
+  // The output queue drains on the packer's ready after the last read, so it counts until empty.
+  if (UNIT_CLOCK_GATE) begin : g_busy
+    assign busy = (setup_state != SETUP_IDLE) || issue_busy || (reserved != 2'd0) || head_full || tail_full
+                  || (stage_valid != '0) || (queue_count != 2'd0) || (word_reserved != 2'd0) || blk_done;
+  end else begin : g_idle
+    assign busy = 1'b0;
   end
 
 endmodule

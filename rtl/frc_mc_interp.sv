@@ -44,8 +44,17 @@ module frc_mc_interp
     vertical = upper_q + 16'(fraction_y_q * horizontal_q) + 16'd32;
   end
 
-  always_ff @(posedge clk) begin
-    sample <= vertical[15:6];
+  // Keep the sample still between rows, so that the blend lane behind it holds too
+  if (HOLD_IDLE_DATA) begin : g_hold_sample
+    always_ff @(posedge clk) begin
+      if (hold) begin
+        sample <= vertical[15:6];
+      end
+    end
+  end else begin : g_free_sample
+    always_ff @(posedge clk) begin
+      sample <= vertical[15:6];
+    end
   end
 
 endmodule
