@@ -320,9 +320,22 @@ module frc_band
   fill_word_t pack_word;
   logic       pack_valid;
   logic       pack_room;
+  logic       pack_clk;
+  logic       pack_busy;
+
+  // Run the packer's clock while a segment or a fill beat waits or a segment is in progress, and in reset
+  if (UNIT_CLOCK_GATE) begin : g_pack_gate
+    frc_clock_gate u_gate (
+      .clk  (clk),
+      .en   (!rst_n || seg_valid || fill_valid || pack_busy),
+      .gclk (pack_clk)
+    );
+  end else begin : g_pack_free
+    assign pack_clk = clk;
+  end
 
   frc_band_pack u_pack (
-    .clk         (clk),
+    .clk         (pack_clk),
     .rst_n       (rst_n),
     .seg_valid   (seg_valid),
     .seg_ready   (seg_ready),
@@ -342,7 +355,8 @@ module frc_band
     .out_end     (pack_word.end_of_line),
     .out_last    (pack_word.last),
     .out_context (pack_word.context_id),
-    .out_line    (pack_word.line)
+    .out_line    (pack_word.line),
+    .busy        (pack_busy)
   );
 
   // Queue the words, oldest first

@@ -29,7 +29,10 @@ module frc_band_pack (
   output logic         out_end,
   output logic         out_last,
   output logic [2:0]   out_context,
-  output logic [11:0]  out_line
+  output logic [11:0]  out_line,
+
+  // Segments queued or in progress, for the packer's clock gate
+  output logic         busy
 );
 
   localparam int DEPTH = 4;
@@ -322,6 +325,13 @@ module frc_band_pack (
         end
       endcase
     end
+  end
+
+  // Report a queued segment or one in progress
+  if (frc_pkg::UNIT_CLOCK_GATE) begin : g_busy
+    assign busy = (queue_count != '0) || (state != PACK_IDLE);
+  end else begin : g_idle
+    assign busy = 1'b0;
   end
 
 endmodule
