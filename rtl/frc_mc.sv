@@ -567,10 +567,24 @@ module frc_mc
   sample_t                   sample0 [LANES];
   sample_t                   sample1 [LANES];
   logic [LANES*SAMPLE_W-1:0] blended_row;
+  logic                      lanes_clk;
+
+  // Run the lanes' clock while a row waits in the head entry and for the two stages after it, and in reset
+  // A row is dispatched only from a full head entry, so head_full stands for dispatch from a register.
+  // The blend registers load in the second stage, and the third reads their sum without a clock edge.
+  if (UNIT_CLOCK_GATE) begin : g_lanes_gate
+    frc_clock_gate u_gate (
+      .clk  (clk),
+      .en   (!rst_n || head_full || stage_valid[1] || stage_valid[2]),
+      .gclk (lanes_clk)
+    );
+  end else begin : g_lanes_free
+    assign lanes_clk = clk;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     frc_mc_interp u_interp0 (
-      .clk        (clk),
+      .clk        (lanes_clk),
       .left       (left0[lane]),
       .right      (right0[lane]),
       .fraction_x (head_tag.fraction_x0),
@@ -580,7 +594,7 @@ module frc_mc
     );
 
     frc_mc_interp u_interp1 (
-      .clk        (clk),
+      .clk        (lanes_clk),
       .left       (left1[lane]),
       .right      (right1[lane]),
       .fraction_x (head_tag.fraction_x1),
@@ -590,7 +604,7 @@ module frc_mc
     );
 
     frc_mc_blend u_blend (
-      .clk     (clk),
+      .clk     (lanes_clk),
       .earlier (sample0[lane]),
       .later   (sample1[lane]),
       .weight  (stage[2].weight),
