@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-# GDS XOR of two revisions
+# GDS XOR of two revisions, or of two builds of one layout
+#
+# By default a change on a metal or via layer is counted and passes, and a change on a device or
+# placement layer fails (two revisions of one layout). With --exact every change on any layer fails,
+# and the two files must hold the same cells with the same instance counts (two builds that must
+# give the same layout). --top names the top cell where a file has more than one.
 
 import argparse
 import os
@@ -68,13 +73,27 @@ def layer_class(name):
     return None
 
 
-def read_layout(path):
+def read_layout(path, top_name=None):
     layout = db.Layout()
     layout.read(path)
+    if top_name:
+        top = layout.cell(top_name)
+        if top is None:
+            raise ValueError("%s has no cell %s" % (path, top_name))
+        return layout, top
     tops = layout.top_cells()
     if len(tops) != 1:
         raise ValueError("%s has %d top cells" % (path, len(tops)))
     return layout, tops[0]
+
+
+# Cells under the top and the instance count of each, for --exact
+def cell_counts(layout, top):
+    counts = {}
+    for index in [top.cell_index()] + list(top.called_cells()):
+        cell = layout.cell(index)
+        counts[cell.name] = cell.child_instances()
+    return counts
 
 
 def layer_index(layout, layer, datatype):
@@ -104,6 +123,9 @@ def main():
                         help="name a layer that the flow numbers itself")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--tile", type=float, default=25.0, help="tile size in um")
+    parser.add_argument("--top", help="top cell of both files (default: the file's only top cell)")
+    parser.add_argument("--exact", action="store_true",
+                        help="fail on every change, on any layer, and on any cell or instance count")
     args = parser.parse_args()
     threads = max(1, min(args.threads, 4))
     start = time.time()
@@ -125,7 +147,7 @@ def main():
     layouts = []
     for path in (args.first, args.second):
         try:
-            layout, top = read_layout(path)
+            layout, top = read_layout(path, args.top)
         except (RuntimeError, ValueError) as error:
             log("cannot read %s: %s" % (path, error))
             return 1
@@ -147,7 +169,7 @@ def main():
     for number in sorted(numbers):
         name = names.get(number)
         kind = layer_class(name) if name else None
-        if kind is None:
+        if kind is None and not args.exact:
             failures.append("layer %d/%d: %s" % (number[0], number[1],
                             "no name in the kit's layer map" if name is None
                             else "%s is in no class" % name))
@@ -182,7 +204,9 @@ def main():
         second_texts = text_set(second_top, layer_index(second, *number))
         texts = len(first_texts ^ second_texts)
         changed = count > 0 or texts > 0
-        if kind == "device" and changed:
+        if args.exact:
+            verdict = "FAIL" if changed else "same"
+        elif kind == "device" and changed:
             verdict = "FAIL"
         elif kind == "placement" and changed:
             verdict = "FAIL"
@@ -192,17 +216,42 @@ def main():
             verdict = "changed"
         else:
             verdict = "same"
-        if verdict == "FAIL" and kind != "unknown":
+        if verdict == "FAIL" and (kind != "unknown" or args.exact):
             failures.append("layer %d/%d %s (%s): %d shapes, %d texts differ"
                             % (number[0], number[1], name, kind, count, texts))
         rows.append((number, name, kind, count, area, texts, verdict))
+
+    # With --exact, the cells and their instance counts too
+    cell_lines = []
+    if args.exact:
+        first_cells = cell_counts(first, first_top)
+        second_cells = cell_counts(second, second_top)
+        only_first = sorted(set(first_cells) - set(second_cells))
+        only_second = sorted(set(second_cells) - set(first_cells))
+        counted = sorted(name for name in set(first_cells) & set(second_cells)
+                         if first_cells[name] != second_cells[name])
+        cell_lines.append("cells under the top: %d and %d; only in the first %d, only in the second %d, "
+                          "instance counts differ in %d"
+                          % (len(first_cells), len(second_cells), len(only_first), len(only_second),
+                             len(counted)))
+        for name in only_first[:10]:
+            failures.append("cell %s only in the first file" % name)
+        for name in only_second[:10]:
+            failures.append("cell %s only in the second file" % name)
+        for name in counted[:10]:
+            failures.append("cell %s: %d and %d instances" % (name, first_cells[name], second_cells[name]))
+        if len(only_first) + len(only_second) + len(counted) > 30:
+            failures.append("more cell differences than listed")
 
     # Write the report
     with open(args.report, "w") as stream:
         stream.write("GDS XOR\n")
         stream.write("first  %s (top cell %s)\n" % (os.path.abspath(args.first), first_top.name))
         stream.write("second %s (top cell %s)\n" % (os.path.abspath(args.second), second_top.name))
-        stream.write("layer names %s\n\n" % os.path.abspath(args.kit))
+        stream.write("layer names %s\n" % os.path.abspath(args.kit))
+        if args.exact:
+            stream.write("mode exact: every change on any layer fails\n")
+        stream.write("\n")
         stream.write("%-8s %-14s %-10s %10s %14s %7s  %s\n"
                      % ("layer", "name", "class", "shapes", "area um2", "texts", "verdict"))
         for number, name, kind, count, area, texts, verdict in rows:
@@ -211,6 +260,11 @@ def main():
         stream.write("\n")
         metal = sum(row[3] for row in rows if row[2] == "metal")
         stream.write("changed shapes on metal and via layers: %d\n" % metal)
+        if args.exact:
+            stream.write("changed shapes on all layers: %d\n" % sum(row[3] for row in rows))
+            stream.write("changed texts on all layers: %d\n" % sum(row[5] for row in rows))
+        for line in cell_lines:
+            stream.write(line + "\n")
         for failure in failures:
             stream.write("FAIL %s\n" % failure)
         stream.write("XOR %s\n" % ("FAIL" if failures else "PASS"))
