@@ -53,6 +53,7 @@ include tools/flow.mk
 include tools/checks.mk
 include tools/a1.mk
 include tools/xor.mk
+include tools/gates.mk
 include tools/views.mk
 include tools/fast.mk
 -include tools/fast_bench.mk tools/fast_checks.mk
