@@ -173,6 +173,7 @@ def main():
     first_dates = collections.Counter()
     second_dates = collections.Counter()
     date_records = collections.Counter()
+    date_listed = []
     for offset, kind in zip(first_offsets, first_types):
         if kind not in DATE_RECORDS:
             continue
@@ -184,14 +185,25 @@ def main():
                 position = offset + 4 + 2 * field + byte
                 if first[position] != second[position]:
                     date_bytes[(RECORD_NAMES[kind], DATE_FIELDS[field])] += 1
+                    if len(date_listed) < args.list:
+                        date_listed.append("byte %d (from 0): %s at offset %d, %s, %s byte: %02x against %02x"
+                                           % (position, RECORD_NAMES[kind], offset, DATE_FIELDS[field],
+                                              ("high", "low")[byte], first[position], second[position]))
         if a != b:
             date_records[RECORD_NAMES[kind]] += 1
         second[offset + 4:offset + 28] = first[offset + 4:offset + 28]
     log("modification dates, first:  %s" % ", ".join("%s (%d records)" % item for item in sorted(first_dates.items())))
     log("modification dates, second: %s" % ", ".join("%s (%d records)" % item for item in sorted(second_dates.items())))
     log("date records that differ: %s" % (", ".join("%s %d" % item for item in sorted(date_records.items())) or "none"))
+    date_offsets = [offset for offset, kind in zip(first_offsets, first_types) if kind in DATE_RECORDS]
+    if date_offsets:
+        log("date records at byte offsets (from 0) %s%s; each holds its 12 fields at offset + 4 to + 27"
+            % (", ".join(str(offset) for offset in date_offsets[:4]),
+               ", ... %d" % date_offsets[-1] if len(date_offsets) > 4 else ""))
     for (record, field), count in sorted(date_bytes.items()):
         log("  differing date bytes: %s %s: %d" % (record, field, count))
+    for line in date_listed:
+        log("  %s" % line)
     log("differing bytes in date records: %d" % sum(date_bytes.values()))
 
     # Every other byte, with the dates set equal
