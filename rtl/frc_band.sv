@@ -503,9 +503,54 @@ module frc_band
     end
   end
 
+  // Open each macro's clock gate on a superset of its ce, from register outputs alone
+  // A read enable is already a sum of register outputs. The write enables pass the queue's pair and busy
+  // logic, too deep for the gate's setup, so a gate opens for any queued word of its macros' frame and
+  // line parity, and of its column for column 0.
+  logic luma_clock_en [8];
+  logic chroma_clock_en [4];
+
+  if (MACRO_CLOCK_GATE) begin : g_macro_clock_en
+    logic queue_any;
+    logic luma_read_en;
+    logic chroma_read_en;
+
+    assign queue_any      = queue_count != '0;
+    assign luma_read_en   = rep_issue || (mc_held && !chroma_second && !mc_held_chroma);
+    assign chroma_read_en = (!rep_issue && mc_held && mc_held_chroma) || (!rep_issue && chroma_second);
+
+    for (genvar m = 0; m < 8; m++) begin : g_luma
+      localparam bit FRAME = 1'(m / 4);
+      localparam bit ODD   = 1'((m / 2) % 2);
+      localparam bit EVEN  = (m % 2) == 0;
+
+      assign luma_clock_en[m] = luma_read_en ||
+                                (queue_any && !first.marker && !first.chroma && first.frame == FRAME &&
+                                 first.odd == ODD && (!EVEN || !first.word[0]));
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_chroma
+      localparam bit FRAME = 1'(m / 2);
+      localparam bit EVEN  = (m % 2) == 0;
+
+      assign chroma_clock_en[m] = chroma_read_en ||
+                                  (queue_any && !first.marker && first.chroma && first.frame == FRAME &&
+                                   (!EVEN || !first.word[0]));
+    end
+  end else begin : g_macro_clock_free
+    for (genvar m = 0; m < 8; m++) begin : g_luma
+      assign luma_clock_en[m] = 1'b1;
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_chroma
+      assign chroma_clock_en[m] = 1'b1;
+    end
+  end
+
   frc_ram_256x128 u_band_l0 (
     .clk   (clk),
     .ce    (luma_ce[0]),
+    .clk_en(luma_clock_en[0]),
     .we    (luma_we[0]),
     .addr  (luma_addr[0]),
     .wdata (luma_wdata[0]),
@@ -515,6 +560,7 @@ module frc_band
   frc_ram_256x128 u_band_l1 (
     .clk   (clk),
     .ce    (luma_ce[1]),
+    .clk_en(luma_clock_en[1]),
     .we    (luma_we[1]),
     .addr  (luma_addr[1]),
     .wdata (luma_wdata[1]),
@@ -524,6 +570,7 @@ module frc_band
   frc_ram_256x128 u_band_l2 (
     .clk   (clk),
     .ce    (luma_ce[2]),
+    .clk_en(luma_clock_en[2]),
     .we    (luma_we[2]),
     .addr  (luma_addr[2]),
     .wdata (luma_wdata[2]),
@@ -533,6 +580,7 @@ module frc_band
   frc_ram_256x128 u_band_l3 (
     .clk   (clk),
     .ce    (luma_ce[3]),
+    .clk_en(luma_clock_en[3]),
     .we    (luma_we[3]),
     .addr  (luma_addr[3]),
     .wdata (luma_wdata[3]),
@@ -542,6 +590,7 @@ module frc_band
   frc_ram_256x128 u_band_l4 (
     .clk   (clk),
     .ce    (luma_ce[4]),
+    .clk_en(luma_clock_en[4]),
     .we    (luma_we[4]),
     .addr  (luma_addr[4]),
     .wdata (luma_wdata[4]),
@@ -551,6 +600,7 @@ module frc_band
   frc_ram_256x128 u_band_l5 (
     .clk   (clk),
     .ce    (luma_ce[5]),
+    .clk_en(luma_clock_en[5]),
     .we    (luma_we[5]),
     .addr  (luma_addr[5]),
     .wdata (luma_wdata[5]),
@@ -560,6 +610,7 @@ module frc_band
   frc_ram_256x128 u_band_l6 (
     .clk   (clk),
     .ce    (luma_ce[6]),
+    .clk_en(luma_clock_en[6]),
     .we    (luma_we[6]),
     .addr  (luma_addr[6]),
     .wdata (luma_wdata[6]),
@@ -569,6 +620,7 @@ module frc_band
   frc_ram_256x128 u_band_l7 (
     .clk   (clk),
     .ce    (luma_ce[7]),
+    .clk_en(luma_clock_en[7]),
     .we    (luma_we[7]),
     .addr  (luma_addr[7]),
     .wdata (luma_wdata[7]),
@@ -578,6 +630,7 @@ module frc_band
   frc_ram_256x128 u_band_c0 (
     .clk   (clk),
     .ce    (chroma_ce[0]),
+    .clk_en(chroma_clock_en[0]),
     .we    (chroma_we[0]),
     .addr  (chroma_addr[0]),
     .wdata (chroma_wdata[0]),
@@ -587,6 +640,7 @@ module frc_band
   frc_ram_256x128 u_band_c1 (
     .clk   (clk),
     .ce    (chroma_ce[1]),
+    .clk_en(chroma_clock_en[1]),
     .we    (chroma_we[1]),
     .addr  (chroma_addr[1]),
     .wdata (chroma_wdata[1]),
@@ -596,6 +650,7 @@ module frc_band
   frc_ram_256x128 u_band_c2 (
     .clk   (clk),
     .ce    (chroma_ce[2]),
+    .clk_en(chroma_clock_en[2]),
     .we    (chroma_we[2]),
     .addr  (chroma_addr[2]),
     .wdata (chroma_wdata[2]),
@@ -605,6 +660,7 @@ module frc_band
   frc_ram_256x128 u_band_c3 (
     .clk   (clk),
     .ce    (chroma_ce[3]),
+    .clk_en(chroma_clock_en[3]),
     .we    (chroma_we[3]),
     .addr  (chroma_addr[3]),
     .wdata (chroma_wdata[3]),

@@ -97,13 +97,28 @@ module frc_cdc (
     .wr_gray (vf_wr_gray)
   );
 
+  // Open each gate on its port's own enable
+  // Each is an AND of a pointer compare and a few register outputs, three levels deep, so it meets the setup.
+  logic vf_write_clock_en;
+  logic vf_read_clock_en;
+
+  if (frc_pkg::MACRO_CLOCK_GATE) begin : g_vf_clock_en
+    assign vf_write_clock_en = vf_push;
+    assign vf_read_clock_en  = vf_re;
+  end else begin : g_vf_clock_free
+    assign vf_write_clock_en = 1'b1;
+    assign vf_read_clock_en  = 1'b1;
+  end
+
   frc_rf_64x64 u_fifo_v (
     .wclk  (clk_fab),
     .we    (vf_push),
+    .wclk_en (vf_write_clock_en),
     .waddr (vf_wr_addr),
     .wdata (vf_wr_data),
     .rclk  (clk_core),
     .re    (vf_re),
+    .rclk_en (vf_read_clock_en),
     .raddr (vf_rd_addr),
     .rdata (vf_mem_data)
   );
@@ -149,13 +164,27 @@ module frc_cdc (
     .wr_gray (rf_wr_gray)
   );
 
+  // Open the gates of both macros as for the vector FIFO
+  logic rf_write_clock_en;
+  logic rf_read_clock_en;
+
+  if (frc_pkg::MACRO_CLOCK_GATE) begin : g_rf_clock_en
+    assign rf_write_clock_en = rf_push;
+    assign rf_read_clock_en  = rf_re;
+  end else begin : g_rf_clock_free
+    assign rf_write_clock_en = 1'b1;
+    assign rf_read_clock_en  = 1'b1;
+  end
+
   frc_rf_64x64 u_fifo_r0 (
     .wclk  (clk_fab),
     .we    (rf_push),
+    .wclk_en (rf_write_clock_en),
     .waddr (rf_wr_addr),
     .wdata (rf_wr_data[63:0]),
     .rclk  (clk_core),
     .re    (rf_re),
+    .rclk_en (rf_read_clock_en),
     .raddr (rf_rd_addr),
     .rdata (rf_mem_data[63:0])
   );
@@ -163,10 +192,12 @@ module frc_cdc (
   frc_rf_64x64 u_fifo_r1 (
     .wclk  (clk_fab),
     .we    (rf_push),
+    .wclk_en (rf_write_clock_en),
     .waddr (rf_wr_addr),
     .wdata (rf_wr_data[127:64]),
     .rclk  (clk_core),
     .re    (rf_re),
+    .rclk_en (rf_read_clock_en),
     .raddr (rf_rd_addr),
     .rdata (rf_mem_data[127:64])
   );

@@ -230,9 +230,19 @@ module frc_mc
   assign vrow_we   = (setup_state == SETUP_CAPTURE);
   assign vrow_addr = {block_by[0] ^ (setup_state == SETUP_READ), block_bx[4:0]};
 
+  // Open the upper row's clock gate in the two states that use it
+  logic vrow_clock_en;
+
+  if (MACRO_CLOCK_GATE) begin : g_vrow_clock_en
+    assign vrow_clock_en = (setup_state == SETUP_READ) || (setup_state == SETUP_CAPTURE);
+  end else begin : g_vrow_clock_free
+    assign vrow_clock_en = 1'b1;
+  end
+
   frc_ram_64x28 u_vrow2 (
     .clk   (clk),
     .ce    (vrow_ce),
+    .clk_en(vrow_clock_en),
     .we    (vrow_we),
     .addr  (vrow_addr),
     .wdata ({10'b0, block_v}),

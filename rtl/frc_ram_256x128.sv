@@ -1,7 +1,10 @@
 // Band macro wrapper
 
-module frc_ram_256x128 (
+module frc_ram_256x128
+  import frc_pkg::*;
+(
   input  logic         clk,
+  input  logic         clk_en,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -9,8 +12,21 @@ module frc_ram_256x128 (
   output logic [127:0] rdata
 );
 
+  logic macro_clk;
+
+  // Gate the macro clock by clk_en, which covers ce
+  if (MACRO_CLOCK_GATE) begin : g_clock_gate
+    frc_clock_gate u_clock_gate (
+      .clk  (clk),
+      .en   (clk_en),
+      .gclk (macro_clk)
+    );
+  end else begin : g_clock_free
+    assign macro_clk = clk;
+  end
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

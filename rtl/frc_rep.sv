@@ -270,9 +270,22 @@ module frc_rep
   assign final_d0 = cand_d0[cur][best_index];
   assign final_d1 = cand_d1[cur][best_index];
 
+  // Open the upper row's clock gate to finish a block, or while a context still has an upper read to send
+  // The gate leaves out the wait on the previous block, which only a stripe one or two blocks wide has.
+  logic vrow_clock_en;
+
+  if (MACRO_CLOCK_GATE) begin : g_vrow_clock_en
+    assign vrow_clock_en = (fin_ready && !out_valid) ||
+                           (ctx_valid[0] && !upper_sent[0][0]) || (ctx_valid[0] && !upper_sent[0][1]) ||
+                           (ctx_valid[1] && !upper_sent[1][0]) || (ctx_valid[1] && !upper_sent[1][1]);
+  end else begin : g_vrow_clock_free
+    assign vrow_clock_en = 1'b1;
+  end
+
   frc_ram_64x28 u_vrow1 (
     .clk   (clk),
     .ce    (finish || upper_go),
+    .clk_en(vrow_clock_en),
     .we    (finish),
     .addr  (vrow_addr),
     .wdata ({10'b0, final_v}),

@@ -272,9 +272,20 @@ module frc_vfe
     end
   end
 
+  // Open the upper row's clock gate in the first two steps of P_UPPER and in P_STORE
+  // P_UPPER counts steps 0 to 3, so bit 1 of the step alone tells its two read steps from the others.
+  logic upper_clock_en;
+
+  if (MACRO_CLOCK_GATE) begin : g_upper_clock_en
+    assign upper_clock_en = ((prod_state == P_UPPER) && !step[1]) || (prod_state == P_STORE);
+  end else begin : g_upper_clock_free
+    assign upper_clock_en = 1'b1;
+  end
+
   frc_ram_64x28 u_vrow0 (
     .clk   (clk),
     .ce    (upper_ce),
+    .clk_en(upper_clock_en),
     .we    (upper_we),
     .addr  (upper_addr),
     .wdata ({10'd0, vec}),
@@ -468,9 +479,20 @@ module frc_vfe
     end
   end
 
+  // Open the lookahead's clock gate for an emitter read, or a store that the lookahead has room for
+  logic look_clock_en;
+
+  if (MACRO_CLOCK_GATE) begin : g_look_clock_en
+    assign look_clock_en = (emit_state == E_OWN) || (emit_state == E_LOWER) ||
+                           (((prod_state == P_STORE) || (prod_state == P_PUSH)) && !occupancy[6]);
+  end else begin : g_look_clock_free
+    assign look_clock_en = 1'b1;
+  end
+
   frc_ram_64x28 u_vrow3 (
     .clk   (clk),
     .ce    (look_ce),
+    .clk_en(look_clock_en),
     .we    (look_we),
     .addr  (look_addr),
     .wdata ({10'd0, vec}),
