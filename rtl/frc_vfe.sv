@@ -484,7 +484,7 @@ module frc_vfe
 
   if (MACRO_CLOCK_GATE) begin : g_look_clock_en
     assign look_clock_en = (emit_state == E_OWN) || (emit_state == E_LOWER) ||
-                           (((prod_state == P_STORE) || (prod_state == P_PUSH)) && !occupancy[6]);
+                           (((prod_state == P_STORE) || (prod_state == P_PUSH)) && (occupancy != 7'd64));
   end else begin : g_look_clock_free
     assign look_clock_en = 1'b1;
   end
