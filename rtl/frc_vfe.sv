@@ -480,11 +480,12 @@ module frc_vfe
   end
 
   // Open the lookahead's clock gate for an emitter read, or a store that the lookahead has room for
+  // The occupancy never passes 64, since push_grant stops there, so its bit 6 alone tells a full lookahead.
   logic look_clock_en;
 
   if (MACRO_CLOCK_GATE) begin : g_look_clock_en
     assign look_clock_en = (emit_state == E_OWN) || (emit_state == E_LOWER) ||
-                           (((prod_state == P_STORE) || (prod_state == P_PUSH)) && (occupancy != 7'd64));
+                           (((prod_state == P_STORE) || (prod_state == P_PUSH)) && !occupancy[6]);
   end else begin : g_look_clock_free
     assign look_clock_en = 1'b1;
   end
