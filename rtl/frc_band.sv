@@ -506,7 +506,7 @@ module frc_band
   // Open each macro's clock gate on a superset of its ce, from register outputs alone
   // A read enable is already a sum of register outputs. The write enables pass the queue's pair and busy
   // logic, too deep for the gate's setup, so a gate opens for any queued word of its macros' frame and
-  // line parity, and of its column for column 0.
+  // line parity. The word's column is left out: its bit drives the 120 write data selects.
   logic luma_clock_en [8];
   logic chroma_clock_en [4];
 
@@ -522,20 +522,17 @@ module frc_band
     for (genvar m = 0; m < 8; m++) begin : g_luma
       localparam bit FRAME = 1'(m / 4);
       localparam bit ODD   = 1'((m / 2) % 2);
-      localparam bit EVEN  = (m % 2) == 0;
 
       assign luma_clock_en[m] = luma_read_en ||
                                 (queue_any && !first.marker && !first.chroma && first.frame == FRAME &&
-                                 first.odd == ODD && (!EVEN || !first.word[0]));
+                                 first.odd == ODD);
     end
 
     for (genvar m = 0; m < 4; m++) begin : g_chroma
       localparam bit FRAME = 1'(m / 2);
-      localparam bit EVEN  = (m % 2) == 0;
 
       assign chroma_clock_en[m] = chroma_read_en ||
-                                  (queue_any && !first.marker && first.chroma && first.frame == FRAME &&
-                                   (!EVEN || !first.word[0]));
+                                  (queue_any && !first.marker && first.chroma && first.frame == FRAME);
     end
   end else begin : g_macro_clock_free
     for (genvar m = 0; m < 8; m++) begin : g_luma
