@@ -22,7 +22,10 @@ module frc_ram_64x28
       .gclk (macro_clk)
     );
   end else begin : g_clock_free
-    assign macro_clk = clk;
+    logic unused_clk_en;
+
+    assign macro_clk     = clk;
+    assign unused_clk_en = clk_en;
   end
 
   fakeram7_64x28 u_macro (

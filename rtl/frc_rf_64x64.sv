@@ -33,8 +33,13 @@ module frc_rf_64x64
       .gclk (macro_rclk)
     );
   end else begin : g_clock_free
-    assign macro_wclk = wclk;
-    assign macro_rclk = rclk;
+    logic unused_wclk_en;
+    logic unused_rclk_en;
+
+    assign macro_wclk     = wclk;
+    assign macro_rclk     = rclk;
+    assign unused_wclk_en = wclk_en;
+    assign unused_rclk_en = rclk_en;
   end
 
   fakeregfile_64x64 u_macro (
