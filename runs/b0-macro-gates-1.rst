@@ -4,7 +4,7 @@ Macro clock gates of B0 in the bench: b0-macro-gates-1
 The macro clock gates (``MACRO_CLOCK_GATE``, ``doc/b0_macro_gates.rst``)
 were run in the locked bench with the switch on and off, with a bound check
 that each gate's enable covers its port enable. The RTL is that of commit
-c189062. Every run below used that RTL, in copies under ``build/``.
+68807de. Every run below used that RTL, in copies under ``build/``.
 
 1. A0 unchanged
 ---------------
