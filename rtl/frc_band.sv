@@ -320,9 +320,22 @@ module frc_band
   fill_word_t pack_word;
   logic       pack_valid;
   logic       pack_room;
+  logic       pack_clk;
+  logic       pack_busy;
+
+  // Run the packer's clock while a segment or a fill beat waits or a segment is in progress, and in reset
+  if (UNIT_CLOCK_GATE) begin : g_pack_gate
+    frc_clock_gate u_gate (
+      .clk  (clk),
+      .en   (!rst_n || seg_valid || fill_valid || pack_busy),
+      .gclk (pack_clk)
+    );
+  end else begin : g_pack_free
+    assign pack_clk = clk;
+  end
 
   frc_band_pack u_pack (
-    .clk         (clk),
+    .clk         (pack_clk),
     .rst_n       (rst_n),
     .seg_valid   (seg_valid),
     .seg_ready   (seg_ready),
@@ -342,7 +355,8 @@ module frc_band
     .out_end     (pack_word.end_of_line),
     .out_last    (pack_word.last),
     .out_context (pack_word.context_id),
-    .out_line    (pack_word.line)
+    .out_line    (pack_word.line),
+    .busy        (pack_busy)
   );
 
   // Queue the words, oldest first
@@ -503,9 +517,51 @@ module frc_band
     end
   end
 
+  // Open each macro's clock gate on a superset of its ce, from register outputs alone
+  // A read enable is already a sum of register outputs. The write enables pass the queue's pair and busy
+  // logic, too deep for the gate's setup, so a gate opens for any queued word of its macros' frame and
+  // line parity. The word's column is left out: its bit drives the 120 write data selects.
+  logic luma_clock_en [8];
+  logic chroma_clock_en [4];
+
+  if (MACRO_CLOCK_GATE) begin : g_macro_clock_en
+    logic queue_any;
+    logic luma_read_en;
+    logic chroma_read_en;
+
+    assign queue_any      = queue_count != '0;
+    assign luma_read_en   = rep_issue || (mc_held && !chroma_second && !mc_held_chroma);
+    assign chroma_read_en = (!rep_issue && mc_held && mc_held_chroma) || (!rep_issue && chroma_second);
+
+    for (genvar m = 0; m < 8; m++) begin : g_luma
+      localparam bit FRAME = 1'(m / 4);
+      localparam bit ODD   = 1'((m / 2) % 2);
+
+      assign luma_clock_en[m] = luma_read_en ||
+                                (queue_any && !first.marker && !first.chroma && first.frame == FRAME &&
+                                 first.odd == ODD);
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_chroma
+      localparam bit FRAME = 1'(m / 2);
+
+      assign chroma_clock_en[m] = chroma_read_en ||
+                                  (queue_any && !first.marker && first.chroma && first.frame == FRAME);
+    end
+  end else begin : g_macro_clock_free
+    for (genvar m = 0; m < 8; m++) begin : g_luma
+      assign luma_clock_en[m] = 1'b1;
+    end
+
+    for (genvar m = 0; m < 4; m++) begin : g_chroma
+      assign chroma_clock_en[m] = 1'b1;
+    end
+  end
+
   frc_ram_256x128 u_band_l0 (
     .clk   (clk),
     .ce    (luma_ce[0]),
+    .clk_en(luma_clock_en[0]),
     .we    (luma_we[0]),
     .addr  (luma_addr[0]),
     .wdata (luma_wdata[0]),
@@ -515,6 +571,7 @@ module frc_band
   frc_ram_256x128 u_band_l1 (
     .clk   (clk),
     .ce    (luma_ce[1]),
+    .clk_en(luma_clock_en[1]),
     .we    (luma_we[1]),
     .addr  (luma_addr[1]),
     .wdata (luma_wdata[1]),
@@ -524,6 +581,7 @@ module frc_band
   frc_ram_256x128 u_band_l2 (
     .clk   (clk),
     .ce    (luma_ce[2]),
+    .clk_en(luma_clock_en[2]),
     .we    (luma_we[2]),
     .addr  (luma_addr[2]),
     .wdata (luma_wdata[2]),
@@ -533,6 +591,7 @@ module frc_band
   frc_ram_256x128 u_band_l3 (
     .clk   (clk),
     .ce    (luma_ce[3]),
+    .clk_en(luma_clock_en[3]),
     .we    (luma_we[3]),
     .addr  (luma_addr[3]),
     .wdata (luma_wdata[3]),
@@ -542,6 +601,7 @@ module frc_band
   frc_ram_256x128 u_band_l4 (
     .clk   (clk),
     .ce    (luma_ce[4]),
+    .clk_en(luma_clock_en[4]),
     .we    (luma_we[4]),
     .addr  (luma_addr[4]),
     .wdata (luma_wdata[4]),
@@ -551,6 +611,7 @@ module frc_band
   frc_ram_256x128 u_band_l5 (
     .clk   (clk),
     .ce    (luma_ce[5]),
+    .clk_en(luma_clock_en[5]),
     .we    (luma_we[5]),
     .addr  (luma_addr[5]),
     .wdata (luma_wdata[5]),
@@ -560,6 +621,7 @@ module frc_band
   frc_ram_256x128 u_band_l6 (
     .clk   (clk),
     .ce    (luma_ce[6]),
+    .clk_en(luma_clock_en[6]),
     .we    (luma_we[6]),
     .addr  (luma_addr[6]),
     .wdata (luma_wdata[6]),
@@ -569,6 +631,7 @@ module frc_band
   frc_ram_256x128 u_band_l7 (
     .clk   (clk),
     .ce    (luma_ce[7]),
+    .clk_en(luma_clock_en[7]),
     .we    (luma_we[7]),
     .addr  (luma_addr[7]),
     .wdata (luma_wdata[7]),
@@ -578,6 +641,7 @@ module frc_band
   frc_ram_256x128 u_band_c0 (
     .clk   (clk),
     .ce    (chroma_ce[0]),
+    .clk_en(chroma_clock_en[0]),
     .we    (chroma_we[0]),
     .addr  (chroma_addr[0]),
     .wdata (chroma_wdata[0]),
@@ -587,6 +651,7 @@ module frc_band
   frc_ram_256x128 u_band_c1 (
     .clk   (clk),
     .ce    (chroma_ce[1]),
+    .clk_en(chroma_clock_en[1]),
     .we    (chroma_we[1]),
     .addr  (chroma_addr[1]),
     .wdata (chroma_wdata[1]),
@@ -596,6 +661,7 @@ module frc_band
   frc_ram_256x128 u_band_c2 (
     .clk   (clk),
     .ce    (chroma_ce[2]),
+    .clk_en(chroma_clock_en[2]),
     .we    (chroma_we[2]),
     .addr  (chroma_addr[2]),
     .wdata (chroma_wdata[2]),
@@ -605,6 +671,7 @@ module frc_band
   frc_ram_256x128 u_band_c3 (
     .clk   (clk),
     .ce    (chroma_ce[3]),
+    .clk_en(chroma_clock_en[3]),
     .we    (chroma_we[3]),
     .addr  (chroma_addr[3]),
     .wdata (chroma_wdata[3]),

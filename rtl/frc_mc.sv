@@ -17,7 +17,8 @@ module frc_mc
   output logic       out_valid,
   input  logic       out_ready,
   output pix_item_t  out_item,
-  output logic       blk_done
+  output logic       blk_done,
+  output logic       busy
 );
 
   localparam int LANES        = 8;
@@ -230,9 +231,19 @@ module frc_mc
   assign vrow_we   = (setup_state == SETUP_CAPTURE);
   assign vrow_addr = {block_by[0] ^ (setup_state == SETUP_READ), block_bx[4:0]};
 
+  // Open the upper row's clock gate in the two states that use it
+  logic vrow_clock_en;
+
+  if (MACRO_CLOCK_GATE) begin : g_vrow_clock_en
+    assign vrow_clock_en = (setup_state == SETUP_READ) || (setup_state == SETUP_CAPTURE);
+  end else begin : g_vrow_clock_free
+    assign vrow_clock_en = 1'b1;
+  end
+
   frc_ram_64x28 u_vrow2 (
     .clk   (clk),
     .ce    (vrow_ce),
+    .clk_en(vrow_clock_en),
     .we    (vrow_we),
     .addr  (vrow_addr),
     .wdata ({10'b0, block_v}),
@@ -566,10 +577,24 @@ module frc_mc
   sample_t                   sample0 [LANES];
   sample_t                   sample1 [LANES];
   logic [LANES*SAMPLE_W-1:0] blended_row;
+  logic                      lanes_clk;
+
+  // Run the lanes' clock while a row waits in the head entry and for the two stages after it, and in reset
+  // A row is dispatched only from a full head entry, so head_full stands for dispatch from a register.
+  // The blend registers load in the second stage, and the third reads their sum without a clock edge.
+  if (UNIT_CLOCK_GATE) begin : g_lanes_gate
+    frc_clock_gate u_gate (
+      .clk  (clk),
+      .en   (!rst_n || head_full || stage_valid[1] || stage_valid[2]),
+      .gclk (lanes_clk)
+    );
+  end else begin : g_lanes_free
+    assign lanes_clk = clk;
+  end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     frc_mc_interp u_interp0 (
-      .clk        (clk),
+      .clk        (lanes_clk),
       .left       (left0[lane]),
       .right      (right0[lane]),
       .fraction_x (head_tag.fraction_x0),
@@ -579,7 +604,7 @@ module frc_mc
     );
 
     frc_mc_interp u_interp1 (
-      .clk        (clk),
+      .clk        (lanes_clk),
       .left       (left1[lane]),
       .right      (right1[lane]),
       .fraction_x (head_tag.fraction_x1),
@@ -589,7 +614,7 @@ module frc_mc
     );
 
     frc_mc_blend u_blend (
-      .clk     (clk),
+      .clk     (lanes_clk),
       .earlier (sample0[lane]),
       .later   (sample1[lane]),
       .weight  (stage[2].weight),
@@ -675,6 +700,15 @@ module frc_mc
       assert (word_reserved <= 2'(OUTPUT_DEPTH))
         else $error("output space overcommitted");
     end
+  end
+
+  // Report any work held in the unit, for its clock gate
+  // The output queue drains on the packer's ready after the last read, so it counts until empty.
+  if (UNIT_CLOCK_GATE) begin : g_busy
+    assign busy = (setup_state != SETUP_IDLE) || issue_busy || (reserved != 2'd0) || head_full || tail_full
+                  || (stage_valid != '0) || (queue_count != 2'd0) || (word_reserved != 2'd0) || blk_done;
+  end else begin : g_idle
+    assign busy = 1'b0;
   end
 
 endmodule
