@@ -66,7 +66,7 @@ include tools/views.mk
 include tools/fast.mk
 -include tools/fast_bench.mk tools/fast_checks.mk
 include tools/b0.mk
--include tools/b0_checks.mk
+-include tools/b0_checks.mk tools/b0_bench.mk
 
 $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 	@mkdir -p $(@D)

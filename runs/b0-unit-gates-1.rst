@@ -1,6 +1,12 @@
 Unit clock gates and held data of revision B0: b0-unit-gates-1
 ==============================================================
 
+Note: ``tools/sim/b0_bench.sh``, which made these runs, was later folded into
+``tools/sim/b0_switch_bench.sh`` (``-s`` for one copy, ``-t`` for a bench-side
+file such as ``tests/power/frc_gate_share.sv``); ``make b0-gate-cases`` and
+``make b0-gate-share`` now run the same cases with it.
+
+
 Revision B0 gates the clock of a unit near the root of its tree while the
 unit holds no work (``UNIT_CLOCK_GATE``), and loads wide data registers only
 when their stage is valid (``HOLD_IDLE_DATA``). Both switches are 0 in

@@ -13,7 +13,7 @@ gate-cases:
 # else those of design.json and the clock-gate wrapper. The proof runs in $(GATE_OUT).
 GATE_DESIGN ?= $(firstword $(wildcard design-b0.json) design.json)
 GATE_FILES ?= $(shell python3 -c 'import json, sys; files = json.load(open(sys.argv[1]))["files"]; \
-  files += [] if "rtl/frc_clock_gate.sv" in files else ["rtl/frc_clock_gate.sv"]; print(" ".join(files))' $(GATE_DESIGN))
+  files += [] if any(f.endswith("/frc_clock_gate.sv") for f in files) else ["rtl/frc_clock_gate.sv"]; print(" ".join(files))' $(GATE_DESIGN))
 GATE_RTL_DIR ?= $(BUILD)/src/rtl
 GATE_SYNTH ?= $(BUILD)/synth
 GATE_OUT ?= $(BUILD)/equivalence-gates

@@ -5,12 +5,13 @@ set -e
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: b0_switch_bench.sh [-o FOLDER] [-r RUNS] [-a BASE_PATCHES] [-t BENCH_FILE].. [-e SED:FILE].. [-s] PATCH.."
+  echo "usage: b0_switch_bench.sh [-o FOLDER] [-r RUNS] [-a BASE_PATCHES] [-t BENCH_FILE].. [-e SED:FILE].. [-s] [-T] PATCH.."
   echo "  Runs design-a1.json's bench on the RTL with A1's patches and the given patches (switch on), then"
   echo "  with A1's patches alone (switch off), and compares every line that the bench printed."
   echo "  -o build folder (build/b0-switch), -r runs whose plusargs match RUNS (all), -a base patches in place"
   echo "  of A1's, -t a bench-side file to add to the bench, -e a sed script to apply to an RTL file of the"
-  echo "  switched copy, -s the switched copy alone, without the comparison"
+  echo "  switched copy, -s the switched copy alone, without the comparison, -T the bench's tie rule off"
+  echo "  (+tie_keep_last=0, for a base without eco/tie_rule.patch)"
   exit 2
 }
 
@@ -21,7 +22,8 @@ base="eco/tie_rule.patch eco/clip_flag.patch"
 bench_files=
 breaks=
 single=0
-while getopts o:r:a:t:e:s option; do
+tie=1
+while getopts o:r:a:t:e:sT option; do
   case $option in
     o) out=${OPTARG%/} ;;
     r) runs=$OPTARG ;;
@@ -29,6 +31,7 @@ while getopts o:r:a:t:e:s option; do
     t) bench_files="$bench_files $OPTARG" ;;
     e) breaks="$breaks $OPTARG" ;;
     s) single=1 ;;
+    T) tie=0 ;;
     *) usage ;;
   esac
 done
@@ -58,10 +61,12 @@ make_copy() {
 # Write the design file: design-a1.json's bench at 841.75 ps on the copy, with the clock-gate wrapper
 # $1 side
 make_design() {
-  BENCH_FILES="$bench_files" python3 - "$out/$1" <<'EOF'
+  BENCH_FILES="$bench_files" BENCH_TIE=$tie python3 - "$out/$1" <<'EOF'
 import json, os, sys
 folder = sys.argv[1]
 design = json.load(open("design-a1.json"))
+if os.environ["BENCH_TIE"] == "0":
+    design["bench"]["plusargs"] = [p.replace("+tie_keep_last=1", "+tie_keep_last=0") for p in design["bench"]["plusargs"]]
 files = json.load(open("design.json"))["files"]
 files.insert(files.index("rtl/frc_tie.sv") + 1, "rtl/frc_clock_gate.sv")
 design["files"] = files
