@@ -99,7 +99,16 @@ def read_netlist(path):
             continue
         cell, name, rest = m.group(1), m.group(2).strip(), m.group(3)
         name = name.lstrip("\\")
-        pins = {p: n.strip().lstrip("\\") for p, n in PIN_RE.findall(rest)}
+        pins = {}
+        for p, n in PIN_RE.findall(rest):
+            n = n.strip()
+            if n.startswith("{"):
+                # a bus pin joined to a concatenation, most significant bit first
+                parts = [x.strip().lstrip("\\") for x in n.strip("{}").split(",")]
+                for i, part in enumerate(reversed(parts)):
+                    pins[f"{p}[{i}]"] = part
+            else:
+                pins[p] = n.lstrip("\\")
         insts[name] = (cell, pins)
     if not insts:
         fail(f"{path}: no instances")
