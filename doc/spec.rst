@@ -531,3 +531,281 @@ core period. A bound left at 841.75 ps would pass a pointer bit routed in
 800 ps. At 765 ps the pointer steps again before that bit lands, so a
 fabric sample can see a code that is none of the pointer's values, and the
 request FIFO then repeats or drops a line request.
+
+Revision B0
+-----------
+
+Revision ``b0`` is the level ``frc`` for the volume part of the SoC: the
+release clock, revision A1's function, A0's outline and pins, and a quarter
+less power on the workload. It is a full-layer revision, laid out from RTL.
+It is signed off as ``frc-b0`` by ``signoff/frc-b0.toml``, which includes the
+limits in ``signoff/frc-b0.limits.toml``. ``make VARIANT=b0`` builds it in
+``build/frc-b0/``. A0, A1 and ``fast`` stay as released.
+
+Limits
+~~~~~~
+
+===========================================  ================  ==========
+Figure                                       b0                A0
+===========================================  ================  ==========
+``clk_core`` in ``func``                     841.75 ps         841.75 ps
+``power_mw`` on the workload at TT           at most 130 mW    174.6 mW
+``cell_power_mw`` (``power_mw`` less         at most 38 mW     46.5 mW
+``macro_power_mw``)
+Cycles a block                               at most 80        74
+Block-to-block loop                          at most 10        10
+Die                                          300.888 x 200.610 um  same
+===========================================  ================  ==========
+
+The A0 figures are those of the sign-off run ``signoff-4`` (release 1.0).
+``power_mw`` is the command's figure: the final netlist's power by the kit's
+models, with parasitics, on the workload, plus the specification's macro
+power, 56.5 mW in all (4 mW a 256x128 macro, 1 mW a 64x28 macro, 1.5 mW a
+FIFO). ``macro_power_mw`` holds the specification's macro power and the
+macro models' power. ``cell_power_mw`` is therefore the clock tree, the
+registers and the logic, which no macro model enters.
+
+Clocks, modes, uncertainty, on-chip variation, corners, port budgets,
+drivers, loads, crossings, the SLVT share, the static IR limit and the macro
+power for it, layers, keep-out, scan and spares are those of A0.
+The aims, not limits: ``power_mw`` about 120 mW, clock tree at most 22 mW
+(A0 25.9 mW), registers at most 11 mW (A0 12.3 mW).
+
+Function
+~~~~~~~~
+
+b0 has the function of stepping A1: both package switches,
+``TIE_KEEP_LAST`` and ``CLIP_FLAG``, are set. The tie rule awaits the
+customer's approval of picture quality, so it stays a switch, and b0 also
+passes the bench with ``TIE_KEEP_LAST`` off.
+
+Each power change is a package switch of ``rtl/frc_pkg.sv`` or a b0 stage
+setting of the flow (``flow/frc/b0/``). The switches stand below the lines
+that A1's patches change, and each is 0 at A0, A1 and ``fast``:
+
+========================  ==========================================================
+Switch                    Change
+========================  ==========================================================
+``MACRO_CLOCK_GATE``      a clock gate on each of the 22 macro clock pins
+``UNIT_CLOCK_GATE``       a clock gate near the root of a unit's tree
+``HOLD_IDLE_DATA``        load enables on holding registers; datapath inputs held still
+========================  ==========================================================
+
+A switch at 0 elaborates none of its logic, so A0, A1 and ``fast`` rebuild
+to their released netlists. The RTL of b0 is a copy of the release RTL with
+``eco/tie_rule.patch``, ``eco/clip_flag.patch``,
+``eco/b0_macro_gate.patch``, ``eco/b0_unit_gate.patch`` and
+``eco/b0_hold_data.patch`` applied. Every change keeps every output and
+every cycle count: the locked bench gives the same outputs and FIGURE lines
+with each switch on and off.
+
+Every gate that the RTL places is the kit's integrated clock gate behind
+the wrapper ``frc_clock_gate``. Its test enable is tied low in the RTL, and
+the scan step moves it to ``scan_en``, as for the gates that synthesis puts
+in, so every clock behind a gate runs in mode ``shift``.
+
+What stays the same
+~~~~~~~~~~~~~~~~~~~
+
+- The level, ``frc``, flat, with the top module ``frc``.
+- The die, 300.888 x 200.610 um, and the core, 296.568 x 196.290 um.
+- The keep-out, 35 x 35 um centred on the north edge.
+- The layer, position and order of every signal pin, taken from the routed
+  DEF of A0 (``build/frc/final/frc.def``); the sign-off holds the outline,
+  the pins and the pin order to it.
+- The ports and everything seen at them (``interface.rst``).
+- The memories, the 19 macros of Memories, and their ports' enables.
+- The modes, ``func`` and ``shift``, and every timing limit.
+
+The outline is A0's, so the starting utilization of b0 is reported and not
+held to 52%.
+
+Where A0's power goes
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_breakdown.py`` reads a sign-off run's power instances, the
+workload's activity of each pin and the final netlist, and splits the power
+by part, by unit, by clock-tree level and by gated or free register. On the
+release run of A0 (``signoff-5``, the final netlist and DEF of
+``signoff-4``; ``runs/power/a0-signoff-5.txt``), on a workload of
+17,455 ns:
+
+=====================================  ========  ========
+Part                                   mW        Cells
+=====================================  ========  ========
+Specification's macro power            56.50
+Macro models                           71.63     19
+Clock tree buffers                     20.68     1,433
+Clock gates                            5.26      1,869
+Registers                              12.27     15,981
+Logic                                  8.29      75,639
+Total                                  174.64
+Of it leakage                          2.67
+=====================================  ========  ========
+
+- Leakage is 2.67 mW, 2.45 mW of it in the 19 macros, so threshold swaps
+  take at most 0.22 mW and are not a source.
+- The kit's macro models charge 1.345 pJ at each edge of a clock pin,
+  enabled or not: 3.20 mW a pin on ``clk_core`` and 2.69 mW on ``clk_fab``,
+  68.8 mW on the 22 pins. The port enables are high on a share of the
+  workload's edges: luma band macros 57.3%, chroma 9.1%, read-data FIFOs
+  29.6% read and 35.2% write, vector FIFO 1.3% read and 1.6% write, vector
+  rows 1.3% to 3.6%.
+- Compiled memories gate their own clock on the enable. In silicon, a
+  macro clock gate saves the gated clock branch and the memory's draw on
+  an idle edge, which is less than the kit's models show. The README and
+  ``integration.rst`` therefore give the macro models' share apart from the
+  cells' share.
+- The 22 macro clock drivers (BUFx12f to BUFx24) draw 0.56 mW.
+- Every tree buffer and the clock pin of every clock gate toggle at every
+  edge. The 1,869 clock gates of synthesis serve 206 enables: a gate drives
+  at most 6 registers, so an enable of a wide register has up to 30 gates.
+  Their clock pins are 26% of the tree's sinks.
+- The registers of the ``u_cfg`` unit sit behind gates that open at 0.2% of
+  edges, but their 175 gates and the tree that feeds them draw 1.36 mW.
+- By unit, in mW of cells (no macro): ``u_rep`` 18.8, ``u_band`` 13.2,
+  ``u_mc`` 7.5, ``u_cdc`` 1.7, ``u_axi`` 1.5, ``u_cfg`` 1.4, the rest 2.4.
+- Free registers (no gate) draw 8.1 mW of the 12.3 mW: 2,871 in ``u_rep``
+  (4.8 mW), 718 in ``u_mc`` (1.1 mW). The SAD lanes hold 2,760 registers;
+  their stage valids are high on 25% to 31% of core edges.
+
+Sources of the saving
+~~~~~~~~~~~~~~~~~~~~~
+
+Each source, the rows of A0's breakdown that chose it, its estimate before
+layout, and its figure on layout ``b0-2`` (the power check of its final
+layout, ``runs/power/b0-loose.txt``; ``runs/b0-1-first-layout.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 30 18 22
+
+   * - Source
+     - Switch or setting
+     - A0's rows
+     - Estimate
+     - b0-2
+   * - Macro clock gates
+     - ``MACRO_CLOCK_GATE``
+     - macro models 71.63 mW; 22 clock pins at 3.20 mW (``clk_core``) and
+       2.69 mW (``clk_fab``); enables high 1.3% to 57.3%
+     - 45 to 49 mW (plan); 48.25 mW from the gates' open shares in the
+       bench
+     - macro models 23.46 mW (48.17 mW less)
+   * - One clock gate for up to 64 registers
+     - ``flow/frc/b0/synth.tcl``
+     - clock gates 5.26 mW on 1,869 gates for 206 enables; their clock
+       pins 26% of the tree's sinks
+     - not estimated before the first b0 layout
+     - 381 gates (354 of synthesis, 27 of the RTL), 0.85 mW
+   * - Unit clock gates
+     - ``UNIT_CLOCK_GATE``
+     - SAD lanes 4.31 and 4.21 mW of tree, gates and registers; the
+       compensator 3.98 mW and its lanes 2.57 mW; the fill packer 0.54 mW
+       (``runs/b0-unit-gates-1.rst``)
+     - 6.15 mW from the gates' open shares: lanes 49.5% and 56.7%,
+       compensator 89.7%, its lanes 37.2%, packer 73.4%
+     - free registers 2,484 (A0 5,216); ``u_rep``'s registers 3.17 mW
+       (A0 5.44), ``u_mc``'s 1.25 mW (A0 1.93)
+   * - Held data
+     - ``HOLD_IDLE_DATA``
+     - ``s1_h`` of the SAD lanes, 768 registers, 1.49 mW, toggling at
+       0.210 a ns as the band's read data (0.226); blend inputs 0.27 mW
+     - 1.1 to 1.8 mW
+     - logic 7.62 mW (A0 8.29)
+   * - Tree limits
+     - ``flow/frc/b0/cts.tcl``
+     - tree buffers 20.68 mW, levels 6 to 12
+     - 1 to 2 mW (plan)
+     - 40 ps skew and 80 ps sink slew: tree buffers 7.80 mW, against
+       14.27 mW with A0's limits on the same placement (b0-1)
+
+The parts of the saving overlap: a unit gate stops the trees behind the
+gates of synthesis too. Only the whole is measured on a layout:
+
+====================================  ========  ========
+mW on the workload at TT              A0        b0-2
+====================================  ========  ========
+``power_mw``                          174.64    105.47
+Specification's macro power           56.50     56.50
+Macro models                          71.63     23.46
+Clock tree buffers                    20.68     7.80
+Clock gates                           5.26      0.85
+Registers                             12.27     9.25
+Logic                                 8.29      7.62
+``cell_power_mw``                     46.51     25.51
+====================================  ========  ========
+
+The sign-off run of b0 gives the figures that the README records.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each of the 22 macro clock pins (12 band macros, 4 vector rows, and the
+write and read sides of the 3 register files) has its own gate in the
+macro's wrapper. ``b0_macro_gates.rst`` gives each gate's enable terms and
+why each covers its port's enable, the enable budget at SS, and why a shut
+gate changes no output.
+
+- The port enables ``ce_in``, ``we_in``, ``wen_in`` and ``ren_in`` are
+  driven by the same nets and logic as in A0.
+- A gate's enable is a superset of its port's enable, built from register
+  outputs in at most three levels of AND and OR. It is checked at the
+  gate's clock pin, 100 to 240 ps earlier than the port enable at the macro
+  pin.
+- Each gate drives its macro pin through a BUFx24 that stands where A0's
+  driver of that pin stands, with the gate beside it. The tree step that
+  sizes macro clock drivers follows a pin's driver back through its gate
+  (``flow/frc/cts.tcl``).
+- Enable budget at SS for the band macros: 841.75 ps, less the 40 ps clock
+  advance, about 80 ps from gate to pin, 71 ps of gate setup and 25 ps of
+  uncertainty, with 5% OCV: 598.2 ps. The path class ``macro_gate_enable``
+  measures it at each stage.
+- The band macros keep their clock advance: 40 ps set on their clock pins
+  and built as skew through the gates.
+
+Unit clock gates and held data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A unit gate stands near the root of a unit's tree. It is open while the
+unit holds work, and while the unit's synchronous reset is asserted, so
+every register behind it takes its reset:
+
+===================  ============================================================
+Gate                 Open while
+===================  ============================================================
+SAD lane, each       the lane's control valid, or the valid of any of its 7 stages
+Compensator          its input block valid, the band's response valid, a setup
+                     state, a request issued or reserved, a full head or tail
+                     entry, a stage valid, a queued or reserved output word, or
+                     block done
+Compensator lanes    a full head entry, or stage 1 or stage 2 valid
+Fill packer          a segment valid, a fill beat valid, a queued segment, or a
+                     segment in progress
+===================  ============================================================
+
+The compensator's gate stays open until its output queue is empty, the
+packer's while a segment waits or is in progress, and a SAD lane's until its
+last stage has passed its result on, so no word is lost or repeated when a
+pass ends. The band's fill queue, which holds up to 4 words after a
+segment's last beat, is not behind a unit gate.
+
+``HOLD_IDLE_DATA`` loads each SAD lane stage only when the stage before it
+holds a valid beat, and each interpolator's sample only on a row it uses, so
+the blend lane behind it holds its inputs.
+
+Timing and test
+~~~~~~~~~~~~~~~
+
+- The 10-cycle loop: a band read's enable is the issue register's output,
+  so the loop stays at 10 cycles; every bench run asserts it.
+- Scan shift: every gate takes ``scan_en`` as its test enable, so every
+  clock behind a gate runs in shift.
+- Equivalence: eqcheck takes each clock gate as the enable of the registers
+  behind it (``make VARIANT=b0 gate-equivalence``, and the flow's
+  equivalence of the placed and final netlists).
+- Mutants of a gate's enable that only keep the gate open change no
+  output. The command's proof decides them, and each survivor is listed
+  with its reason.
+- IR: ``make VARIANT=b0 ir`` at the first placement, then the command's ir
+  check on the routed layout.
