@@ -364,3 +364,101 @@ layout. Each row is tested by the run or check it names.
        no class negative, macro address pins +61.2 ps, advance kept at
        40 ps
      - passes
+
+Review of revision B0
+---------------------
+
+The plan of revision ``b0`` (release clock, revision A1's function, A0's
+outline and pins, a quarter less power on the workload) was read against
+the requirements, the locked limits of ``frc-b0``, the released RTL,
+constraints, clock-tree script and records, and the macro and clock-gate
+Liberty, before its RTL was written. Each row is tested by the run or
+check it names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - B0-1
+     - The kit's macro models charge 1.345 pJ at each clock edge, enabled
+       or not: 68.8 mW on A0's 22 macro clock pins. Gating them removes
+       about 48.8 mW and alone meets the 130 mW goal, while the cells'
+       share (46.5 mW) moves 5 to 8 mW.
+     - serious
+     - A second locked goal, ``cell_power_mw`` (``power_mw`` less
+       ``macro_power_mw``) at most 38 mW, with the plan's items 2 and 3
+       aimed at it; the README and ``integration.rst`` give the macro
+       models' share apart.
+     - the goals check of ``signoff-b0-1``: ``power_mw`` 105.47 mW (at
+       most 130), ``cell_power_mw`` 25.51 mW (at most 38); the macro
+       models 23.46 mW and the cells 25.51 mW stated apart
+       (``runs/power/b0-signoff-b0-1.txt``)
+     - passes
+   * - B0-2
+     - A macro gate's enable is checked at the gate's clock pin, 100 to
+       240 ps earlier than today's check at the macro pin, and a band
+       macro's write enable passes the fill queue's compare logic (-53 ps
+       at ``ce_in`` in an early placed run).
+     - serious
+     - The gate's enable is a superset of the port's enable, from register
+       outputs in at most 3 gate levels; ``ce_in`` stays exact; the budget
+       is written down (``doc/b0_macro_gates.rst``, 598.2 ps at SS for the
+       band macros).
+     - the path class ``macro_gate_enable`` of b0-1 (22 paths): +177.1 ps
+       at placement, +97.4 ps after the tree, +152.8 ps on the final
+       layout (``runs/b0-1-first-layout.rst``); the slack check of
+       ``signoff-b0-1`` (+22.4 ps at SS); the bench-side gate check
+       (``make b0-gate-cases``, seen failing on a dropped term)
+     - passes
+   * - B0-3
+     - Nothing sized a driver for the 25 fF macro clock pin behind a gate:
+       the step that puts a BUFx24 on a slow macro clock pin skipped a
+       driver that is not a buffer, and an ICGx1 into the pin gives
+       329 ps of slew at SS.
+     - serious
+     - Each gate drives its pin through a BUFx24 where A0's driver stands,
+       with the gate beside it; the sizing step follows a pin's driver
+       back through its gate (``flow/frc/cts.tcl``).
+     - the macro clock lines of b0-1's tree: 22 BUFx24 0.0 to 1.1 um from
+       A0's drivers, gates 0.3 to 3.9 um beside them; band macros 41.4 ps
+       (36.9 to 47.3) before the register mean at SS on the final layout
+       (A0: 38.6 ps, 26.5 to 55.1), worst macro clock-pin slew 61.7 ps at
+       SS; the clock report at SS, TT and FF; the slack and electrical
+       checks of ``signoff-b0-1``
+     - passes
+   * - B0-4
+     - The idle windows named for unit gating were not idle: fill words
+       wait in the band's queue after a segment's last beat, the
+       compensator's output queue drains on ``pix_ready`` after its
+       reads, the SAD lanes hold a pass's last rows after its last control
+       beat; and a gate shut while ``rst_n`` is low skips the synchronous
+       reset.
+     - serious
+     - A unit gate is enabled by its input valid, any valid or non-empty
+       state in the unit, or reset asserted (``doc/spec.rst``, Unit clock
+       gates and held data).
+     - ``make b0-switch-bench``: the locked bench's 12 runs (reset
+       mid-pass, quiesce and resume, ``pix_ready`` stalls among them) give
+       the same printed lines with each switch on and off and with all
+       three; ``make b0-gate-cases``: a lane gate without its output valid
+       and the compensator's gate without its output queue each fail the
+       bench; the gate-level check of ``signoff-b0-1`` (24 of 24)
+     - passes
+
+The lesser findings were folded into the plan and run: leakage is
+2.67 mW, 2.45 mW of it in the macros, so threshold swaps are not a source
+(``runs/power/a0-signoff-5.txt``); the hold buffers at band macro inputs
+were counted on A0's release layout (50 in its final netlist, 49 after its
+tree) and on b0's (none; ``scripts/hold_count.py``); ``make VARIANT=b0 ir``
+ran at b0-1's placement (1.96% and 2.06%); eqcheck with clock gates taken
+as enables and the command's RTL comparison ran on b0's first synthesis
+(EQUIVALENT; 7 of 7 items); the new package parameters stand below the
+lines that A1's patches change; the one mutant of a gate's enable that
+survived (17, the compensator's gate enable stuck at 1) is listed with
+its reason in ``runs/signoff-b0-1.rst``.

@@ -93,7 +93,7 @@ $(VIEWS_OUT)/manifest.txt: $(VIEWS_OUT)/work/pins.log $(VIEWS_FILES)
 	  echo; \
 	  echo "Database: $(VIEWS_DB). frc.gds and frc.v are copies of its own; the others are written from frc.odb."; \
 	  $(if $(filter fast,$(VARIANT)),echo "Part: the speed grade fast with constraints $(SDC_FUNC) and $(SDC_SHIFT)";) \
-	  $(if $(filter b0,$(VARIANT)),echo "Part: revision b0 with constraints $(SDC_FUNC) and $(SDC_SHIFT), RTL patches $(B0_PATCHES)";) \
+	  $(if $(filter b0,$(VARIANT)),echo "Part: revision b0 with constraints $(SDC_FUNC) and $(SDC_SHIFT); RTL patches $(B0_PATCHES)";) \
 	  echo "Commit: $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
 	  echo "Router: $$(laypnr --version)"; \
 	  echo "GDS writer of the final stage: $$(klayout -v)"; \
