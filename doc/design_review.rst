@@ -410,9 +410,11 @@ check it names.
        outputs in at most 3 gate levels; ``ce_in`` stays exact; the budget
        is written down (``doc/b0_macro_gates.rst``, 598.2 ps at SS for the
        band macros).
-     - the path class ``macro_gate_enable`` of b0-1 (22 paths): +177.1 ps
-       at placement, +97.4 ps after the tree, +152.8 ps on the final
-       layout (``runs/b0-1-first-layout.rst``); the slack check of
+     - the path class ``macro_gate_enable`` (22 paths): +177.1 ps at the
+       placement of b0-1 and b0-2; after the tree +97.4 ps (b0-1) and
+       +131.8 ps (b0-2); on the final layout +152.8 ps (b0-1) and
+       +171.5 ps (b0-2) (``runs/b0-1-first-layout.rst``,
+       ``runs/signoff-b0-1.rst``); the slack check of
        ``signoff-b0-1`` (+22.4 ps at SS); the bench-side gate check
        (``make b0-gate-cases``, seen failing on a dropped term)
      - passes
@@ -455,7 +457,8 @@ The lesser findings were folded into the plan and run: leakage is
 2.67 mW, 2.45 mW of it in the macros, so threshold swaps are not a source
 (``runs/power/a0-signoff-5.txt``); the hold buffers at band macro inputs
 were counted on A0's release layout (50 in its final netlist, 49 after its
-tree) and on b0's (none; ``scripts/hold_count.py``); ``make VARIANT=b0 ir``
+tree) and on b0-2 (one in its final netlist, one after its tree;
+``scripts/hold_count.py``); ``make VARIANT=b0 ir``
 ran at b0-1's placement (1.96% and 2.06%); eqcheck with clock gates taken
 as enables and the command's RTL comparison ran on b0's first synthesis
 (EQUIVALENT; 7 of 7 items); the new package parameters stand below the

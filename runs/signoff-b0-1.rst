@@ -34,6 +34,16 @@ All pass::
 SLVT share of the final netlist (``make VARIANT=b0 slvt-final``): 5,449 of
 95,679 cells, 5.7%.
 
+Path classes of b0-2 (``make VARIANT=b0 path-classes CLASS_STAGE=cts`` and
+``=final``, 200 worst setup paths): no class negative. After the tree the
+worst are ``loop_cost`` +14.8 ps, ``interpolator`` +26.6 ps and
+``sad_lanes`` +27.5 ps; on the final layout ``interpolator`` +13.4 ps,
+``loop_cost`` +15.6 ps and ``other:u_fetch`` +20.6 ps. The macro gate
+enables (``macro_gate_enable``, 22 paths) have +131.8 ps after the tree and
++171.5 ps on the final layout. Hold buffers after the tree: 3,588, one of
+them at a band macro input; in the final netlist 7,117, one at a band
+macro input (``scripts/hold_count.py``; A0's release layout: 4,742, 50).
+
 2. Verdict and checks, as printed
 ---------------------------------
 
