@@ -325,3 +325,91 @@ Reads in flight
    For fast, the interconnect must accept at least 36 outstanding bursts
    (216 beats) to hold 74 cycles a block at 400 ns, against 33 bursts (194
    beats) for the release part; 33 bursts hold fast at 80 cycles.
+
+Revision B0
+-----------
+
+Revision ``b0`` takes the place of the release part at the same clock,
+1.188 GHz (841.75 ps), with revision A1's function and less power on the
+workload. Its layout is new from RTL (``spec.rst``, Revision B0).
+Everything on this page holds for b0, except what this section lists.
+
+What stays as in A0
+~~~~~~~~~~~~~~~~~~~
+
+- The outline of the abstract, 300.888 x 200.610 um, and the keep-out at
+  the same place.
+- Every signal pin, with the layer, shape, position and order of A0's
+  abstract. ``make VARIANT=b0 lef-compare`` on layout ``b0-2`` finds the
+  outline, the 424 signal pins, the 112 M9 shapes of ``VDD`` and the 114
+  of ``VSS`` equal to A0's, and the obstructions the same.
+- The ports, words, registers and reset behaviour of ``interface.rst``,
+  with A1's function: equal costs keep the last scored candidate, and the
+  CLIP register records clipped vectors.
+- The modes, the 18 scan chains, the 19 SRAM macros, both clocks, the
+  budgets and loads of Interface timing, and the feed points of Power feed.
+- Every output and cycle count: the locked bench gives the same printed
+  lines with each power switch on and off (``make b0-switch-bench``).
+
+What differs from A0
+~~~~~~~~~~~~~~~~~~~~
+
+Power
+   Power on the workload at TT (run ``signoff-b0-1``): 105.5 mW, against
+   174.6 mW for A0 (-39.6%). By part, in mW
+   (``runs/power/b0-signoff-b0-1.txt``, ``runs/power/a0-signoff-5.txt``):
+
+   ===================================  =======  =======
+   Part                                 A0       b0
+   ===================================  =======  =======
+   Specification's macro power          56.50    56.50
+   Macro models of the kit              71.63    23.46
+   Clock tree buffers                   20.68    7.80
+   Clock gates                          5.26     0.85
+   Registers                            12.27    9.25
+   Logic                                8.29     7.62
+   Total                                174.64   105.47
+   Cells, no macro (``cell_power_mw``)  46.51    25.51
+   ===================================  =======  =======
+
+   48.2 mW of the saving is in the macro models, which charge every clock
+   edge. Compiled memories gate their own clock on the enable, so in
+   silicon a macro clock gate saves the gated clock branch and the
+   memory's draw on an idle edge, less than the models show. The cells'
+   share, 21.0 mW less, does not depend on the macro models.
+
+   Static drop with the feed points of Power feed (run ``signoff-b0-1``):
+   1.15% on ``VDD`` and 1.58% on ``VSS``, against 2.12% and 2.39% for A0.
+
+Macro clock gates
+   Each of the 22 macro clock pins is driven by its own clock gate through
+   a BUFx24 (``b0_macro_gates.rst``). The macro's enables are those of A0.
+   Between enabled edges a macro sees no clock edge; it holds its read data
+   as with an edge and its enable low.
+
+   In mode ``shift`` every gate is open (test enable on ``scan_en``), so
+   the macro clocks run as in A0.
+
+Unit clock gates
+   The SAD lanes, the compensator, its lanes and the band's fill packer
+   each have a clock gate near the root of their tree, open while the unit
+   holds work or reset is asserted. The reset must last at least four
+   cycles of the slower clock, as for A0.
+
+Timing views
+   The SDC files of b0 are the release ones (841.75 ps). ``make VARIANT=b0
+   views`` (or ``make views-b0``) writes the views from
+   ``build/frc-b0/final/`` into ``build/frc-b0/views/``.
+
+   Worst hold slack at FF (run ``signoff-b0-1``): +9.2 ps in both modes;
+   A0 has +10.3 ps in mode ``func`` and +8.9 ps in mode ``shift``. The
+   Liberty view at FF, written without input drivers, reads +9.4 ps on
+   ``clk_core`` and +8.9 ps on ``clk_fab`` (A0's: +11.3 ps and +5.2 ps;
+   ``build/frc-b0/views/manifest.txt``). Setup at SS is +22.4 ps. Flat
+   timing in the SoC can read hold a few ps worse than the block's own
+   views, as for A0.
+
+   The clock tree of b0 has gates near its root and behind them, 8 to 13
+   buffer levels on ``clk_core`` (A0: 6 to 12) and a mean insertion of
+   370.1 ps at SS (A0: 343.0 ps). The views carry the block's own
+   insertion; the SoC's tree balances to it as to A0's.

@@ -54,6 +54,11 @@ signoff-fast  83,146     sign-off   +30.6 ps      met          0            +8.1
 signoff-5     81,424     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-5.rst``
 so-a1-3       81,722     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-5.rst``
 so-fast-2     83,146     sign-off   +30.6 ps      met          0            +8.1 ps   --        0       16,085      ``signoff-5.rst``
+b0-1          79,407     routed     +19.9 ps      +268.2 ps    0            +9.5 ps   0         0       --          ``b0-1-first-layout.rst``
+b0-loose      79,407     routed     +13.6 ps      +279.3 ps    0            +8.9 ps   0         0       --          ``b0-1-first-layout.rst``
+b0-rvt        79,407     routed     +25.6 ps      +235.3 ps    0            +9.3 ps   0         0       --          ``b0-1-first-layout.rst``
+b0-2          79,407     routed     +13.6 ps      +279.3 ps    0            +8.9 ps   0         0       --          ``signoff-b0-1.rst``
+signoff-b0    79,388     sign-off   +22.4 ps      met          0            +9.2 ps   --        0       14,761      ``signoff-b0-1.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with
@@ -63,6 +68,13 @@ command's timing, power, ir and frozen checks on ``fast-1`` (``--only``);
 ``signoff-5``, ``so-a1-3`` (``signoff-a1-3``) and ``so-fast-2``
 (``signoff-fast-2``) are release 1.1's release run of A0, A1 and fast, each
 with ``--release``, in a fresh clone of 661e31d.
+
+Rows ``b0-1`` onwards are revision B0 at 841.75 ps, built with ``make
+VARIANT=b0`` into ``build/frc-b0``; the routed rows give the flow's
+figures after the eco stage. ``b0-loose`` and ``b0-rvt`` are tree trials
+on b0-1's placement; ``b0-2`` repeats ``b0-loose`` with the committed
+settings, and ``signoff-b0`` is the whole run ``signoff-b0-1`` on it,
+recorded.
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole
