@@ -145,3 +145,37 @@ bits and ``rst_n`` into ``clk_core`` and the scan ports to 765 ps in mode
 mode ``func``, and every bound of one scan-clock period in mode ``shift``
 keeps 10 ns, as in the release part. ``spec.rst`` lists every bound of both parts under
 Crossing bounds.
+
+Revision B0
+-----------
+
+Revision ``b0`` runs the release clocks (``spec.rst``, Revision B0). Its
+trees are built by the same ``flow/frc/cts.tcl``, with the settings of
+``flow/frc/b0/cts.tcl`` and more clock gates:
+
+- 27 gates of the RTL (``frc_clock_gate``): one on each of the 22 macro
+  clock pins, and one near the root of each SAD lane, the compensator, its
+  lanes and the band's fill packer.
+- 354 gates of synthesis, each for up to 64 registers
+  (``flow/frc/b0/synth.tcl``), against A0's 1,869 for at most 6. The tree
+  builder builds a tree behind each gate and balances the gated branches
+  against the rest.
+- Tree limits: 40 ps of skew and 80 ps of sink slew, LVT buffers. On b0-1's
+  placement, A0's limits (25 ps, 60 ps) gave 3,885 buffers on ``clk_core``
+  and 15.28 mW of clock power; 40 ps and 80 ps gave 1,882 buffers, 8.65 mW,
+  a register skew of 23.0 ps at SS and 3,579 fewer hold buffers. RVT
+  buffers lengthened the insertion from 342 to 550 ps and were not taken
+  (``runs/b0-1-first-layout.rst``).
+- Macro clock drivers: the step that drives a slow macro clock pin from a
+  BUFx24 follows the pin's driver back through its gate. Each gate drives
+  its pin through a BUFx24 that stands where A0's driver of that pin
+  stands, with the gate beside it.
+- The band macros keep the 40 ps advance, set on their clock pins and built
+  as skew through the gates: 40.7 ps (34.3 to 47.8) before the register
+  mean at SS on b0-2's final layout (A0: 38.6 ps, 26.5 to 55.1).
+
+Figures of ``b0-2`` at SS from its final clock report
+(``build/frc-b0/final/clock.rpt``): ``clk_core`` 15,057 sinks, 8 to 13
+levels, insertion 370.1 ps (356.2 to 379.2), register skew 23.0 ps, port
+registers within 2.4 ps of the mean, worst clock-pin slew 61.7 ps at a band
+macro; ``clk_fab`` as in A0.

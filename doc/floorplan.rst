@@ -305,3 +305,21 @@ same scripts with the settings of ``flow/frc/fast/``, into
   (``make VARIANT=fast lef-compare``).
 - Power grid, taps, spares and scan: as A0's, with the same scripts and
   settings.
+
+Revision B0
+-----------
+
+Revision ``b0`` (``spec.rst``, Revision B0) is laid out by the same scripts
+with the settings of ``flow/frc/b0/``, into ``build/frc-b0/``.
+
+- Outline, keep-out, pins, power grid, taps, spares and scan: as for fast,
+  A0's, with the signal pins taken from A0's routed DEF. The sign-off holds
+  die, core, pins and pin order to it (``[frozen]`` of
+  ``signoff/frc-b0.toml``), and b0's LEF abstract equals A0's.
+- Utilization: b0's synthesized cells take 11,971 um2, 51.3% of the core
+  with the macros (run ``b0-1``).
+- Macros: the 19 macros stand where A0's stand. The macro clock gates and
+  their BUFx24 drivers stand beside each macro's clock pin.
+- Static IR: ``make VARIANT=b0 ir`` at b0-1's placement read 1.96% on
+  ``VDD`` and 2.06% on ``VSS``; the sign-off's ir check on b0-2 reads 1.15%
+  and 1.58%.
