@@ -59,7 +59,8 @@ module frc_mc_tb;
     .out_valid     (out_valid),
     .out_ready     (out_ready),
     .out_item      (out_item),
-    .blk_done      (blk_done)
+    .blk_done      (blk_done),
+    .busy          ()
   );
 
   // Test settings
