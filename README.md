@@ -213,13 +213,13 @@ runs. CI (`.ci/run`) runs the tests, the sign-off's lock, design, bench,
 coverage and mutants checks, the flow through placement, the equivalence
 proof of the placed netlist, the early sign-off, the layout checks and
 their cases, the four-state check, the crossing cases, the bench at A1,
-and the sign-off's design and bench checks of fast. That last step adds
-under a minute (39 and 47 s in `runs/fast-bench-1.rst`, 36 s in the CI run
-below); it runs no second flow. A fresh clone of commit 730ef06 passed
-`.ci/run` with an empty HOME in 23 minutes on the shared machine
-(14:04 to 14:27 UTC); earlier runs took about 33 minutes, against an aim
-of 20. The sign-off's mutants and early checks and the crossing cases are
-most of it.
+and the sign-off's design and bench checks of fast and of b0. Those two
+steps add under a minute (20 s each in the CI run below); they run no
+second flow. A fresh clone of commit c8bd95e passed `.ci/run` with an
+empty HOME in 16.8 minutes on the shared machine (21:34 to 21:51 UTC),
+while a release run used the same machine; earlier runs took 23 to 33
+minutes, against an aim of 20. The sign-off's mutants and early checks and
+the crossing cases are most of it.
 
 ## Documents
 
