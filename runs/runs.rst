@@ -59,6 +59,10 @@ b0-loose      79,407     routed     +13.6 ps      +279.3 ps    0            +8.9
 b0-rvt        79,407     routed     +25.6 ps      +235.3 ps    0            +9.3 ps   0         0       --          ``b0-1-first-layout.rst``
 b0-2          79,407     routed     +13.6 ps      +279.3 ps    0            +8.9 ps   0         0       --          ``signoff-b0-1.rst``
 signoff-b0    79,388     sign-off   +22.4 ps      met          0            +9.2 ps   --        0       14,761      ``signoff-b0-1.rst``
+signoff-6     81,424     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-6.rst``
+so-a1-4       81,722     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-6.rst``
+so-fast-3     83,146     sign-off   +30.6 ps      met          0            +8.1 ps   --        0       16,085      ``signoff-6.rst``
+so-b0-2       79,388     sign-off   +22.4 ps      met          0            +9.2 ps   --        0       14,761      ``signoff-6.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with
@@ -74,7 +78,9 @@ VARIANT=b0`` into ``build/frc-b0``; the routed rows give the flow's
 figures after the eco stage. ``b0-loose`` and ``b0-rvt`` are tree trials
 on b0-1's placement; ``b0-2`` repeats ``b0-loose`` with the committed
 settings, and ``signoff-b0`` is the whole run ``signoff-b0-1`` on it,
-recorded.
+recorded. ``signoff-6``, ``so-a1-4`` (``signoff-a1-4``), ``so-fast-3``
+(``signoff-fast-3``) and ``so-b0-2`` (``signoff-b0-2``) are release 1.2's
+release run, each with ``--release``, in a fresh clone at 290714c.
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole

@@ -34,7 +34,13 @@ timing needs (`doc/spec.rst`, Revision B0). Its whole sign-off
 checks pass, 5 have nothing to judge) and is recorded in
 `runs/signoff.csv`: 105.5 mW on the workload against the goal of 130 mW
 (A0 174.6 mW), and 25.5 mW in the cells against 38 mW (A0 46.5 mW).
-Release 1.2 is not yet declared: its release run is open (Open items).
+**Release 1.2 is declared** (`doc/release-1.2.rst`): in its release run
+(`runs/signoff-6.rst`), `make signoff` from a fresh clone (at 290714c)
+with the release bars gives SIGNOFF PASS for A0 (`signoff-6`, 29 passed),
+A1 (`signoff-a1-4`, 30 passed), fast (`signoff-fast-3`, 30 passed) and b0
+(`signoff-b0-2`, 30 passed), lock and record among them, and make ends with
+exit 0. A0, A1 and fast rebuild there to their released digests, and b0 to
+those of `b0-2`.
 
 ![Routed layout of frc](doc/layout.png)
 
@@ -127,7 +133,7 @@ silicon. The cells' 21.0 mW is not (`doc/integration.rst`, Revision B0).
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: 30 passed; fast: 30 passed | Release 1.1's release run ran every part with `--release` in a fresh clone (`runs/signoff-5.rst`). fast's record comes from `signoff-fast-1` in the project tree at the same commit, on a layout with the same final netlist and DEF. | all pass |
+| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: 30 passed; fast: 30 passed; b0: 30 passed | Release 1.2's release run ran every part with `--release` in a fresh clone (`runs/signoff-6.rst`). b0's record comes from `signoff-b0-1` in the project tree, on a layout with the same final netlist and DEF. | all pass |
 | DRC coverage | 131 of 651 windows a run | The deck samples windows. Two draws on `full-10` (seeds 1 and 2) and the release run's draw on each revision pass; the other windows were not run. | listed |
 | Mutants | 4 survivors of 50 | Survivors 30, 95, 105 and 106 stay, each with its reason in `runs/mutants-1.rst`; the bars pass. | listed |
 | Hold margin at the next level | +8.9 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
@@ -135,7 +141,7 @@ silicon. The cells' 21.0 mW is not (`doc/integration.rst`, Revision B0).
 | fast: VSS drop margin | 2.47% against 2.5% (17.27 mV, 0.24 mV to spare) | The worst VSS point is a clock buffer in the north edge's top row, 48 um from the last VSS feed row. No current was moved for fast; a change that adds current there needs that margin first (`runs/fast-1-first-layout.rst`). | listed |
 | fast: reads in flight | 216 beats, 36 bursts at 400 ns (est.) | The locked bench prints no reads in flight; the figures follow by Little's law from its totals and the 30.2 beats a block of a 3840-pixel picture (`doc/integration.rst`, `runs/fast-bench-1.rst`). | listed |
 | fast: hold margin at the next level | +8.1 ps at FF | As for A0, flat timing in the SoC can read hold a few ps worse. | listed |
-| Release 1.2 release run | running | `make signoff` with the release bars from a fresh clone, for A0, A1, fast and b0, was started at commit 430fe22; its verdicts are not yet in. In the project tree A0 and fast rebuilt to their release digests with this round's flow changes. | open |
+| Release 1.2 release run | A0, A1, fast, b0: SIGNOFF PASS with `--release` | The first run at 430fe22 passed A0, A1 and fast but its make failed in fast's own checks on the views' manifest rule (`tools/views.mk`); the rule was mended and the run made again in the same clone at 290714c, exit 0 (`runs/signoff-6.rst`). | all pass |
 | b0: mutants | 3 survivors of 50 | 17 (the compensator's unit gate enable stuck at 1: the gate stays open and no output changes; the command's proof left it undecided), 95 and 109 (A0's 95 and 105 in b0's RTL copy) (`runs/signoff-b0-1.rst`). | listed |
 | b0: the macro models' share | 48.2 mW of 69.2 mW saved | The kit's macro models charge every clock edge; compiled memories gate their own clock, so the macro gates save less in silicon than the models show. The cells' 21.0 mW does not rest on the models. | listed |
 | b0: hold buffers | 7,117 in the final netlist (A0 4,742) | The gated tree's branches share less of their path, so OCV leaves more hold to repair; one buffer drives a band macro input (A0: 50). | listed |
@@ -229,6 +235,6 @@ the crossing cases are most of it.
 - `doc/test.rst`: scan, spare cells and the layout checks
 - `doc/integration.rst`: what the SoC must provide around the block, and the hand-off views
 - `doc/design_review.rst`: the review of the plan and what covers each finding
-- `doc/release-1.0.rst`, `doc/release-1.1.rst`: what each release holds and the runs behind it
+- `doc/release-1.0.rst`, `doc/release-1.1.rst`, `doc/release-1.2.rst`: what each release holds and the runs behind it
 - `doc/b0_macro_gates.rst`: the 22 macro clock gates of revision B0, their enables and budget
 - `runs/runs.rst`: the table of runs, and a record of each run that decided something
