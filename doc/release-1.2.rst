@@ -111,6 +111,12 @@ specification's lock folder beside it::
   29 passed) in the project tree at 53c0cab, on a layout with the same
   final netlist and DEF.
 
+After the release run, ``make handoff VIEWS_THREADS=4`` in the same clone
+built the views of A0, A1, fast and b0 (exit 0, 101 s). The four LEF
+abstracts have the same SHA-256 (``75b248e9...``). b0's LEF, netlist,
+SPEF, SDC and Liberty views equal those written in the project tree from
+layout ``b0-2``, file for file; its GDS view was not compared.
+
 5. Revision B0's figures
 ------------------------
 

@@ -90,3 +90,12 @@ b0          105.47 mW   +22.4 ps     +9.2 ps      1.58% (VSS)
 ==========  ==========  ===========  ===========  ============
 
 b0's ``cell_power_mw`` is 25.51 mW.
+
+4. Hand-off views
+-----------------
+
+``make handoff VIEWS_THREADS=4`` in the same clone after the release run
+(exit 0, 101 s) built the views of all four parts. The LEF abstracts of A0,
+A1, fast and b0 have the same SHA-256 (``75b248e9...``). b0's LEF, netlist,
+SPEF, SDC files and Liberty at SS, TT and FF equal those written in the
+project tree from ``b0-2``.
