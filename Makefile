@@ -2,17 +2,19 @@
 
 BLOCK := frc
 
-# Part: release (revisions A0 and A1, 841.75 ps), the speed grade fast (765 ps, tools/fast.mk) or revision b0
-# (841.75 ps, power recovery, tools/b0.mk)
+# Part: release (revisions A0 and A1, 841.75 ps), the speed grade fast (765 ps, tools/fast.mk), revision b0
+# (841.75 ps, power recovery, tools/b0.mk) or derivative compact (b0 in a smaller die, tools/compact.mk)
 VARIANT ?= release
 ifeq ($(VARIANT),fast)
 BUILD ?= build/$(BLOCK)-fast
 else ifeq ($(VARIANT),b0)
 BUILD ?= build/$(BLOCK)-b0
+else ifeq ($(VARIANT),compact)
+BUILD ?= build/$(BLOCK)-compact
 else ifeq ($(VARIANT),release)
 BUILD ?= build/$(BLOCK)
 else
-$(error VARIANT is release, fast or b0)
+$(error VARIANT is release, fast, b0 or compact)
 endif
 
 # Sources
@@ -41,6 +43,11 @@ endif
 # Revision b0: its RTL copy with the power switches, the release constraints and its stage settings
 ifeq ($(VARIANT),b0)
 include tools/b0_variant.mk
+endif
+
+# Derivative compact: b0's RTL copy and synthesis settings, the release constraints and its stage settings
+ifeq ($(VARIANT),compact)
+include tools/compact_variant.mk
 endif
 SDC_ALL := $(SDC_FUNC) $(SDC_SHIFT) $(SDC_PERIOD) $(SDC_GRADE)
 

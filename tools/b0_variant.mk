@@ -7,15 +7,10 @@
 # A build with one switch off names the others, such as B0_PATCHES="eco/tie_rule.patch eco/clip_flag.patch
 # eco/b0_macro_gate.patch".
 B0_PATCHES ?= eco/tie_rule.patch eco/clip_flag.patch eco/b0_macro_gate.patch eco/b0_unit_gate.patch eco/b0_hold_data.patch
-B0_SRC := $(BUILD)/src
 
-# Sources: the files of design-b0.json, each copied from the same path under rtl/
-B0_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design-b0.json"))["files"]))')
-B0_FILES := $(patsubst build/frc-b0/src/%,%,$(B0_DESIGN_FILES))
-ifneq ($(filter-out rtl/%,$(B0_FILES)),)
-$(error design-b0.json names files outside build/frc-b0/src/rtl: $(filter-out rtl/%,$(B0_FILES)))
-endif
-RTL := $(addprefix $(B0_SRC)/,$(B0_FILES))
+# Sources: the files of the part's design file, each copied from the same path under rtl/
+B0_DESIGN ?= design-b0.json
+include tools/rtl_copy.mk
 
 # The released part whose outline, pins and macro clock driver places b0 keeps
 B0_A0_BUILD ?= build/frc
@@ -27,15 +22,3 @@ FLOW_VARIANT_ENV := FLOW_VARIANT=b0 FLOW_A0_DEF=$(B0_A0_DEF)
 $(foreach stage,floorplan pdn place cts route eco final ir,$(eval FLOW_SETTINGS_$(stage) := $(wildcard flow/frc/b0/$(stage).tcl)))
 FLOW_SETTINGS_floorplan += $(B0_A0_DEF)
 FLOW_SETTINGS_cts += $(B0_A0_DEF)
-
-# Patched copy of the RTL
-$(B0_SRC)/rtl.sha: $(B0_FILES) $(B0_PATCHES) FORCE
-	$(call stamp,$(B0_FILES) $(B0_PATCHES),$(B0_PATCHES))
-
-$(B0_SRC)/rtl/frc_pkg.sv: $(B0_SRC)/rtl.sha
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(B0_FILES) $(@D)/
-	for patch in $(B0_PATCHES); do patch -p1 -d $(B0_SRC) < $$patch || exit 1; done
-
-$(filter-out %/frc_pkg.sv,$(RTL)): $(B0_SRC)/rtl/frc_pkg.sv
-	@test -f $@

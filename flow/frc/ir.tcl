@@ -28,15 +28,17 @@ proc full_straps {net} {
 # Centre each pad on the full strap of its net nearest to its place on the pitch
 # A pad then covers the same straps wherever the die ends, and each point lies on the middle of a strap.
 proc pad_centres {straps start pitch pad die_x1 die_y1} {
+  lassign $start start_x start_y
+  if {$start_y eq ""} { set start_y $start_x }
   set pads {}
-  for {set x $start} {$x + $pad / 2 <= $die_x1} {set x [expr {$x + $pitch}]} {
+  for {set x $start_x} {$x + $pad / 2 <= $die_x1} {set x [expr {$x + $pitch}]} {
     set nearest [lindex $straps 0]
     foreach centre $straps {
       if {abs($centre - $x) < abs($nearest - $x)} {
         set nearest $centre
       }
     }
-    for {set y $start} {$y + $pad / 2 <= $die_y1} {set y [expr {$y + $pitch}]} {
+    for {set y $start_y} {$y + $pad / 2 <= $die_y1} {set y [expr {$y + $pitch}]} {
       lappend pads [list $nearest $y]
     }
   }
@@ -204,7 +206,9 @@ set limit [expr {$supply * $limit_pct / 100}]
 # The feed points of the part's own sign-off configuration
 set toml $::env(FLOW_ROOT)/[setting signoff_config signoff/frc.toml]
 set off_wires {}
+# A part with a die of its own gives the first pad of each net as {x y} (pad_start_VDD, pad_start_VSS).
 foreach net {VDD VSS} start {25.0 50.0} volts [list $supply 0.0] {
+  set start [setting pad_start_$net $start]
   set straps [full_straps $net]
   set pads [pad_centres $straps $start $pitch $pad $die_x1 $die_y1]
   set file $out_dir/$net.vsrc

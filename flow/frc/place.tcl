@@ -1,7 +1,8 @@
 # Placement of frc
 
 # Global placement, timing-driven, at the floorplan's density
-global_placement -timing_driven -density 0.60
+# A part may set the density and options from its own rows (place_density, place_options).
+global_placement -timing_driven -density [setting place_density 0.60] {*}[setting place_options {}]
 
 # Spare clusters and scan chains on the placed flops
 source $block_dir/spares.tcl

@@ -1,0 +1,2 @@
+# Final settings of derivative compact: those of revision b0
+source [file dirname [info script]]/../b0/final.tcl

@@ -1,0 +1,35 @@
+# Place settings of derivative compact
+source [file dirname [info script]]/../b0/place.tcl
+
+# Global placement's density from the rows that can hold cells
+# A0 places 13,819.7 um2 of cells (scan flops and taps included) in 34,343.0 um2 of rows, 40.2%, at a density of
+# 0.60: 0.20 above its fill. compact keeps that headroom over the fill of its own rows: the rows left by the
+# macros' halos and the keep-out, less those under placement blockages.
+proc rows_fill {} {
+  set block [ord::get_db_block]
+  set rows 0.0
+  set blocked 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rows [expr {$rows + [ord::dbu_to_microns [expr {[$box xMax] - [$box xMin]}]] * [ord::dbu_to_microns [expr {[$box yMax] - [$box yMin]}]]}]
+    foreach blockage [$block getBlockages] {
+      set other [$blockage getBBox]
+      set width [expr {min([$box xMax], [$other xMax]) - max([$box xMin], [$other xMin])}]
+      set height [expr {min([$box yMax], [$other yMax]) - max([$box yMin], [$other yMin])}]
+      if {$width > 0 && $height > 0} {
+        set blocked [expr {$blocked + [ord::dbu_to_microns $width] * [ord::dbu_to_microns $height]}]
+      }
+    }
+  }
+  set cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cells [expr {$cells + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  list [expr {$rows - $blocked}] $cells
+}
+lassign [rows_fill] rows cells
+set ::flow_settings(place_density) [format %.2f [expr {$cells / $rows + 0.20}]]
+puts [format "flow: compact rows that can hold cells %.1f um2, cells %.1f um2, fill %.1f%%, placement density %s" \
+  $rows $cells [expr {100.0 * $cells / $rows}] $::flow_settings(place_density)]

@@ -1,0 +1,2 @@
+# Route settings of derivative compact: those of revision b0
+source [file dirname [info script]]/../b0/route.tcl
