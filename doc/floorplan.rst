@@ -28,7 +28,7 @@ netlist it reads, and the layout check holds it to 52% within half a point.
    * - Cell area of the synthesized netlist
      - 12,394 um2
      - ``make check``, run ``full-12``
-   * - Macro area (12 x 1,404.5, 4 x 87.8, 3 x 234.1)
+   * - Macro area (12 x 1,404.48, 4 x 87.78, 3 x 234.08)
      - 17,907.1 um2
      - macro LEFs
    * - Core
@@ -58,12 +58,12 @@ Luma row
    two pairs; in a pair the west macro is FN and the east one N, so both pin
    edges face a 5 um channel. The pairs stand back to back, 1.08 um apart,
    since abutting macros break the M4 spacing between their supply pins. The
-   row is 4 x 38.44 + 2 x 1.08 + 35 + 8 = 198.96 um wide.
+   row is 4 x 38.44 + 2 x 1.08 + 35 + 8 = 198.92 um wide.
 
 Chroma pairs
    The floorplan script checks the fit before it places them. Outboard of
    the luma row, at the west (P0, ``u_band_c0`` and ``c1``) and east (P1,
-   ``c2`` and ``c3``) core edges, the row needs 198.96 + 2 x (38.44 + 4) =
+   ``c2`` and ``c3``) core edges, the row needs 198.92 + 2 x (38.44 + 4) =
    283.80 um. Run ``full-12`` printed::
 
      flow: chroma fit: core 296.568 um wide, outboard row needs 283.800 um, chroma placed outboard
