@@ -545,17 +545,17 @@ limits in ``signoff/frc-b0.limits.toml``. ``make VARIANT=b0`` builds it in
 Limits
 ~~~~~~
 
-===========================================  ================  ==========
-Figure                                       b0                A0
-===========================================  ================  ==========
-``clk_core`` in ``func``                     841.75 ps         841.75 ps
-``power_mw`` on the workload at TT           at most 130 mW    174.6 mW
-``cell_power_mw`` (``power_mw`` less         at most 38 mW     46.5 mW
+===========================================  ====================  ==========
+Figure                                       b0                    A0
+===========================================  ====================  ==========
+``clk_core`` in ``func``                     841.75 ps             841.75 ps
+``power_mw`` on the workload at TT           at most 130 mW        174.6 mW
+``cell_power_mw`` (``power_mw`` less         at most 38 mW         46.5 mW
 ``macro_power_mw``)
-Cycles a block                               at most 80        74
-Block-to-block loop                          at most 10        10
+Cycles a block                               at most 80            74
+Block-to-block loop                          at most 10            10
 Die                                          300.888 x 200.610 um  same
-===========================================  ================  ==========
+===========================================  ====================  ==========
 
 The A0 figures are those of the sign-off run ``signoff-4`` (release 1.0).
 ``power_mw`` is the command's figure: the final netlist's power by the kit's
