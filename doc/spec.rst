@@ -809,3 +809,266 @@ Timing and test
   with its reason.
 - IR: ``make VARIANT=b0 ir`` at the first placement, then the command's ir
   check on the routed layout.
+
+Derivative compact
+------------------
+
+The derivative ``compact`` is the level ``frc`` for the cost-down part of
+the volume SoC: revision B0's function and power in a 3:2 die of at most
+80% of A0's area. It is not a drop-in. The SoC places it anew, with the
+signal pins on A0's sides in A0's order. It is laid out from RTL on all
+layers. It is signed off as ``frc-compact`` by ``signoff/frc-compact.toml``,
+which includes the limits in ``signoff/frc-compact.limits.toml``. The
+design file of the sign-off is ``design-compact.json``. ``make
+VARIANT=compact`` builds it in ``build/frc-compact/``, with its RTL copy in
+``build/frc-compact/src/rtl``, as b0's in ``build/frc-b0/src/rtl``. A0, A1,
+``fast`` and ``b0`` stay as released.
+
+A0, A1, ``fast`` and ``b0`` keep the outline of the statement of work: a 3:2
+die whose core held A0's synthesized cells and the 19 macros at 52%
+starting utilization. The outline of compact is the derivative's own
+specification, as the clock of ``fast`` is the speed grade's own
+(``design_review.rst``, C-2).
+
+Limits
+~~~~~~
+
+Every figure of ``signoff/frc-compact.limits.toml``, against those of b0
+and A0 (``signoff/frc-b0.limits.toml``, ``signoff/frc.limits.toml``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - compact
+     - b0
+     - A0
+   * - ``clk_core`` in ``func``
+     - 841.75 ps
+     - 841.75 ps
+     - 841.75 ps
+   * - ``clk_fab`` in ``func``
+     - 1000 ps
+     - 1000 ps
+     - 1000 ps
+   * - Both clocks in ``shift``
+     - 10 ns
+     - 10 ns
+     - 10 ns
+   * - Uncertainty, ``clk_core``
+     - setup 25 ps, hold 8 ps
+     - the same
+     - the same
+   * - Uncertainty, ``clk_fab``
+     - setup 30 ps, hold 8 ps
+     - the same
+     - the same
+   * - Cycles a block (``bench_cycles_per_block``)
+     - at most 80
+     - at most 80
+     - at most 80
+   * - Die area (``die_area_um2``)
+     - at most 48,289 um2
+     - none
+     - 59,800 to 60,500 um2
+   * - Die width over height (``die_aspect``)
+     - 1.495 to 1.505
+     - none
+     - 1.495 to 1.505
+   * - Die width and height
+     - none
+     - 300.85 to 300.93 um, 200.57 to 200.65 um
+     - none
+   * - ``power_mw`` on the workload at TT
+     - at most 130 mW
+     - at most 130 mW
+     - none
+   * - ``cell_power_mw`` (``power_mw`` less ``macro_power_mw``)
+     - at most 38 mW
+     - at most 38 mW
+     - none
+   * - Static IR drop
+     - 2.5% a rail
+     - 2.5% a rail
+     - 2.5% a rail
+   * - Signal layers
+     - M1 to M7
+     - M1 to M7
+     - M1 to M7
+   * - Supply layers
+     - M8 and M9
+     - M8 and M9
+     - M8 and M9
+   * - Cells
+     - 100,000
+     - 100,000
+     - 100,000
+
+The IR check of every part draws the specification's macro power: 4 mW a
+fakeram_256x128, 1 mW a fakeram7_64x28 and 1.5 mW a fakeregfile_64x64,
+56.5 mW in all. The command allows 1.5 times the cell figure, 150,000
+cells. The port budgets count from the mean clock arrival, with minimum
+delays of 0. They are the same for all parts:
+
+============  ========================  =====================  ======
+Ports         Input and output delay    Driver                 Load
+============  ========================  =====================  ======
+``m_axi_*``   450 ps in ``func``        BUFx4_ASAP7_75t_R      10 fF
+``vec_*``     500 ps in ``func``        BUFx4_ASAP7_75t_R      20 fF
+``pix_*``     300 ps in ``func``        BUFx4_ASAP7_75t_R      5 fF
+every other   none                      BUFx4_ASAP7_75t_R      10 fF
+============  ========================  =====================  ======
+
+The block-to-block loop takes at most 10 cycles, measured by the assertion
+in every bench run. Setup at SS with on-chip variation, hold at every corner
+and mode, SLVT cells at most 32% of the cells, full scan in 18 chains, and
+spare clusters within 40 um of every point in under 3% of the cell area are
+A0's (Clocks and resets, Test). The bench of release 1.0 (``tb/``) judges
+compact, as it judges the other parts.
+
+The aims, not limits:
+
+- ``power_mw`` and ``cell_power_mw`` within 3% of b0's 105.5 mW and
+  25.5 mW (``signoff-b0-1``).
+- Final cell area at most b0's 14,761 um2 (``signoff-b0-1``).
+- Hold buffers in the final netlist at most A0's 4,742 (b0: 7,117), counted
+  by ``scripts/hold_count.py`` (``runs/b0-1-first-layout.rst``,
+  ``runs/signoff-b0-1.rst``).
+
+Outline
+~~~~~~~
+
+The outline is written as numbers in compact's floorplan settings and does
+not follow synthesis. It is sized for b0's content at 65% starting
+utilization: b0's synthesized cells as the floorplan of its first layout
+reported them, and the 19 macros. The rows and sites are the kit's
+(asap7sc7p5t: 0.054 um sites, 0.270 um rows), and the core-to-die margin is
+A0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Cells of b0's synthesized netlist
+     - 11,971.0 um2
+     - floorplan of run ``b0-1`` (``runs/b0-1-first-layout.rst``, section 2)
+   * - Macros (12 x 1,404.48, 4 x 87.78, 3 x 234.08)
+     - 17,907.1 um2
+     - macro LEFs
+   * - Core area for 65% starting utilization
+     - (11,971.0 + 17,907.1) / 0.65 = 45,966.3 um2
+     -
+   * - Core width
+     - 4,883 sites x 0.054 um = 263.682 um
+     -
+   * - Core height
+     - 646 rows x 0.270 um = 174.420 um
+     -
+   * - Core area
+     - 263.682 x 174.420 um = 45,991.4 um2
+     -
+   * - Starting utilization
+     - 29,878.1 / 45,991.4 = 64.96%, 65.0%
+     -
+   * - Core-to-die margin
+     - 2.16 um on each side
+     - A0's (``floorplan.rst``, Outline)
+   * - Die
+     - 268.002 x 178.740 um
+     -
+   * - Die area
+     - 47,902.7 um2, 386.3 um2 under the limit of 48,289 um2
+     -
+   * - Die width over height
+     - 268.002 / 178.740 = 1.4994, within 1.495 to 1.505
+     -
+   * - Share of A0's die (300.888 x 200.610 um, 60,361.1 um2)
+     - 79.36%, 20.6% less
+     - ``runs/signoff.csv``, ``die_area_um2`` of ``frc-a0``
+
+The project's layout check holds compact's starting utilization to 65.0%
+within half a point, as it holds A0's to 52%. In this core that is 64.5% to
+65.5%: 11,757 to 12,217 um2 of synthesized cells with the 19 macros.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is 35 x 35 um, centred on the north edge of compact's die and
+against it: die x = 134.001 um is its centre line, and it spans die y =
+143.740 to 178.740 um. No cell and no signal or clock wire on M1 to M7 lies
+inside it. M8 and M9 straps may cross it, as in A0.
+
+Pins
+~~~~
+
+Every signal pin stays on A0's side, and on each side in A0's order:
+
+====================================  ======  ====
+Ports                                 Edge    Pins
+====================================  ======  ====
+``m_axi_*``                           south   188
+``vec_*``                             south   66
+``clk_core``, ``clk_fab``, ``rst_n``  south   3
+``pix_*``                             east    130
+``scan_*``                            west    37
+====================================  ======  ====
+
+The counts are those of A0's routed DEF (``build/frc/final/frc.def``, 424
+signal pins). The positions are compact's own, spread over the new edges
+where the floorplan lets their logic reach them. ``signoff/frc-compact.toml``
+holds ``pin_order`` to A0's routed DEF by ``[frozen]``, and the command
+compares each pin's edge and order. Nothing else is frozen, since the
+outline and the pin positions are compact's own.
+
+What stays as b0
+~~~~~~~~~~~~~~~~
+
+- The function: stepping A1's, with ``TIE_KEEP_LAST`` and ``CLIP_FLAG`` set,
+  and the three power switches ``MACRO_CLOCK_GATE``, ``UNIT_CLOCK_GATE``
+  and ``HOLD_IDLE_DATA`` set (Revision B0, Function).
+- The RTL: b0's copy of the release RTL with ``eco/tie_rule.patch``,
+  ``eco/clip_flag.patch``, ``eco/b0_macro_gate.patch``,
+  ``eco/b0_unit_gate.patch`` and ``eco/b0_hold_data.patch``. No RTL change
+  is planned. A change that a report calls for stands behind a package
+  parameter whose default builds A0, A1, ``fast`` and ``b0`` unchanged.
+- The synthesis settings: b0's, with up to 64 registers behind one clock
+  gate.
+- The clocks, modes, uncertainty, on-chip variation and corners.
+- The budgets: the port budgets, drivers and loads, the crossings and
+  their bounds, the block-to-block loop of 10 cycles and the limit of 80
+  cycles a block.
+- The power goals: 130 mW and 38 mW of cells on the workload at TT.
+- The port names and their order, and everything seen at the ports
+  (``interface.rst``).
+- The memories, the 19 macros of Memories, their clock gates and their
+  ports' enables.
+
+What differs
+~~~~~~~~~~~~
+
+- The outline: die 268.002 x 178.740 um and core 263.682 x 174.420 um
+  (A0: 300.888 x 200.610 um and 296.568 x 196.290 um), held at 65.0%
+  starting utilization.
+- The keep-out's place: centred on the new north edge.
+- The macro places. The luma row stays on the north edge in its two frame
+  groups around the keep-out, 198.92 um wide (``floorplan.rst``, Luma
+  row). The chroma pairs cannot stand outboard of it, which needs 283.80 um
+  of core width against 263.682 um. Their arrangement, and why it was
+  taken, stands in ``floorplan.rst``.
+- The macro clock drivers. Each macro gate and its BUFx24 stand at their
+  own macro's clock pin in compact's floorplan, and no driver place is read
+  from A0's layout (``design_review.rst``, C-3). Every band macro keeps its
+  clock advance before the register mean, chroma included (b0: 40.7 ps at
+  SS, layout ``b0-2``).
+- The signal pin positions.
+- The supply sources. The pads of 16 x 16 um of M9 at a 50 um pitch are
+  laid out again so that their rows and columns cover the new die, the
+  north edge's row included. A0's source grid clipped to compact's die
+  keeps 15 VDD sources of 24, and none over the north 51.6 um of the luma
+  row.
+- The abstract. Compact's LEF differs from A0's in the outline, the
+  keep-out, the signal pin positions and the M9 supply pins. b0's LEF equals
+  A0's.
