@@ -54,6 +54,10 @@ A1          ``signoff-a1-2``  SIGNOFF PASS: 28 passed; not applicable:
                               levels, faults, record
 ==========  ================  ===========================================
 
+Both runs ran with ``--record``, which wrote their figures into
+``runs/signoff.csv``; the figures of the README come from them. A1's
+passed checks include ``frozen``.
+
 ``lock`` has nothing to judge in a clone that stands away from the
 specification's lock folder. In the project tree, ``signoff run
 signoff/frc.toml --only lock`` passes (2 of 2 items), and A1's (1 of 1).

@@ -105,6 +105,11 @@ A0's and A1's figures equal release 1.0's (setup +23.0 ps, hold +8.9 ps,
 661e31d in the project tree on a layout with the same final netlist and DEF
 (SHA-256 ``e1d13aa7...`` and ``dea43950...``, ``runs/signoff-5.rst``).
 
+``signoff-fast-1`` is the whole sign-off of layout ``fast-1`` with
+``--record`` (``runs/signoff-fast-1.rst``): SIGNOFF PASS, 29 passed; not
+applicable: antenna, rebuilt, levels, faults, record. It wrote fast's
+figures into ``runs/signoff.csv``.
+
 After the release run, ``make handoff VIEWS_THREADS=4`` in the same clone
 (at 04699f2, which changes only documents and a comment of
 ``tools/views.mk``) built the views of A0, A1 and fast. The three LEF

@@ -14,9 +14,12 @@ released.
 - Revision ``b0``: level ``frc`` at the release clock (841.75 ps), with
   revision A1's function, laid out from RTL on all layers in A0's outline,
   with A0's pins, and a quarter less power on the workload
-  (``doc/spec.rst``, Revision B0). It is built by ``make VARIANT=b0 final``
-  into ``build/frc-b0/`` and judged by ``signoff/frc-b0.toml``, which
-  includes the locked ``signoff/frc-b0.limits.toml``.
+  (``doc/spec.rst``, Revision B0): clock gates on the 22 macro clock pins
+  and near the root of four units, one clock gate for up to 64 registers,
+  and a clock tree built to the skew and slew that timing needs. It is
+  built by ``make VARIANT=b0 final`` into ``build/frc-b0/`` and judged by
+  ``signoff/frc-b0.toml``, which includes the locked
+  ``signoff/frc-b0.limits.toml``.
 - Hand-off views of all four parts, built by ``make handoff``.
   ``doc/integration.rst`` says what b0's views and power differ in from
   A0's.
@@ -97,19 +100,23 @@ specification's lock folder beside it::
   ==========  =====================  ==========================================
   Part        Run                    Verdict
   ==========  =====================  ==========================================
-  A0          ``signoff-6``          SIGNOFF PASS: 29 passed, record 17 of 17
-  A1          ``signoff-a1-4``       SIGNOFF PASS: 30 passed, frozen, record
+  A0          ``signoff-6``          SIGNOFF PASS: 29 passed, lock, record
                                      17 of 17
-  fast        ``signoff-fast-3``     SIGNOFF PASS: 30 passed, frozen, record
-                                     16 of 16
-  b0          ``signoff-b0-2``       SIGNOFF PASS: 30 passed, frozen, goals
-                                     7 of 7, record 17 of 17
+  A1          ``signoff-a1-4``       SIGNOFF PASS: 30 passed, lock, frozen,
+                                     record 17 of 17
+  fast        ``signoff-fast-3``     SIGNOFF PASS: 30 passed, lock, frozen,
+                                     record 16 of 16
+  b0          ``signoff-b0-2``       SIGNOFF PASS: 30 passed, lock, frozen,
+                                     goals 7 of 7, record 17 of 17
   ==========  =====================  ==========================================
 
-  Make rebuilt no layout stage and ended with exit 0 (97.6 minutes). b0's
-  record comes from ``signoff-b0-1`` (whole run, ``--record``, SIGNOFF PASS,
-  29 passed) in the project tree at 53c0cab, on a layout with the same
-  final netlist and DEF.
+  Make rebuilt no layout stage and ended with exit 0 (97.6 minutes). A0,
+  A1 and fast rebuilt there to their released digests, and b0 to those of
+  layout ``b0-2``. b0's record comes from ``signoff-b0-1`` (whole run of
+  layout ``b0-2``, ``--record``, SIGNOFF PASS, 29 passed; not applicable:
+  antenna, rebuilt, levels, faults, record) in the project tree at 53c0cab,
+  on a layout with the same final netlist and DEF. It wrote b0's figures
+  into ``runs/signoff.csv``.
 
 After the release run, ``make handoff VIEWS_THREADS=4`` in the same clone
 built the views of A0, A1, fast and b0 (exit 0, 101 s). The four LEF
@@ -122,10 +129,10 @@ layout ``b0-2``, file for file; its GDS view was not compared.
 
 - Core period 841.75 ps; setup +22.4 ps at SS; hold +9.2 ps at FF in both
   modes.
-- 105.5 mW on the workload at TT (A0 174.6 mW), of which the
-  specification's macro power 56.5 mW, the kit's macro models 23.5 mW and
-  the cells 25.5 mW (A0 46.5 mW): clock tree 8.7 mW, registers 9.2 mW,
-  logic 7.6 mW.
+- 105.5 mW on the workload at TT against the goal of 130 mW (A0
+  174.6 mW), of which the specification's macro power 56.5 mW, the kit's
+  macro models 23.5 mW and the cells 25.5 mW against the goal of 38 mW (A0
+  46.5 mW): clock tree 8.7 mW, registers 9.2 mW, logic 7.6 mW.
 - Static drop 1.15% on ``VDD`` and 1.58% on ``VSS``.
 - 79,388 synthesized cells; SLVT 6.0% of the placed cells, 5.7% of the
   final ones.

@@ -5,42 +5,19 @@ builds a frame at any phase between two decoded 10-bit 4:2:0 frames, one 8x8
 block at a time in stripes 256 pixels wide, and runs at 1.188 GHz in ASAP7 as
 one flat level, `frc`, with 19 SRAM macros.
 
-**Revision A0 is signed off**: the release run's whole sign-off of A0,
-`signoff-4`, ends in SIGNOFF PASS (27 checks pass, 7 have nothing to
-judge) and is recorded in `runs/signoff.csv`. **Revision A1 is signed off** too: its whole
-sign-off in the same release run, `signoff-a1-2`, ends in SIGNOFF PASS (28
-checks pass, frozen among them) and is recorded.
-**Release 1.0 is declared**
-(`doc/release-1.0.rst`): the release run's verdicts are the figures below.
+| Part | What it is | State | Recorded sign-off: run, commit, layout | Release run of 1.2: run, commit |
+|---|---|---|---|---|
+| A0 | revision A0, the first tape-out: the release RTL at 841.75 ps (1.188 GHz), laid out from RTL in the statement of work's outline | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-4`, SIGNOFF PASS, 27 passed, 7 with nothing to judge; 30e26fc; `full-12` | `signoff-6`, SIGNOFF PASS, 29 passed; 290714c |
+| A1 | revision A1, the metal-only respin of the routed A0 from spare cells: equal costs keep the last scored, and a sticky clip flag | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-a1-2`, SIGNOFF PASS, 28 passed, frozen among them; 87d51ac; A0's `full-12` with A1's two changes | `signoff-a1-4`, SIGNOFF PASS, 30 passed; 290714c |
+| fast | speed grade: `frc` at 765 ps (1.307 GHz) with A1's function, laid out from RTL in A0's outline and pins (`doc/spec.rst`, Speed grade fast) | signed off, release 1.1 (`doc/release-1.1.rst`) | `signoff-fast-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 661e31d; `fast-1` | `signoff-fast-3`, SIGNOFF PASS, 30 passed; 290714c |
+| b0 | revision B0: `frc` at 841.75 ps with A1's function and three power switches, laid out from RTL in A0's outline and pins; 105.5 mW on the workload against the goal of 130 mW, 25.5 mW in the cells against 38 mW (`doc/spec.rst`, Revision B0) | signed off, release 1.2 (`doc/release-1.2.rst`) | `signoff-b0-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 53c0cab; `b0-2` | `signoff-b0-2`, SIGNOFF PASS, 30 passed; 290714c |
+| compact | derivative: b0's function, RTL and synthesis settings in a 3:2 die of at most 80% of A0's area (planned 268.002 x 178.740 um), signal pins on A0's sides in A0's order; not a drop-in (`doc/spec.rst`, Derivative compact) | in layout | no sign-off yet | none |
 
-**The speed grade `fast` is signed off**: `frc` at 765 ps (1.307 GHz) with
-revision A1's function, laid out from RTL in A0's outline and pins
-(`doc/spec.rst`, Speed grade fast). Its whole sign-off `signoff-fast-1`
-(commit 661e31d, layout `fast-1`) ends in SIGNOFF PASS (29 checks pass, 5
-have nothing to judge) and is recorded in `runs/signoff.csv`.
-**Release 1.1 is declared** (`doc/release-1.1.rst`): in its release run
-(`runs/signoff-5.rst`), `make signoff` from a fresh clone of 661e31d with
-the release bars (`--release`) gives SIGNOFF PASS for A0 (`signoff-5`, 29
-passed), A1 (`signoff-a1-3`, 30 passed) and fast (`signoff-fast-2`, 30
-passed), lock and record among them. A0 and A1 rebuild there to release
-1.0's final netlists and layouts, with release 1.0's figures.
-
-**Revision B0 is signed off**: `frc` at the release clock with revision
-A1's function, laid out from RTL in A0's outline and pins, with clock gates
-on the 22 macro clock pins and near the root of four units, one clock gate
-for up to 64 registers, and a clock tree built to the skew and slew that
-timing needs (`doc/spec.rst`, Revision B0). Its whole sign-off
-`signoff-b0-1` (commit 53c0cab, layout `b0-2`) ends in SIGNOFF PASS (29
-checks pass, 5 have nothing to judge) and is recorded in
-`runs/signoff.csv`: 105.5 mW on the workload against the goal of 130 mW
-(A0 174.6 mW), and 25.5 mW in the cells against 38 mW (A0 46.5 mW).
-**Release 1.2 is declared** (`doc/release-1.2.rst`): in its release run
-(`runs/signoff-6.rst`), `make signoff` from a fresh clone (at 290714c)
-with the release bars gives SIGNOFF PASS for A0 (`signoff-6`, 29 passed),
-A1 (`signoff-a1-4`, 30 passed), fast (`signoff-fast-3`, 30 passed) and b0
-(`signoff-b0-2`, 30 passed), lock and record among them, and make ends with
-exit 0. A0, A1 and fast rebuild there to their released digests, and b0 to
-those of `b0-2`.
+Each recorded sign-off is a whole run with `--record` into
+`runs/signoff.csv`, and the figures below come from it. The release run of
+1.2 (`runs/signoff-6.rst`) judged A0, A1, fast and b0 with the release bars
+in a fresh clone, lock and record among the passed checks. The release
+notes give each release's runs and digests.
 
 ![Routed layout of frc](doc/layout.png)
 
