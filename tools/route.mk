@@ -44,3 +44,14 @@ $(eval $(call clock_report,final))
 $(BUILD)/final/frc_routed.png: $(BUILD)/final/frc.def scripts/layout_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) openroad -exit -no_init scripts/layout_picture.tcl > $(@D)/picture.log 2>&1
 	test -s $@
+
+# Global route of the placed design, for floorplan studies (flow/frc/groute.tcl): make groute
+.PHONY: groute
+groute: $(BUILD)/groute/groute.log
+$(BUILD)/groute/groute.log: $(BUILD)/place/frc.odb flow/frc/groute.tcl
+	@mkdir -p $(@D)
+	FLOW_ROOT=$(CURDIR) FLOW_BLOCK=$(BLOCK) FLOW_STAGE=groute FLOW_OUT=$(@D) FLOW_INPUT=$< \
+	  FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) $(FLOW_VARIANT_ENV) \
+	  laypnr -threads $(PNR_THREADS) -exit flow/lib/stage.tcl > $@.tmp 2>&1 || { tail -30 $@.tmp; exit 1; }
+	mv $@.tmp $@
+	grep -E "^flow:|GRT-9010" $@

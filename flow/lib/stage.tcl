@@ -29,7 +29,7 @@ if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
 }
 source $block_dir/$stage.tcl
 
-if {$stage ni {report ir path_classes}} {
+if {$stage ni {report ir path_classes groute}} {
   save_stage $out_dir $block
 }
 puts "flow: stage $stage done"

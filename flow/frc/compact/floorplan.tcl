@@ -20,10 +20,11 @@ if {[info exists ::env(FLOW_CHROMA)] && $::env(FLOW_CHROMA) ne ""} {
   set ::flow_settings(chroma) $::env(FLOW_CHROMA)
 }
 
-# Row regions joined to the rest only through rows under this height hold planned logic or are blocked.
+# Row regions joined to the rest only through rows under this height hold planned logic or are blocked: their rows
+# are removed.
 set ::flow_settings(min_join_um) 10.0
 
-# Block the rows of a box in core coordinates for cells (wires pass)
+# Remove the rows of a box in core coordinates, so that no cell or tap stands there (wires pass)
 proc block_rows {x0 y0 x1 y1 why} {
   global margin
   if {$x1 <= $x0 || $y1 <= $y0} return
@@ -31,8 +32,8 @@ proc block_rows {x0 y0 x1 y1 why} {
     puts [format "flow: compact rows at %.2f %.2f %.2f %.2f um (core) are %.2f um tall and stay open" $x0 $y0 $x1 $y1 [expr {$y1 - $y0}]]
     return
   }
-  create_blockage -region [list [expr {$margin + $x0}] [expr {$margin + $y0}] [expr {$margin + $x1}] [expr {$margin + $y1}]]
-  puts [format "flow: compact rows blocked at %.2f %.2f %.2f %.2f um (core), %.1f um2: %s" $x0 $y0 $x1 $y1 \
+  cut_keepout_rows [expr {$margin + $x0}] [expr {$margin + $y0}] [expr {$margin + $x1}] [expr {$margin + $y1}] 5.4
+  puts [format "flow: compact rows removed at %.2f %.2f %.2f %.2f um (core), %.1f um2: %s" $x0 $y0 $x1 $y1 \
     [expr {($x1 - $x0) * ($y1 - $y0)}] $why]
 }
 
