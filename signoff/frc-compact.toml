@@ -118,8 +118,45 @@ reason = "request FIFO entries are read on clk_fab only after their write pointe
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 0.0, 0.0],
+  ["M9", 4.185, 14.370], ["M9", 6.885, 14.370], ["M9", 9.585, 14.370], ["M9", 12.285, 14.370], ["M9", 14.985, 14.370],
+  ["M9", 4.185, 64.370], ["M9", 6.885, 64.370], ["M9", 9.585, 64.370], ["M9", 12.285, 64.370], ["M9", 14.985, 64.370],
+  ["M9", 4.185, 114.370], ["M9", 6.885, 114.370], ["M9", 9.585, 114.370], ["M9", 12.285, 114.370], ["M9", 14.985, 114.370],
+  ["M9", 4.185, 164.370], ["M9", 6.885, 164.370], ["M9", 9.585, 164.370], ["M9", 12.285, 164.370], ["M9", 14.985, 164.370],
+  ["M9", 52.785, 14.370], ["M9", 55.485, 14.370], ["M9", 58.185, 14.370], ["M9", 60.885, 14.370], ["M9", 63.585, 14.370],
+  ["M9", 52.785, 64.370], ["M9", 55.485, 64.370], ["M9", 58.185, 64.370], ["M9", 60.885, 64.370], ["M9", 63.585, 64.370],
+  ["M9", 52.785, 114.370], ["M9", 55.485, 114.370], ["M9", 58.185, 114.370], ["M9", 60.885, 114.370], ["M9", 63.585, 114.370],
+  ["M9", 52.785, 164.370], ["M9", 55.485, 164.370], ["M9", 58.185, 164.370], ["M9", 60.885, 164.370], ["M9", 63.585, 164.370],
+  ["M9", 104.085, 14.370], ["M9", 106.785, 14.370], ["M9", 109.485, 14.370], ["M9", 112.185, 14.370], ["M9", 114.885, 14.370],
+  ["M9", 104.085, 64.370], ["M9", 106.785, 64.370], ["M9", 109.485, 64.370], ["M9", 112.185, 64.370], ["M9", 114.885, 64.370],
+  ["M9", 104.085, 114.370], ["M9", 106.785, 114.370], ["M9", 109.485, 114.370], ["M9", 112.185, 114.370], ["M9", 114.885, 114.370],
+  ["M9", 104.085, 164.370], ["M9", 106.785, 164.370], ["M9", 109.485, 164.370], ["M9", 112.185, 164.370], ["M9", 114.885, 164.370],
+  ["M9", 152.685, 14.370], ["M9", 155.385, 14.370], ["M9", 158.085, 14.370], ["M9", 160.785, 14.370], ["M9", 163.485, 14.370],
+  ["M9", 152.685, 64.370], ["M9", 155.385, 64.370], ["M9", 158.085, 64.370], ["M9", 160.785, 64.370], ["M9", 163.485, 64.370],
+  ["M9", 152.685, 114.370], ["M9", 155.385, 114.370], ["M9", 158.085, 114.370], ["M9", 160.785, 114.370], ["M9", 163.485, 114.370],
+  ["M9", 152.685, 164.370], ["M9", 155.385, 164.370], ["M9", 158.085, 164.370], ["M9", 160.785, 164.370], ["M9", 163.485, 164.370],
+  ["M9", 203.985, 14.370], ["M9", 206.685, 14.370], ["M9", 209.385, 14.370], ["M9", 212.085, 14.370], ["M9", 214.785, 14.370],
+  ["M9", 203.985, 64.370], ["M9", 206.685, 64.370], ["M9", 209.385, 64.370], ["M9", 212.085, 64.370], ["M9", 214.785, 64.370],
+  ["M9", 203.985, 114.370], ["M9", 206.685, 114.370], ["M9", 209.385, 114.370], ["M9", 212.085, 114.370], ["M9", 214.785, 114.370],
+  ["M9", 203.985, 164.370], ["M9", 206.685, 164.370], ["M9", 209.385, 164.370], ["M9", 212.085, 164.370], ["M9", 214.785, 164.370],
+  ["M9", 252.585, 14.370], ["M9", 255.285, 14.370], ["M9", 257.985, 14.370], ["M9", 260.685, 14.370], ["M9", 263.385, 14.370],
+  ["M9", 252.585, 64.370], ["M9", 255.285, 64.370], ["M9", 257.985, 64.370], ["M9", 260.685, 64.370], ["M9", 263.385, 64.370],
+  ["M9", 252.585, 114.370], ["M9", 255.285, 114.370], ["M9", 257.985, 114.370], ["M9", 260.685, 114.370], ["M9", 263.385, 114.370],
+  ["M9", 252.585, 164.370], ["M9", 255.285, 164.370], ["M9", 257.985, 164.370], ["M9", 260.685, 164.370], ["M9", 263.385, 164.370],
 ]
 sources.VSS = [
-  ["M9", 0.0, 0.0],
+  ["M9", 29.835, 39.370], ["M9", 32.535, 39.370], ["M9", 35.235, 39.370], ["M9", 37.935, 39.370], ["M9", 40.635, 39.370],
+  ["M9", 29.835, 89.370], ["M9", 32.535, 89.370], ["M9", 35.235, 89.370], ["M9", 37.935, 89.370], ["M9", 40.635, 89.370],
+  ["M9", 29.835, 139.370], ["M9", 32.535, 139.370], ["M9", 35.235, 139.370], ["M9", 37.935, 139.370], ["M9", 40.635, 139.370],
+  ["M9", 78.435, 39.370], ["M9", 81.135, 39.370], ["M9", 83.835, 39.370], ["M9", 86.535, 39.370], ["M9", 89.235, 39.370],
+  ["M9", 78.435, 89.370], ["M9", 81.135, 89.370], ["M9", 83.835, 89.370], ["M9", 86.535, 89.370], ["M9", 89.235, 89.370],
+  ["M9", 78.435, 139.370], ["M9", 81.135, 139.370], ["M9", 83.835, 139.370], ["M9", 86.535, 139.370], ["M9", 89.235, 139.370],
+  ["M9", 129.735, 39.370], ["M9", 132.435, 39.370], ["M9", 135.135, 39.370], ["M9", 137.835, 39.370], ["M9", 140.535, 39.370],
+  ["M9", 129.735, 89.370], ["M9", 132.435, 89.370], ["M9", 135.135, 89.370], ["M9", 137.835, 89.370], ["M9", 140.535, 89.370],
+  ["M9", 129.735, 139.370], ["M9", 132.435, 139.370], ["M9", 135.135, 139.370], ["M9", 137.835, 139.370], ["M9", 140.535, 139.370],
+  ["M9", 178.335, 39.370], ["M9", 181.035, 39.370], ["M9", 183.735, 39.370], ["M9", 186.435, 39.370], ["M9", 189.135, 39.370],
+  ["M9", 178.335, 89.370], ["M9", 181.035, 89.370], ["M9", 183.735, 89.370], ["M9", 186.435, 89.370], ["M9", 189.135, 89.370],
+  ["M9", 178.335, 139.370], ["M9", 181.035, 139.370], ["M9", 183.735, 139.370], ["M9", 186.435, 139.370], ["M9", 189.135, 139.370],
+  ["M9", 229.635, 39.370], ["M9", 232.335, 39.370], ["M9", 235.035, 39.370], ["M9", 237.735, 39.370], ["M9", 240.435, 39.370],
+  ["M9", 229.635, 89.370], ["M9", 232.335, 89.370], ["M9", 235.035, 89.370], ["M9", 237.735, 89.370], ["M9", 240.435, 89.370],
+  ["M9", 229.635, 139.370], ["M9", 232.335, 139.370], ["M9", 235.035, 139.370], ["M9", 237.735, 139.370], ["M9", 240.435, 139.370],
 ]

@@ -13,6 +13,8 @@ set_clock_latency -$band_advance $band_clocks
 # A clock gate of the RTL on a macro clock pin leaves the pin's latency where it is: the tree builds the latency
 # of a pin behind a gate as skew at the gate's clock pin. Set on the gate's own clock pin, the builder would
 # leave it standing, and time the pin behind the gate as ideal.
+# A part may place cells before the tree is built (hook_before_tree).
+run_hook before_tree
 set clock_buffers [setting tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf [setting tree_root_buffer BUFx16f_ASAP7_75t_L] \
   -max_skew [setting tree_max_skew_ps 25] -max_sink_slew [setting tree_max_sink_slew_ps 60] -latency_as_skew {*}[setting tree_options {}]

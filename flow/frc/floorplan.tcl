@@ -54,7 +54,8 @@ set keepout_gap 4.0
 set back_gap 1.08
 set pair_width [expr {2 * $band_width + $channel}]
 set group_width [expr {2 * $pair_width + $back_gap}]
-set row_y [expr {$core_height - $band_height}]
+# A part may keep rows above the row (luma_top_rows) for the cells that must stand at the macros' clock pins.
+set row_y [expr {$core_height - $band_height - [setting luma_top_rows 0] * $row_height}]
 set west_x [expr {$keepout_x0 - $keepout_gap - $group_width}]
 set east_x [expr {$keepout_x1 + $keepout_gap}]
 if {$west_x < 0 || $east_x + $group_width > $core_width || $row_y < 0} {
@@ -144,6 +145,11 @@ puts [format "flow: keep-out %.3f %.3f %.3f %.3f um" {*}$keepout]
 
 # Taps: every cell within 30 um of a tap
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
+
+# A part may add rows of its own once the taps stand (hook_rows); it places their end caps itself.
+if {[llength [info procs ::hook_rows]]} {
+  run_hook rows
+}
 
 # Pins by side: AXI, vectors, clocks and reset south; pixels east; scan west
 # A part with pins of its own places them in its hook (hook_pins).

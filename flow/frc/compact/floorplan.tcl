@@ -20,6 +20,17 @@ if {[info exists ::env(FLOW_CHROMA)] && $::env(FLOW_CHROMA) ne ""} {
   set ::flow_settings(chroma) $::env(FLOW_CHROMA)
 }
 
+# Rows above the luma row for its clock drivers (review C-3)
+# A luma macro's clock pin lies at the north end of its pair's pin channel, whose rows are under 1 um wide once the
+# taps' 2 um halos are cut: with the row flush with the core's north edge, the BUFx24 and the gate of a luma clock pin
+# stood 19 to 41 um from it (run compact-1; 20 to 60 um in A0 and b0). The row stands four rows (1.08 um) below the
+# core's north edge; the taps' halos leave no row there but the channel's, and hook_rows then lays rows 8 um wide
+# over the north end of each channel, two rows clear of the macros (the power grid keeps 0.5 um round them), with their end caps, for that pair's two drivers
+# and gates. A blockage keeps placement and its repairs out of them; the tree's stage removes it before it places
+# the drivers (flow/frc/compact/cts.tcl), and its legalization puts them there.
+set ::flow_settings(luma_top_rows) 4
+set ::flow_settings(driver_piece_um) 8.0
+
 # Row regions joined to the rest only through rows under this height hold planned logic or are blocked: their rows
 # are removed.
 set ::flow_settings(min_join_um) 10.0
@@ -61,7 +72,7 @@ proc fence {name x0 y0 x1 y1 patterns} {
 
 # The chroma, FIFO and vector-row macros of compact
 proc hook_macros {} {
-  global core_width core_height row_y west_x east_x group_width band_width band_height channel pair_width margin
+  global core_width core_height row_y west_x east_x group_width band_width band_height channel pair_width margin back_gap
   set arrangement [setting chroma ""]
   set chroma [lmap name {u_band_c0 u_band_c1 u_band_c2 u_band_c3} { find_macro $name }]
   set luma_x1 [expr {$east_x + $group_width}]
@@ -77,7 +88,7 @@ proc hook_macros {} {
     columns {
       # Each pair split into a column of two against the west and east core edges, pin edges toward the logic.
       # The lower macro stands on the core's south edge, the upper one level with the luma row.
-      # The 6.42 um between them joins the rest only on one side: blocked.
+      # The rows between them (5.34 um) join the rest only on one side: removed.
       put_macro [lindex $chroma 0] 0 0 MY
       put_macro [lindex $chroma 1] 0 $row_y MY
       put_macro [lindex $chroma 2] [expr {$core_width - $band_width}] 0 R0
@@ -129,6 +140,55 @@ proc hook_macros {} {
   set vrow_y [expr {$vss_y - $margin - $vrow_height / 2}]
   foreach inst $vrows index {0 1 2 3} {
     put_macro $inst [expr {$::vrow_x + $index * ([macro_width $inst] + 4.0)}] $vrow_y R0
+  }
+}
+
+# Rows over the north end of each luma pair's channel, for the pair's clock drivers
+proc hook_rows {} {
+  global row_y band_height band_width channel west_x east_x pair_width back_gap site_width row_height margin core_height
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set step [ord::microns_to_dbu $site_width]
+  set half [expr {[setting driver_piece_um 6.0] / 2}]
+  set y0 [expr {$row_y + $band_height + 2 * $row_height}]
+  set ::driver_pieces {}
+  foreach pair_x [list $west_x [expr {$west_x + $pair_width + $back_gap}] $east_x [expr {$east_x + $pair_width + $back_gap}]] {
+    set centre [expr {$pair_x + $band_width + $channel / 2}]
+    set x0 [expr {$margin + [snap_down [expr {$centre - $half}] $site_width]}]
+    set sites [expr {int(round(2 * $half / $site_width))}]
+    set box [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu [expr {$margin + $y0}]] \
+      [expr {[ord::microns_to_dbu $x0] + $sites * $step}] [ord::microns_to_dbu [expr {$margin + $core_height}]]]
+    foreach row [$block getRows] {
+      set other [$row getBBox]
+      if {[$other xMax] > [lindex $box 0] && [$other xMin] < [lindex $box 2] && [$other yMax] > [lindex $box 1] && [$other yMin] < [lindex $box 3]} {
+        odb::dbRow_destroy $row
+      }
+    }
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] > [lindex $box 0] && [$other xMin] < [lindex $box 2] && [$other yMax] > [lindex $box 1] && [$other yMin] < [lindex $box 3]} {
+        if {![[$inst getMaster] isBlock]} { odb::dbInst_destroy $inst }
+      }
+    }
+    set endcap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+    set count 0
+    for {set y [lindex $box 1]} {$y + [ord::microns_to_dbu $row_height] <= [lindex $box 3]} {incr y [ord::microns_to_dbu $row_height]} {
+      set index [expr {int(round(($y - [ord::microns_to_dbu $margin]) / double([ord::microns_to_dbu $row_height])))}]
+      set orient [expr {$index % 2 ? "MX" : "R0"}]
+      odb::dbRow_create $block DRIVER_ROW_${index}_[expr {int($centre)}] $site [lindex $box 0] $y $orient HORIZONTAL $sites $step
+      foreach side {0 1} x [list [lindex $box 0] [expr {[lindex $box 2] - [$endcap getWidth]}]] {
+        set cap [odb::dbInst_create $block $endcap DRIVER_ENDCAP_${index}_[expr {int($centre)}]_$side]
+        $cap setOrient $orient
+        $cap setLocation $x $y
+        $cap setPlacementStatus FIRM
+      }
+      incr count
+    }
+    # Inside the end caps, a blockage keeps placement and its repairs out until the tree's stage removes it
+    set inner [list [expr {[lindex $box 0] + [$endcap getWidth]}] [lindex $box 1] [expr {[lindex $box 2] - [$endcap getWidth]}] [lindex $box 3]]
+    create_blockage -region [lmap value $inner { ord::dbu_to_microns $value }]
+    lappend ::driver_pieces $box
+    puts [format "flow: compact %d driver rows of %.2f um over the channel at %.2f um (core)" $count [expr {$sites * $site_width}] $centre]
   }
 }
 
