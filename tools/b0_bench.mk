@@ -8,7 +8,7 @@ SWITCH_BENCH := sh tools/sim/b0_switch_bench.sh
 MACRO_GATE_CHECK := tests/macro_gate/frc_macro_gate_check.sv
 GATE_SHARE := tests/power/frc_gate_share.sv
 
-.PHONY: b0-switch-bench b0-bench-tie-off b0-gate-cases b0-gate-share
+.PHONY: b0-switch-bench b0-bench-tie-off b0-gate-cases b0-gate-share b0-unit-gate-cases
 
 # Each switch on and off, then all three on and off: every run passes and prints the same lines
 b0-switch-bench:
@@ -35,6 +35,11 @@ b0-gate-cases:
 	  grep -m 2 -E "FAIL|Error|error" $(B0_BENCH)/unit-gate-cases/$$case/on/bench/verilator/run1.log; \
 	done
 	@echo "b0-gate-cases: PASS, each broken gate enable fails"
+
+# The unit gate check: b0's RTL passes every run, and the compensator's gate stuck open (mutant 17 of the sign-off),
+# the SAD lane gates forced open and a copy of the check without one of the packer's terms each fail on its FAIL line
+b0-unit-gate-cases:
+	UNIT_GATE_CASES=$(B0_BENCH)/unit-gate-cases sh tests/unit_gate/cases.sh
 
 # Open share of every clock gate of the RTL on the workload run, against A0's port duties for the macro gates
 B0_A0_ACTIVITY ?= build/signoff/frc-a0/activity/activity.tcl
