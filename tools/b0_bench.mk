@@ -6,20 +6,23 @@ B0_BENCH := build/b0-bench
 B0_SWITCHES := eco/b0_macro_gate.patch eco/b0_unit_gate.patch eco/b0_hold_data.patch
 SWITCH_BENCH := sh tools/sim/b0_switch_bench.sh
 MACRO_GATE_CHECK := tests/macro_gate/frc_macro_gate_check.sv
+UNIT_GATE_CHECK := tests/unit_gate/frc_unit_gate_check.sv
 GATE_SHARE := tests/power/frc_gate_share.sv
 
 .PHONY: b0-switch-bench b0-bench-tie-off b0-gate-cases b0-gate-share b0-unit-gate-cases
 
 # Each switch on and off, then all three on and off: every run passes and prints the same lines
+# The gate checks are bound in where their switch is on; the sign-off's bench may not reach inside the design.
 b0-switch-bench:
 	$(SWITCH_BENCH) -o $(B0_BENCH)/switch-macro -t $(MACRO_GATE_CHECK) eco/b0_macro_gate.patch
-	$(SWITCH_BENCH) -o $(B0_BENCH)/switch-unit eco/b0_unit_gate.patch
+	$(SWITCH_BENCH) -o $(B0_BENCH)/switch-unit -t $(UNIT_GATE_CHECK) eco/b0_unit_gate.patch
 	$(SWITCH_BENCH) -o $(B0_BENCH)/switch-hold eco/b0_hold_data.patch
-	$(SWITCH_BENCH) -o $(B0_BENCH)/switch-all -t $(MACRO_GATE_CHECK) $(B0_SWITCHES)
+	$(SWITCH_BENCH) -o $(B0_BENCH)/switch-all -t $(MACRO_GATE_CHECK) -t $(UNIT_GATE_CHECK) $(B0_SWITCHES)
 
 # The tie rule awaits the customer's approval, so b0 must also pass with TIE_KEEP_LAST off and CLIP_FLAG on
 b0-bench-tie-off:
-	$(SWITCH_BENCH) -s -T -o $(B0_BENCH)/tie-off -a eco/clip_flag.patch -t $(MACRO_GATE_CHECK) $(B0_SWITCHES)
+	$(SWITCH_BENCH) -s -T -o $(B0_BENCH)/tie-off -a eco/clip_flag.patch -t $(MACRO_GATE_CHECK) -t $(UNIT_GATE_CHECK) \
+	  $(B0_SWITCHES)
 
 # Broken gate enables must fail: a macro gate without one term fails its gate check, and a SAD lane gate without
 # the lane's output valid and a compensator gate without its output queue each fail the bench
