@@ -450,7 +450,10 @@ check it names.
        the same printed lines with each switch on and off and with all
        three; ``make b0-gate-cases``: a lane gate without its output valid
        and the compensator's gate without its output queue each fail the
-       bench; the gate-level check of ``signoff-b0-1`` (24 of 24)
+       bench; ``make b0-unit-gate-cases``: each unit gate's enable equals
+       the OR of its terms at every core edge of the 12 runs, and the
+       compensator's gate stuck open fails (``runs/b0-unit-gate-check-1.rst``);
+       the gate-level check of ``signoff-b0-1`` (24 of 24)
      - passes
 
 The lesser findings were folded into the plan and run: leakage is

@@ -807,5 +807,13 @@ Timing and test
 - Mutants of a gate's enable that only keep the gate open change no
   output. The command's proof decides them, and each survivor is listed
   with its reason.
+- Unit gate check: ``tests/unit_gate/frc_unit_gate_check.sv`` is bound into
+  the SAD lanes, the compensator and the fill packer. At every ``clk_core``
+  edge from the first reset on, each unit gate's enable must equal the OR
+  of its terms in the table of unit gates, with the unit's reset as one
+  more term. The gated clock must rise at that edge exactly when the
+  enable is high. The sign-off's bench may not reach inside the design, so
+  the check runs in the project's b0 benches (``make b0-switch-bench``,
+  ``make b0-bench-tie-off``, ``make b0-unit-gate-cases``).
 - IR: ``make VARIANT=b0 ir`` at the first placement, then the command's ir
   check on the routed layout.
