@@ -36,6 +36,21 @@ proc box_microns {box} {
 
 lassign [box_microns [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
 lassign [box_microns [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
+# A part whose floorplan removes rows at the core's edges gives its core-to-die margin in um (CHECK_CORE_MARGIN):
+# its core is the die less that margin, and the rows must lie inside it. Otherwise the core is the box of the rows.
+if {[info exists ::env(CHECK_CORE_MARGIN)]} {
+  set row_box [list $core_x0 $core_y0 $core_x1 $core_y1]
+  set core_margin $::env(CHECK_CORE_MARGIN)
+  lassign [lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] sign {1 1 -1 -1} { expr {$value + $sign * $core_margin} }] \
+    core_x0 core_y0 core_x1 core_y1
+  lassign $row_box a b c d
+  if {$a < $core_x0 - 1e-6 || $b < $core_y0 - 1e-6 || $c > $core_x1 + 1e-6 || $d > $core_y1 + 1e-6} {
+    fail [format "the rows span %.3f %.3f %.3f %.3f um, beyond the die less %s um" {*}$row_box $core_margin]
+  } else {
+    pass [format "core %.3f %.3f %.3f %.3f um, the die less %s um; rows within it, spanning %.3f %.3f %.3f %.3f um" \
+      $core_x0 $core_y0 $core_x1 $core_y1 $core_margin {*}$row_box]
+  }
+}
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 
@@ -116,14 +131,20 @@ if {[llength [lsort -unique $blocked]] >= 7} {
 }
 
 # Check the luma row: frame groups beside the keep-out, pairs facing their channels
+# Its north face stands at most 0.3 um below the core's north edge, or CHECK_LUMA_GAP_UM where a part's floorplan
+# keeps rows above the row.
+set luma_gap 0.3
+if {[info exists ::env(CHECK_LUMA_GAP_UM)] && $::env(CHECK_LUMA_GAP_UM) ne ""} {
+  set luma_gap $::env(CHECK_LUMA_GAP_UM)
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set name [$inst getName]
   set orient [$inst getOrient]
   if {[regexp {u_band_l([0-7])} $name -> index]} {
     lassign [box_microns [$inst getBBox]] x0 y0 x1 y1
-    if {$y1 < $core_y1 - 0.3} {
-      fail "$name is not on the north edge"
+    if {$y1 < $core_y1 - $luma_gap} {
+      fail [format "%s is not on the north edge: its north face is %.3f um below the core's, limit %s um" $name [expr {$core_y1 - $y1}] $luma_gap]
     }
     if {$index < 4 && $x1 > $keepout_x0} {
       fail "$name of frame P0 is not west of the keep-out"

@@ -24,6 +24,12 @@ set pin_sides {
 # Read the arguments
 # A part that drops into the released one's place gives that part's DEF (-outline, or CHECK_OUTLINE_DEF):
 # its outline is then the released one, and its utilization is reported, not held to the target.
+# A part with an outline of its own gives its starting utilization as a fraction (-utilization, or
+# CHECK_UTILIZATION), such as 0.65 for derivative compact; the statement of work's 0.52 holds otherwise.
+# A part whose floorplan removes rows at the core's edges (compact's chroma columns) gives its core-to-die margin
+# (-core_margin, or CHECK_CORE_MARGIN, in um): its core is then the die less that margin on each side, and every
+# row must lie inside it. Otherwise the core is the box of the rows.
+set core_margin ""
 set netlist ""
 set lefs {}
 set def ""
@@ -31,17 +37,33 @@ set outline_def ""
 if {[info exists env(CHECK_OUTLINE_DEF)]} {
   set outline_def $env(CHECK_OUTLINE_DEF)
 }
+if {[info exists env(CHECK_UTILIZATION)] && $env(CHECK_UTILIZATION) ne ""} {
+  set start_utilization $env(CHECK_UTILIZATION)
+}
+if {[info exists env(CHECK_CORE_MARGIN)]} {
+  set core_margin $env(CHECK_CORE_MARGIN)
+}
 for {set index 0} {$index < $argc} {incr index} {
   set argument [lindex $argv $index]
   switch -- $argument {
     -netlist { set netlist [lindex $argv [incr index]] }
     -lef { lappend lefs [lindex $argv [incr index]] }
     -outline { set outline_def [lindex $argv [incr index]] }
+    -utilization { set start_utilization [lindex $argv [incr index]] }
+    -core_margin { set core_margin [lindex $argv [incr index]] }
     default { set def $argument }
   }
 }
 if {$def eq ""} {
-  puts "usage: tclsh check_layout.tcl ?-netlist SYNTH.v? ?-lef FILE ...? ?-outline RELEASED.def? DESIGN.def"
+  puts "usage: tclsh check_layout.tcl ?-netlist SYNTH.v? ?-lef FILE ...? ?-outline RELEASED.def? ?-utilization FRACTION? ?-core_margin UM? DESIGN.def"
+  exit 1
+}
+if {![string is double -strict $start_utilization] || $start_utilization <= 0 || $start_utilization >= 1} {
+  puts "FAIL read: the target utilization '$start_utilization' is not a fraction between 0 and 1"
+  exit 1
+}
+if {$core_margin ne "" && (![string is double -strict $core_margin] || $core_margin < 0)} {
+  puts "FAIL read: the core margin '$core_margin' is not a length in um"
   exit 1
 }
 if {![llength $lefs]} {
@@ -311,6 +333,19 @@ if {![llength $rows]} {
   puts "FAIL read: $def has no rows"
   exit 1
 }
+set core_note ""
+if {$core_margin ne ""} {
+  set row_box [format "%.3f %.3f %.3f %.3f" $core_x0 $core_y0 $core_x1 $core_y1]
+  lassign [lmap value [list $die_x0 $die_y0 $die_x1 $die_y1] sign {1 1 -1 -1} { expr {$value + $sign * $core_margin} }] \
+    core_x0 core_y0 core_x1 core_y1
+  lassign $row_box a b c d
+  if {$a < $core_x0 - 1e-6 || $b < $core_y0 - 1e-6 || $c > $core_x1 + 1e-6 || $d > $core_y1 + 1e-6} {
+    puts [format "FAIL read: the rows span %s um, beyond the die less %s um, %.3f %.3f %.3f %.3f um" $row_box $core_margin $core_x0 $core_y0 $core_x1 $core_y1]
+    exit 1
+  }
+  set core_note [format ", core %.3f x %.3f um, the die less %s um (rows %s um)" \
+    [expr {$core_x1 - $core_x0}] [expr {$core_y1 - $core_y0}] $core_margin $row_box]
+}
 set core_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
 
 # Die and core box of the released part, from the head of its DEF
@@ -390,6 +425,7 @@ if {$netlist eq ""} {
   if {$outline_def eq ""} {
     set text [format "start %.1f%% (%.0f um2 of cells and %.0f um2 of macros in %.0f um2 of core), now %.1f%%, target %.0f%%" \
       [expr {100 * $utilization}] $synth_area $macro_area $core_area [expr {100 * $now}] [expr {100 * $start_utilization}]]
+    append text $core_note
     report [expr {![llength $unknown] && $synth_area > 0 && abs($utilization - $start_utilization) <= $utilization_tolerance}] utilization $text
   } else {
     lassign [released_outline $outline_def] released_die released_core

@@ -1,12 +1,18 @@
 # Layout check cases
 
 # A small layout meets every target, and one broken copy of it fails each check.
+# The same layout in derivative compact's outline is judged at compact's 65% starting utilization, and fails it
+# when written at the statement of work's 52%.
 
 set root [file normalize [file join [file dirname [info script]] .. .. ..]]
 set work [file normalize [expr {$argc ? [lindex $argv 0] : "$root/build/cases/layout"}]]
 file mkdir $work
 if {![info exists env(PLATFORM_DIR)]} {
   set env(PLATFORM_DIR) $env(FLOW_HOME)/platforms/asap7
+}
+# Each case names its own targets, so those of a part's make are not passed on
+foreach name {CHECK_OUTLINE_DEF CHECK_UTILIZATION} {
+  unset -nocomplain env($name)
 }
 
 # Cell sizes from the kit
@@ -24,19 +30,25 @@ foreach lef [glob $env(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_*.lef] {
   close $channel
 }
 
-# Outline: a 300 x 200 um core with a 2 um margin
-set margin 2.0
-set core_width 300.0
-set core_height 199.8
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+# Outline: a core with a margin to the die, and the starting utilization that the logic cells fill it to
+proc set_outline {width height core_margin utilization} {
+  global margin core_width core_height die_width die_height fill
+  set margin $core_margin
+  set core_width $width
+  set core_height $height
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set fill $utilization
+}
+# The cases of the statement of work: a 300 x 200 um core with a 2 um margin at 52%
+set_outline 300.0 199.8 2.0 0.52
 proc dbu {value} {
   expr {round($value * 1000)}
 }
 
 # The good layout as lists that each case edits
 proc good_layout {} {
-  global margin core_width core_height die_width die_height sizes
+  global margin core_width core_height die_width die_height sizes fill
   set components {}
   set pins {}
   set nets {}
@@ -47,10 +59,10 @@ proc good_layout {} {
   foreach index {0 1 2 3} x {10 30 50 70} {
     lappend components [list u_band.u_band_l$index.u_macro fakeram_256x128 [expr {$margin + $x}] $top FN]
   }
-  foreach index {4 5 6 7} x {210 230 250 270} {
-    lappend components [list u_band.u_band_l$index.u_macro fakeram_256x128 [expr {$margin + $x}] $top N]
+  foreach index {4 5 6 7} x {90 70 50 30} {
+    lappend components [list u_band.u_band_l$index.u_macro fakeram_256x128 [expr {$margin + $core_width - $x}] $top N]
   }
-  foreach index {0 1 2 3} x {10 30 250 270} {
+  foreach index {0 1 2 3} x [list 10 30 [expr {$core_width - 50}] [expr {$core_width - 30}]] {
     lappend components [list u_band.u_band_c$index.u_macro fakeram_256x128 [expr {$margin + $x}] $margin N]
   }
   foreach index {0 1 2 3} x {100 120 140 160} {
@@ -88,13 +100,19 @@ proc good_layout {} {
     lappend netlist DFFHQNx1_ASAP7_75t_R
   }
 
-  # Spare clusters on a 6 x 4 grid, one more at the compare registers
+  # Spare clusters on a 6 x 4 grid, one more at the compare registers; one that would stand in the keep-out
+  # (in compact's smaller die) stands 3 um south of it
   set kinds {nand2 NAND2x1 nor2 NOR2x1 xor2 XOR2x1 xnor2 XNOR2x1 aoi21 AOI21x1 oai21 OAI21x1 mux2 AO22x1
              inv0 INVx1 buf0 BUFx2 tie TIELOx1}
   set clusters {}
   for {set row 0} {$row < 4} {incr row} {
     for {set column 0} {$column < 6} {incr column} {
-      lappend clusters spare_${column}_$row [expr {$margin + 25.0 + 50.0 * $column}] [expr {$margin + 25.0 + 50.0 * $row}]
+      set x [expr {$margin + 25.0 + 50.0 * $column}]
+      set y [expr {$margin + 25.0 + 50.0 * $row}]
+      if {abs($x - $die_width / 2) < 18.5 && $y > $die_height - 36.0} {
+        set y [expr {$die_height - 38.0}]
+      }
+      lappend clusters spare_${column}_$row $x $y
     }
   }
   lappend clusters spare_compare [expr {$margin + 151.0}] [expr {$margin + 104.0}]
@@ -104,13 +122,13 @@ proc good_layout {} {
     }
   }
 
-  # Logic cells up to 52% of the core with the macros, one in ten SLVT
+  # Logic cells up to the starting utilization of the core with the macros, one in ten SLVT
   set area 0.0
   foreach cell $netlist {
     set area [expr {$area + [dict get $sizes [expr {[dict exists $sizes $cell] ? $cell : "BUFx2_ASAP7_75t_R"}]]}]
   }
   set macro_area [expr {12 * 16.72 * 84.0 + 4 * 14.63 * 6.0 + 3 * 8.36 * 28.0}]
-  set logic_area [expr {0.52 * $core_width * $core_height - $macro_area}]
+  set logic_area [expr {$fill * $core_width * $core_height - $macro_area}]
   set index 0
   while {$area < $logic_area} {
     set cell [expr {$index % 10 ? "BUFx24_ASAP7_75t_R" : "BUFx24_ASAP7_75t_SL"}]
@@ -141,15 +159,19 @@ proc good_layout {} {
 }
 
 # Write one case: DEF and netlist
+# row_cut: the rows' width removed at the core's west and east edges, as compact's floorplan removes them under
+# its chroma columns
+set row_cut {0 0}
 proc write_case {name layout} {
-  global work die_width die_height margin core_width core_height
+  global work die_width die_height margin core_width core_height row_cut
   lassign $layout components pins nets netlist
+  lassign $row_cut west east
   set def [open $work/$name.def w]
   puts $def "VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nBUSBITCHARS \"\[\]\" ;\nDESIGN frc ;\nUNITS DISTANCE MICRONS 1000 ;"
   puts $def "DIEAREA ( 0 0 ) ( [dbu $die_width] [dbu $die_height] ) ;"
   set rows [expr {round($core_height / 0.27)}]
   for {set row 0} {$row < $rows} {incr row} {
-    puts $def "ROW ROW_$row asap7sc7p5t [dbu $margin] [dbu [expr {$margin + 0.27 * $row}]] [expr {$row % 2 ? "FS" : "N"}] DO [expr {round($core_width / 0.054)}] BY 1 STEP 54 0 ;"
+    puts $def "ROW ROW_$row asap7sc7p5t [dbu [expr {$margin + $west}]] [dbu [expr {$margin + 0.27 * $row}]] [expr {$row % 2 ? "FS" : "N"}] DO [expr {round(($core_width - $west - $east) / 0.054)}] BY 1 STEP 54 0 ;"
   }
   puts $def "COMPONENTS [llength $components] ;"
   foreach component $components {
@@ -224,18 +246,18 @@ set cases [list \
   slvt slvt {lset layout 0 [string map {_75t_R _75t_SL} [lindex $layout 0]]} \
 ]
 
+# Run the check on a written case, which must fail only on the expected check (none for a good one)
+# judge NAME EXPECTED ?COMMAND_PREFIX? ?CHECK_OPTIONS?
 set passed 0
 set failed 0
-foreach {name expected edit} $cases {
-  set layout [good_layout]
-  eval $edit
-  write_case $name $layout
-  set status [catch {exec tclsh $root/scripts/check_layout.tcl -netlist $work/$name.v $work/$name.def} output]
+proc judge {name expected {prefix {}} {options {}}} {
+  global root work passed failed
+  set status [catch {exec {*}$prefix tclsh $root/scripts/check_layout.tcl {*}$options -netlist $work/$name.v $work/$name.def} output]
   set failing [lmap line [lsearch -all -inline -regexp [split $output "\n"] {^FAIL }] { string trimright [lindex [split $line] 1] : }]
   if {$expected eq ""} {
     set right [expr {!$status && ![llength $failing]}]
   } else {
-    set right [expr {$status && $failing eq [list $expected]}]
+    set right [expr {$status && $failing eq $expected}]
   }
   if {$right} {
     incr passed
@@ -245,17 +267,59 @@ foreach {name expected edit} $cases {
     puts [format "layout case %-14s FAILS: expected %s, got %s" $name [expr {$expected eq "" ? "no failure" : $expected}] [expr {[llength $failing] ? $failing : "no failure"}]]
     puts $output
   }
+  return $output
 }
 
-# A file that cannot be read fails the run
-set status [catch {exec tclsh $root/scripts/check_layout.tcl $work/missing.def} output]
-if {$status && [string match "*FAIL read*" $output]} {
-  incr passed
-  puts "layout case missing-file   passes: the check fails on a file it cannot read"
-} else {
-  incr failed
-  puts "layout case missing-file   FAILS: $output"
+foreach {name expected edit} $cases {
+  set layout [good_layout]
+  eval $edit
+  write_case $name $layout
+  judge $name $expected
 }
+
+# Derivative compact: its planned core (4,883 sites by 646 rows, 263.682 x 174.420 um) and A0's 2.16 um margin,
+# a die of 268.002 x 178.740 um with the keep-out on its north edge. The good case fills it to 65% and passes
+# with the target of compact's make (CHECK_UTILIZATION=0.65) or -utilization 0.65; the same outline written at
+# 52% fails on the utilization alone, and so does the 65% one held to the default 52%.
+# With 48.6 um of rows removed at the west and east edges, the rows' box is smaller than the core: the die less
+# the 2.16 um margin (CHECK_CORE_MARGIN, or -core_margin) is the core, and without it the utilization and the
+# macros at the edges fail.
+set compact_cases {
+  compact         0.65 {0 0}       {} {env CHECK_UTILIZATION=0.65} {}
+  compact-option  0.65 {0 0}       {} {} {-utilization 0.65}
+  compact-at-52   0.52 {0 0}       utilization {env CHECK_UTILIZATION=0.65} {}
+  compact-default 0.65 {0 0}       utilization {} {}
+  compact-cut     0.65 {48.6 48.6} {} {env CHECK_UTILIZATION=0.65 CHECK_CORE_MARGIN=2.16} {}
+  compact-cut-box 0.65 {48.6 48.6} {utilization macros} {env CHECK_UTILIZATION=0.65} {}
+}
+foreach {name utilization row_cut expected prefix options} $compact_cases {
+  set_outline 263.682 174.420 2.16 $utilization
+  write_case $name [good_layout]
+  set output [judge $name $expected $prefix $options]
+  puts "     [lindex [lsearch -all -inline -regexp [split $output "\n"] {^(PASS|FAIL) utilization}] 0]"
+}
+
+# A run that cannot read its inputs or its target fails
+# read_failure NAME WHAT ARGUMENTS PATTERN: the check's output must match the pattern
+proc read_failure {name what arguments pattern} {
+  global root passed failed
+  set status [catch {exec {*}[lrange $arguments 0 end-1] tclsh $root/scripts/check_layout.tcl {*}[lindex $arguments end]} output]
+  if {$status && [string match $pattern $output]} {
+    incr passed
+    puts [format "layout case %-14s passes: the check fails on %s" $name $what]
+  } else {
+    incr failed
+    puts [format "layout case %-14s FAILS: %s" $name $output]
+  }
+}
+read_failure bad-target "a target utilization of 65" [list env CHECK_UTILIZATION=65 [list -netlist $work/compact.v $work/compact.def]] \
+  "*FAIL read: the target utilization*"
+read_failure bad-margin "a core margin of -1 um" [list env [list -core_margin -1 -netlist $work/compact.v $work/compact.def]] \
+  "*FAIL read: the core margin*"
+read_failure wide-margin "rows beyond the die less 3 um" [list env [list -core_margin 3 -netlist $work/compact.v $work/compact.def]] \
+  "*FAIL read: the rows span*"
+
+read_failure missing-file "a file it cannot read" [list env [list $work/missing.def]] "*FAIL read*"
 
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0}]
