@@ -74,6 +74,8 @@ include tools/fast.mk
 -include tools/fast_bench.mk tools/fast_checks.mk
 include tools/b0.mk
 -include tools/b0_checks.mk tools/b0_bench.mk
+include tools/compact.mk
+-include tools/compact_checks.mk
 
 $(BUILD)/rtl/frc_pkg.sv: rtl/frc_pkg.sv
 	@mkdir -p $(@D)
@@ -137,9 +139,9 @@ eco: $(BUILD)/eco/frc.odb
 final: $(BUILD)/final/frc.gds $(BUILD)/final/frc.def
 clocks: $(BUILD)/final/clock.rpt
 
-# Whole sign-off of both revisions, of the speed grade fast and of revision b0: each layout to GDS, the
-# project's own checks, then the sign-off command. SIGNOFF_FLAGS=--record renews runs/signoff.csv. A1, fast and
-# b0 are judged even where A0 fails.
+# Whole sign-off of both revisions, of the speed grade fast, of revision b0 and of derivative compact: each layout
+# to GDS, the project's own checks, then the sign-off command. SIGNOFF_FLAGS=--record renews runs/signoff.csv. A1,
+# fast, b0 and compact are judged even where A0 fails.
 # The command stands on a line of its own, without $(MAKE), so that make -n prints it and runs nothing.
 signoff: final clocks check scan-flush slvt xcheck equivalence
 	$(MAKE) equivalence EQ_STAGE=final
@@ -148,6 +150,7 @@ signoff: final clocks check scan-flush slvt xcheck equivalence
 	$(MAKE) signoff-a1 || touch $(BUILD)/signoff.failed
 	$(MAKE) signoff-fast || touch $(BUILD)/signoff.failed
 	$(MAKE) signoff-b0 || touch $(BUILD)/signoff.failed
+	$(MAKE) signoff-compact || touch $(BUILD)/signoff.failed
 	test ! -e $(BUILD)/signoff.failed
 
 # Power breakdown of a saved sign-off run into runs/power/NAME.txt: make power-breakdown POWER_RUN=build/signoff/frc-b0 POWER_NAME=b0-1

@@ -8,12 +8,12 @@ VIEWS_FILES := $(addprefix $(VIEWS_OUT)/,frc.gds frc.lef frc.v frc.spef frc_func
 VIEWS_RUN = FLOW_ROOT=$(CURDIR) VIEWS_ODB=$(VIEWS_DB)/frc.odb VIEWS_OUT=$(VIEWS_OUT) laypnr -threads $(VIEWS_THREADS) -exit
 A1_BUILD ?= build/a1/both
 
-.PHONY: views views-a1 views-fast views-b0 handoff
+.PHONY: views views-a1 views-fast views-b0 views-compact handoff
 
 views: $(VIEWS_OUT)/manifest.txt
 
-# The views of both revisions, of the speed grade fast and of revision b0
-handoff: views views-a1 views-fast views-b0
+# The views of both revisions, of the speed grade fast, of revision b0 and of derivative compact
+handoff: views views-a1 views-fast views-b0 views-compact
 
 # A1 takes the same rules on the database of its ECO
 views-a1: $(A1_BUILD)/final/frc.odb $(A1_BUILD)/final/frc.def $(A1_BUILD)/final/frc.v $(A1_BUILD)/final/frc.gds
@@ -26,6 +26,10 @@ views-fast:
 # b0 takes the same rules on its own routed database in build/frc-b0, with the release constraints
 views-b0:
 	$(MAKE) VARIANT=b0 views
+
+# compact takes the same rules on its own routed database in build/frc-compact, with the release constraints
+views-compact:
+	$(MAKE) VARIANT=compact views
 
 # Copies of the database's GDS and netlist
 $(VIEWS_OUT)/frc.gds: $(VIEWS_DB)/frc.gds
@@ -94,6 +98,7 @@ $(VIEWS_OUT)/manifest.txt: $(VIEWS_OUT)/work/pins.log $(VIEWS_FILES)
 	  echo "Database: $(VIEWS_DB). frc.gds and frc.v are copies of its own; the others are written from frc.odb."; \
 	  $(if $(filter fast,$(VARIANT)),echo "Part: the speed grade fast with constraints $(SDC_FUNC) and $(SDC_SHIFT)";) \
 	  $(if $(filter b0,$(VARIANT)),echo "Part: revision b0 with constraints $(SDC_FUNC) and $(SDC_SHIFT); RTL patches $(B0_PATCHES)";) \
+	  $(if $(filter compact,$(VARIANT)),echo "Part: derivative compact with constraints $(SDC_FUNC) and $(SDC_SHIFT); RTL patches $(B0_PATCHES)";) \
 	  echo "Commit: $$(git rev-parse HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with uncommitted changes')"; \
 	  echo "Router: $$(laypnr --version)"; \
 	  echo "GDS writer of the final stage: $$(klayout -v)"; \
