@@ -70,6 +70,7 @@ include tools/a1.mk
 include tools/xor.mk
 include tools/gates.mk
 include tools/views.mk
+include tools/part.mk
 include tools/fast.mk
 -include tools/fast_bench.mk tools/fast_checks.mk
 include tools/b0.mk

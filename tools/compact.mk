@@ -6,16 +6,6 @@ COMPACT_BUILD := build/frc-compact
 # The command's flags for compact, those of the release part unless named
 SIGNOFF_COMPACT_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: compact signoff-compact
-
-# compact to GDS, with its clock report
-compact:
-	$(MAKE) VARIANT=compact final clocks
-
-# Whole sign-off of compact: its layout to GDS, the project's own checks, then the sign-off command
-# The command stands on a line of its own, without $(MAKE), so that make -n prints it and runs nothing.
-signoff-compact:
-	@rm -f $(COMPACT_BUILD)/signoff.failed
-	$(MAKE) VARIANT=compact final clocks compact-checks || touch $(COMPACT_BUILD)/signoff.failed
-	signoff run signoff/frc-compact.toml $(SIGNOFF_COMPACT_FLAGS) || touch $(COMPACT_BUILD)/signoff.failed
-	test ! -e $(COMPACT_BUILD)/signoff.failed
+# compact to GDS with its clock report (make compact), and its whole sign-off (make signoff-compact): its layout
+# to GDS, compact-checks, then signoff run signoff/frc-compact.toml (tools/part.mk)
+$(eval $(call part_targets,compact,$(COMPACT_BUILD),SIGNOFF_COMPACT_FLAGS))

@@ -7,16 +7,6 @@ FAST_BUILD := build/frc-fast
 # against their records (--release) while it records fast (--record).
 SIGNOFF_FAST_FLAGS ?= $(SIGNOFF_FLAGS)
 
-.PHONY: fast signoff-fast
-
-# fast to GDS, with its clock report
-fast:
-	$(MAKE) VARIANT=fast final clocks
-
-# Whole sign-off of fast: its layout to GDS, the project's own checks, then the sign-off command
-# The command stands on a line of its own, without $(MAKE), so that make -n prints it and runs nothing.
-signoff-fast:
-	@rm -f $(FAST_BUILD)/signoff.failed
-	$(MAKE) VARIANT=fast final clocks fast-checks || touch $(FAST_BUILD)/signoff.failed
-	signoff run signoff/frc-fast.toml $(SIGNOFF_FAST_FLAGS) || touch $(FAST_BUILD)/signoff.failed
-	test ! -e $(FAST_BUILD)/signoff.failed
+# fast to GDS with its clock report (make fast), and its whole sign-off (make signoff-fast): its layout to GDS,
+# fast-checks, then signoff run signoff/frc-fast.toml (tools/part.mk)
+$(eval $(call part_targets,fast,$(FAST_BUILD),SIGNOFF_FAST_FLAGS))
