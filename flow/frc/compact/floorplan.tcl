@@ -48,26 +48,16 @@ proc block_rows {x0 y0 x1 y1 why} {
     [expr {($x1 - $x0) * ($y1 - $y0)}] $why]
 }
 
-# Fence: the cells whose names match the patterns are placed inside the box (core coordinates)
-proc fence {name x0 y0 x1 y1 patterns} {
+# Fence: a region whose group the place stage fills (flow/frc/compact/place.tcl), since the scan swap at the end of
+# this stage replaces every flop and empties a group filled here
+proc fence {name x0 y0 x1 y1} {
   global margin
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}[lmap value [list [expr {$margin + $x0}] [expr {$margin + $y0}] [expr {$margin + $x1}] [expr {$margin + $y1}]] { ord::microns_to_dbu $value }]
-  set group [odb::dbGroup_create $region $name]
-  set count 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
-        incr count
-        break
-      }
-    }
-  }
-  puts [format "flow: compact fence %s at %.2f %.2f %.2f %.2f um (core) holds %d cells" $name $x0 $y0 $x1 $y1 $count]
+  odb::dbGroup_create $region $name
+  puts [format "flow: compact fence %s at %.2f %.2f %.2f %.2f um (core)" $name $x0 $y0 $x1 $y1]
 }
 
 # The chroma, FIFO and vector-row macros of compact
@@ -100,10 +90,8 @@ proc hook_macros {} {
       # Pairs in the south corners, with the chroma capture registers (and u_pix in the east) in the pockets above
       place_pair [lindex $chroma 0] [lindex $chroma 1] 0 0
       place_pair [lindex $chroma 2] [lindex $chroma 3] [expr {$core_width - $pair_width}] 0
-      fence pocket_west 0 [expr {$band_height + 0.5}] [expr {$west_x - 0.5}] $core_height \
-        {u_band.chroma_capture\[0\]* u_band.chroma_capture\[1\]*}
-      fence pocket_east [expr {$luma_x1 + 0.5}] [expr {$band_height + 0.5}] $core_width $core_height \
-        {u_band.chroma_capture\[2\]* u_band.chroma_capture\[3\]* u_pix.*}
+      fence pocket_west 0 [expr {$band_height + 0.5}] [expr {$west_x - 0.5}] $core_height
+      fence pocket_east [expr {$luma_x1 + 0.5}] [expr {$band_height + 0.5}] $core_width $core_height
     }
     south {
       # Pairs in the south beside the FIFO and vector-row macros, 12 um from the core's edges; the rows between a

@@ -33,3 +33,27 @@ lassign [rows_fill] rows cells
 set ::flow_settings(place_density) [format %.2f [expr {$cells / $rows + 0.20}]]
 puts [format "flow: compact rows that can hold cells %.1f um2, cells %.1f um2, fill %.1f%%, placement density %s" \
   $rows $cells [expr {100.0 * $cells / $rows}] $::flow_settings(place_density)]
+
+# Planned logic of the pockets of the corner arrangement (flow/frc/compact/floorplan.tcl): the chroma capture registers
+# of c0 and c1 in the west pocket, those of c2 and c3 and u_pix in the east one
+set pocket_cells {
+  pocket_west {u_band.chroma_capture?0?* u_band.chroma_capture?1?*}
+  pocket_east {u_band.chroma_capture?2?* u_band.chroma_capture?3?* u_pix.*}
+}
+foreach group [[ord::get_db_block] getGroups] {
+  if {![dict exists $pocket_cells [$group getName]]} continue
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    # The database keeps the netlist's escapes in names (u_band.chroma_capture\[0\]...): match without them.
+    set inst_name [string map {\\ {}} [$inst getName]]
+    foreach pattern [dict get $pocket_cells [$group getName]] {
+      if {[string match $pattern $inst_name]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "flow: compact fence [$group getName] holds $count cells"
+}
