@@ -30,8 +30,9 @@ routes, the band macros' path slack and the wire length.
   - ``corners`` (a): the pairs in the south corners (core x 0 and 225.242 um,
     y 0); the chroma capture registers of c0 and c1 fenced into the west
     pocket above the west pair, those of c2 and c3 and ``u_pix`` into the east
-    one (inclusive regions, 240 and 521 cells); pixel and scan pins beside the
-    pockets (die y 88.16 to 172.74 um) on M4.
+    one (inclusive regions); pixel and scan pins beside the pockets (die y
+    88.16 to 172.74 um) on M4. In this first round the west fence held no cell
+    and the east one only ``u_pix``'s 281 (section 5).
   - ``south`` (b): the pairs in the south 12 um from the core's edges (core x
     12 and 213.242 um), the FIFOs and vector rows between them; the rows
     between a pair's top and the luma row removed where they lie under the
@@ -123,7 +124,56 @@ Other                           195      38       1,034
 - The columns' arrangement is the default of ``flow/frc/compact/floorplan.tcl``
   (setting ``chroma``).
 
-5. After the study
+5. Second round, with the present floorplan
+-------------------------------------------
+
+The first round's corners run had an empty west fence: the fence patterns
+matched no cell, and the floorplan's scan swap, which replaces every flop,
+emptied the groups as well. From commit ``4b88a7e`` the place stage fills the
+pockets' groups (``flow/frc/compact/place.tcl``: 240 chroma capture registers
+of c0 and c1 in the west pocket, 240 of c2 and c3 and the 281 cells of
+``u_pix`` in the east one). The luma row then stood four rows below the
+core's north edge with the driver rows of section 6. All three arrangements
+were placed and routed again at that commit, each at ``PNR_THREADS=4``
+(``make VARIANT=compact BUILD=build/study-ARR COMPACT_CHROMA=ARR place timing
+groute PNR_THREADS=4``):
+
+==========================================  ===========  ===========  ===========
+Figure                                      columns (c)  corners (a)  south (b)
+==========================================  ===========  ===========  ===========
+Rows that can hold cells                    22,217.5 um2 21,946.4 um2 21,559.0 um2
+Fill of those rows, density                 60.0%, 0.80  60.9%, 0.81  62.1%, 0.82
+Setup after placement (placement wires)     +33.7 ps     -68.3 ps     +16.4 ps
+Edges over the adjusted capacity (GRT)      432          360          2,302
+Edges over the full capacity                none         none         none
+Setup on the global routes                  +30.4 ps     -67.4 ps     -5.5 ps
+Chroma read                                 +493.9 ps    +490.9 ps    +493.9 ps
+Chroma capture                              +167.5 ps    +68.6 ps     -3.8 ps
+Chroma inputs                               +137.9 ps    +94.5 ps     +95.2 ps
+Luma capture                                +60.3 ps     -67.4 ps     +3.1 ps
+Global route wire length, M2 to M7          654,823 um   744,050 um   803,499 um
+Listed edges: luma mouths                   81           275          143
+Listed edges: keep-out corners              7            0            6
+Listed edges: chroma pin edges              6            2            115
+Listed edges: other                         282          10           1,242
+==========================================  ===========  ===========  ===========
+
+- Pictures: ``runs/compact-fp-2-ARR-congestion.png`` and
+  ``runs/compact-fp-2-ARR-placed.png``.
+- ``corners`` with its pockets planned: 360 edges, two clusters south of the
+  outer luma mouths (184 and 88 edges), and the luma capture paths 67.4 ps
+  short on the global routes, with 12% more wire than columns.
+- ``south``: a cluster of 1,107 edges in the west pocket beside the luma row,
+  and the chroma capture paths 3.8 ps short.
+- ``columns``: the cluster at the west strip's mouth (300 edges, 75 tracks
+  over) and one at the east strip's (52 edges), as in the first round; no
+  path class is short on the global routes.
+- The choice stands: columns keeps the most setup margin (+30.4 ps against
+  -67.4 and -5.5), the shortest wire, and no walled row region; corners has
+  fewer edges in the reserve (360 against 432) but loses 98 ps on the luma
+  capture paths, which no repair after placement was asked to make up.
+
+6. After the study
 ------------------
 
 - Clock drivers (review C-3): with the luma row flush with the core's north
@@ -132,6 +182,7 @@ Other                           195      38       1,034
   1 um wide once the taps' 2 um halos are cut. The row now stands four rows
   (1.08 um) below the core's edge, with rows 8 um wide laid over the north end
   of each channel for that pair's drivers (``luma_top_rows``,
-  ``driver_piece_um``, ``hook_rows``). Layouts ``compact-2`` and ``compact-3``
-  (``runs/compact-1-first-layout.rst``) carry it.
+  ``driver_piece_um``, ``hook_rows``), and each macro clock gate is moved to
+  its pin before the tree. Layout ``compact-3`` and later carry it
+  (``runs/compact-1-first-layout.rst``).
 - The rows between a column's two macros are then 5.34 um, and removed.
