@@ -165,15 +165,40 @@ Listed edges: other                         282          10           1,242
   short on the global routes, with 12% more wire than columns.
 - ``south``: a cluster of 1,107 edges in the west pocket beside the luma row,
   and the chroma capture paths 3.8 ps short.
-- ``columns``: the cluster at the west strip's mouth (300 edges, 75 tracks
-  over) and one at the east strip's (52 edges), as in the first round; no
+- ``columns``: the cluster at the west strip's mouth (300 edges) and one at the east strip's (52 edges), as in the first round; no
   path class is short on the global routes.
 - The choice stands: columns keeps the most setup margin (+30.4 ps against
   -67.4 and -5.5), the shortest wire, and no walled row region; corners has
   fewer edges in the reserve (360 against 432) but loses 98 ps on the luma
   capture paths, which no repair after placement was asked to make up.
 
-6. After the study
+The columns' cluster at the west strip's mouth, answered in placement
+---------------------------------------------------------------------
+
+- Cause (section 3): the placer puts the west luma pairs' capture registers in
+  the strip between the west column and the luma row and below its mouth, at
+  the placement density of 0.80 (fill 60.0% + 0.20).
+- Trial at the same commit, one change: density 0.72 (fill + 0.12), in a
+  scratch copy of the tree (``build/study-A``, 4 threads). The reserve edges
+  fell from 432 to 191 and the west cluster from 300 to 161 listed edges, but
+  setup on the global routes fell from +30.4 to -15.1 ps (chroma capture
+  paths) and the wire grew 11% (654,823 to 728,407 um).
+- Taken: density 0.80. The cluster stays inside the reserve (no edge over
+  its full capacity), and detailed routing of the full layouts clears it
+  (0 markers on ``compact-1`` to ``compact-3``); a lower density costs more
+  setup than the repairs after placement made up in any run.
+- ``-routability_driven`` on the global placement was also tried (scratch
+  copy ``build/study-B``): the placement, its edges and slacks came out the
+  same as without it, so the option is not used.
+
+Script check
+------------
+
+``scripts/congestion_classes.py`` stops (exit 1) on a report line it cannot
+parse: on a report whose one entry has no ``bbox`` it printed
+``congestion_classes: entry not parsed`` and exited 1.
+
+7. After the study
 ------------------
 
 - Clock drivers (review C-3): with the luma row flush with the core's north

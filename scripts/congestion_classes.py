@@ -4,8 +4,9 @@
 Usage: congestion_classes.py DESIGN.def CONGESTION.rpt [--reach 8]
 
 The congestion report lists each gcell edge whose usage exceeds its adjusted capacity (the capacity that global
-routing may use, a quarter of each layer being kept for detailed routing). Whether any edge is over its full capacity
-is the router's own line (GRT-9010), not this script's. Each edge is put into the first class whose place it meets:
+routing may use, a quarter of each layer being kept for detailed routing); some listed lines give a usage under
+their capacity, so the script counts edges and reads no track figure. The count of edges over the adjusted capacity,
+and whether any is over its full capacity, is the router's own line (GRT-9010), not this script's. Each edge is put into the first class whose place it meets:
   luma_mouth     the box 40 um deep and 30 um wide south of a luma pair's pin channel (the channel's mouth)
   keepout_corner within --reach um of a south corner of the keep-out (the placement blockage on the die's north edge)
   chroma_pins    within --reach um of the pin edge of a chroma macro
@@ -121,7 +122,7 @@ def main():
     classes = {}
     for edge in edges:
         classes[edge["class"]] = classes.get(edge["class"], 0) + 1
-    print(f"congestion: {len(edges)} edges of the report in the reserve, {sum(e['over'] for e in edges)} tracks over")
+    print(f"congestion: {len(edges)} edges listed in the report")
     for name in ("luma_mouth", "chroma_pins", "keepout_corner", "other"):
         print(f"congestion: class {name} {classes.get(name, 0)} edges")
     for cluster in sorted(clusters, key=len, reverse=True):
@@ -132,7 +133,7 @@ def main():
             names[e["class"]] = names.get(e["class"], 0) + 1
         label = ", ".join(f"{k} {v}" for k, v in sorted(names.items(), key=lambda kv: -kv[1]))
         print(f"congestion: cluster of {len(cluster):3d} edges at ({min(xs):.1f}, {min(ys):.1f}) - "
-              f"({max(xs):.1f}, {max(ys):.1f}) um, {sum(e['over'] for e in cluster)} tracks over: {label}")
+              f"({max(xs):.1f}, {max(ys):.1f}) um: {label}")
 
 
 if __name__ == "__main__":
