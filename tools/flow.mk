@@ -102,3 +102,19 @@ path-classes:
 	  FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) PATH_COUNT=$(PATH_COUNT) \
 	  laypnr -threads 4 -exit flow/lib/stage.tcl > $(BUILD)/$(CLASS_STAGE)/classes/classes.log 2>&1 || { tail -30 $(BUILD)/$(CLASS_STAGE)/classes/classes.log; exit 1; }
 	grep "^flow: path class" $(BUILD)/$(CLASS_STAGE)/classes/classes.log
+
+# Hold buffers of a saved stage by clock branch (scripts/hold_paths.tcl): make hold-paths HOLD_STAGE=final
+# HOLD_MODE=open lists the endpoints under 10 ps of hold slack instead, for a layout saved before hold repair.
+HOLD_STAGE ?= final
+HOLD_MODE ?= final
+HOLD_DB ?= $(BUILD)/$(HOLD_STAGE)/frc.odb
+HOLD_DIR ?= $(BUILD)/$(HOLD_STAGE)/hold
+.PHONY: hold-paths
+# It reads the saved stage as it is, and builds nothing.
+hold-paths:
+	test -f $(HOLD_DB)
+	mkdir -p $(HOLD_DIR)
+	FLOW_ROOT=$(CURDIR) FLOW_SDC=$(SDC_FUNC) FLOW_SDC_SHIFT=$(SDC_SHIFT) HOLD_DB=$(HOLD_DB) HOLD_MODE=$(HOLD_MODE) \
+	  HOLD_RUN=$(notdir $(BUILD))-$(HOLD_STAGE) HOLD_OUT=$(HOLD_DIR)/hold_paths.tsv \
+	  laypnr -threads $(PNR_THREADS) -exit scripts/hold_paths.tcl > $(HOLD_DIR)/hold_paths.log 2>&1 || { tail -5 $(HOLD_DIR)/hold_paths.log; exit 1; }
+	grep "^hold:" $(HOLD_DIR)/hold_paths.log
