@@ -63,6 +63,8 @@ signoff-6     81,424     sign-off   +23.0 ps      met          0            +8.9
 so-a1-4       81,722     sign-off   +23.0 ps      met          0            +8.9 ps   --        0       15,715      ``signoff-6.rst``
 so-fast-3     83,146     sign-off   +30.6 ps      met          0            +8.1 ps   --        0       16,085      ``signoff-6.rst``
 so-b0-2       79,388     sign-off   +22.4 ps      met          0            +9.2 ps   --        0       14,761      ``signoff-6.rst``
+hold-1-b0     79,407     routed     +13.6 ps      +279.3 ps    0            +8.9 ps   0         0       --          ``hold-1-cause.rst``
+hold-1-clone  79,407     routed     +23.9 ps      +273.7 ps    0            +9.2 ps   0         0       --          ``hold-1-cause.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with
@@ -80,7 +82,11 @@ on b0-1's placement; ``b0-2`` repeats ``b0-loose`` with the committed
 settings, and ``signoff-b0`` is the whole run ``signoff-b0-1`` on it,
 recorded. ``signoff-6``, ``so-a1-4`` (``signoff-a1-4``), ``so-fast-3``
 (``signoff-fast-3``) and ``so-b0-2`` (``signoff-b0-2``) are release 1.2's
-release run, each with ``--release``, in a fresh clone at 290714c.
+release run, each with ``--release``, in a fresh clone at 290714c. ``hold-1-b0``
+repeats b0-2's cts, route and eco stages on b0-1's placement at 4 threads,
+with 7,117 hold buffers as b0-2; ``hold-1-clone`` is the same with the
+tree builder's gate copies and 25 ps of skew (6,521 hold buffers), a trial
+that was not taken.
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole

@@ -208,6 +208,7 @@ Excerpts of its reports are kept in `runs/`.
 | `make VARIANT=b0 gate-equivalence`, `make gate-cases` | eqcheck of b0's synthesis with clock gates as enables; its small cases |
 | `make power-breakdown POWER_RUN=FOLDER POWER_NAME=NAME` | the power of a saved sign-off run by part, unit, tree level and gated or free register, into `runs/power/NAME.txt` |
 | `make path-classes CLASS_STAGE=STAGE` | the worst setup paths of a saved stage, by class (with `VARIANT=fast` or `VARIANT=b0`; b0 adds the macro gate enables) |
+| `make hold-paths HOLD_STAGE=STAGE` | the hold buffers of a saved stage by endpoint kind and by the clock gates that part the launch and capture branches (`runs/hold-1-cause.rst`) |
 | `make signoff` | every stage of both revisions, of fast and of b0, the project's own checks, then the sign-off command on each in turn: A0, A1, fast, b0 (`SIGNOFF_FLAGS=--record` renews the record; `SIGNOFF_FAST_FLAGS` and `SIGNOFF_B0_FLAGS` set one part's flags alone) |
 
 Each stage saves its database under `build/frc/STAGE/` (A1 under
