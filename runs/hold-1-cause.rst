@@ -175,24 +175,25 @@ The other causes that the plan named were checked and ruled out:
 
 A scan link joins two neighbouring flops with no logic between them. Its
 hold slack is the flop's clock-to-Q (30 to 41 ps at the fast corner in the
-paths read) less the SI hold time (5 to 7 ps), the 8 ps of uncertainty and the skew between the two
-clock branches. That skew grows with the part of the branches that the two
-flops do not share: the 5% early and late derates act on it, and the CRPR
-credit covers only the shared part.
+paths read) less the SI hold time (5 to 7 ps), the 8 ps of uncertainty and
+the skew between the two clock branches. That skew grows with the part of
+the branches that the two flops do not share: the 5% early and late
+derates act on it, and the CRPR credit covers only the shared part.
 
 The chains are stitched by place, so they run through every unit. In b0,
-each unit gate stands on the third level of the tree and drives a subtree
-of its own, 4 to 10 levels deep, over its whole unit. A flop behind a unit
-gate and its neighbour outside it share only the tree's first two levels.
-Their launch branch below the parting is 138.5 ps at the fast corner,
-against 64.3 ps for neighbours behind different gates of synthesis and
-48.0 ps in A0. 1,015 scan links and the data paths between the units
-cross a unit gate. In the final netlist these ends take 2,116 hold buffers,
-89% of the 2,375 that b0 has more than A0.
+the unit gates stand near the root (the compensator's behind the tree's
+third buffer), and each drives a subtree of its own, 4 to 10 levels deep,
+over its whole unit. A flop behind a unit gate and its neighbour outside
+it share 2.7 levels of the tree on average (two buffers on the worst
+path). Their launch branch below the parting is 138.5 ps at the fast
+corner, against 64.3 ps for neighbours behind different gates of synthesis
+and 48.0 ps in A0. 1,015 scan links and the data paths between the units
+cross a unit gate. In the final netlist these ends take 2,116 hold
+buffers, 89% of the 2,375 that b0 has more than A0.
 
 The gates of synthesis are not the cause. Their 64-bit gates drive
-subtrees of their own too, but the links between them take the same
-number of hold buffers as A0's 6-bit gates do (3,775 against 3,730).
+subtrees of their own too, but the paths between them take the same
+number of hold buffers as between A0's 6-bit gates (3,775 against 3,730).
 
 4. Fixes tried in the tree
 --------------------------
@@ -212,6 +213,7 @@ Trial             Change to b0's tree                                           
 ``region25``      each unit gate copied into one a 25 um region of its loads    5,152          3,410
 ``region25c``     ``region25`` and ``-clone_clock_gates``                       3,831          --
 ``region10c``     10 um regions and ``-clone_clock_gates``                      4,189          --
+``region60``      each unit gate copied into one a 60 um region of its loads    4,549          --
 ``all20``         every gate copied into one a 20 um region, unit gates last    4,137          2,750
 ``unitcopy``      a unit gate copy before each gate that it drives, and one a   5,980          4,181
                   15 um region of its own registers (169 copies)
@@ -269,7 +271,8 @@ on the workload, ``runs/b0-1-first-layout.rst``).
   and its subtree is what parts its flops from their neighbours.
 - ``clone25`` cuts 596 hold buffers (8.4%) and gives 10.3 ps more setup. It
   costs an estimated 6.6 mW of clock power, against a power aim of 3% of
-  b0's 25.5 mW of cells (0.77 mW). It is not taken.
+  b0's 25.5 mW of cells (0.77 mW), and its netlist got no verdict from
+  eqcheck (section 7). It is not taken.
 - ``flow/frc/cts.tcl`` is unchanged. No new setting is needed, since the
   tree options and the skew limit are settings already.
 - Compact keeps b0's tree settings in ``flow/frc/compact/cts.tcl``.
@@ -284,19 +287,24 @@ on the workload, ``runs/b0-1-first-layout.rst``).
 6. Checks of the script
 -----------------------
 
-- ``make VARIANT=b0 hold-paths BUILD=/work/main/build/frc-b0
-  HOLD_DIR=build/trial/mk`` gives the tables of section 1 (exit 0).
+- ``make VARIANT=b0 hold-paths``, with ``BUILD`` on b0's released build
+  folder and ``HOLD_DIR`` in a scratch folder, gives b0's column of
+  section 1 (exit 0).
 - The same with ``HOLD_STAGE=place`` fails, since the placed layout has no
   clock tree (exit 2)::
 
-    Error: hold_paths.tcl, 24 hold: /work/main/build/frc-b0/place/frc.odb has no clock tree
+    Error: hold_paths.tcl, 24 hold: .../frc-b0/place/frc.odb has no clock tree
 
-7. Not run
-----------
+7. Not run, or run without a verdict
+------------------------------------
 
 - The final stage, the sign-off command's checks and the workload's power
   of ``clone25``. Its power figure is the timer's estimate at TT.
-- eqcheck of ``clone25``'s eco netlist against b0's RTL copy: stopped after
-  600 s without a verdict, to keep the thread budget.
+- eqcheck of ``clone25``'s eco netlist against b0's RTL copy, by the
+  recipe of ``make equivalence``: INCONCLUSIVE (exit 2) at its 1,800 s
+  budget, with 14,384 registers left without a partner. An inconclusive
+  run fails. The same recipe on b0's own final netlist gave EQUIVALENT
+  (exit 0) in about one minute, so the gate copies keep the check from a
+  verdict. This is a second reason not to take ``clone25``.
 - Any trial on compact's floorplan, which did not exist yet.
 - Scan chains kept within a unit gate, and any RTL or synthesis change.
