@@ -6,7 +6,8 @@ namespace eval scan {
 foreach name {block chain_plan sub_rows clock_cache units first_stages flop_count inst name domain partner
               members prefix suffix x y domain_units chain_count port_base total unit chains start placed
               chain_units chain_index target band band_size order row first last row_units port previous_net
-              step flop scan_input last bterm old_net loads driver term next input lengths} {
+              step flop scan_input last bterm old_net loads driver term next input lengths gate_patterns
+              gate_cache group groups group_units} {
   variable $name
 }
 
@@ -54,6 +55,46 @@ proc clock_port {net} {
   return $port
 }
 
+# Clock gates of the RTL whose flops a part keeps together in its chains (setting scan_unit_gates, none for the
+# release part): the flops behind one such gate, the innermost on the clock path, form contiguous stretches of the
+# chains, so that a scan link rarely joins two flops whose clock branches part above such a gate.
+set gate_patterns [setting scan_unit_gates {}]
+set gate_cache [dict create]
+proc unit_gate {net} {
+  variable gate_patterns
+  variable gate_cache
+  set start $net
+  if {[dict exists $gate_cache $start]} {
+    return [dict get $gate_cache $start]
+  }
+  set found ""
+  while {$net ne "NULL" && $found eq ""} {
+    set next NULL
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set name [string map {\\ {}} [$inst getName]]
+      foreach pattern $gate_patterns {
+        if {[string match $pattern $name]} {
+          set found $pattern
+          break
+        }
+      }
+      foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+      break
+    }
+    set net $next
+  }
+  dict set gate_cache $start $found
+  return $found
+}
+
 # Collect the flops by domain
 # A synchronizer's first stage goes into its chain right before its second
 # stage, so no chain ends on it and its output feeds the second stage alone.
@@ -80,14 +121,22 @@ foreach inst [$block getInsts] {
     set members [list $inst]
   }
   lassign [$inst getLocation] x y
-  dict lappend units $domain [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $members]
+  set group [expr {[llength $gate_patterns] ? [lsearch -exact $gate_patterns [unit_gate [[$inst findITerm CLK] getNet]]] + 1 : 0}]
+  dict lappend units $domain [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $members $group]
 }
 puts "flow: $flop_count scan flops, [llength $first_stages] synchronizer first stages kept off chain ends"
 
 # Order each domain's flops and cut them into chains of balanced length
 set lengths {}
 foreach {domain chain_count port_base} $chain_plan {
-  set domain_units [lsort -real -index 1 [dict get $units $domain]]
+  set domain_units [lsort -integer -index 3 [lsort -real -index 1 [dict get $units $domain]]]
+  if {[llength $gate_patterns]} {
+    set groups [dict create]
+    foreach unit $domain_units {
+      dict incr groups [lindex $unit 3] [llength [lindex $unit 2]]
+    }
+    puts "flow: scan $domain flops by clock gate of the RTL (0 none, then [join $gate_patterns {, }]): [dict values $groups]"
+  }
   set total 0
   foreach unit $domain_units {
     incr total [llength [lindex $unit 2]]
@@ -110,19 +159,25 @@ foreach {domain chain_count port_base} $chain_plan {
     lappend chain_units $band
   }
 
-  # Serpentine over the sub-rows of each band
+  # Serpentine over the sub-rows of each band, within each gate's stretch of it
   foreach band $chain_units {
     set order {}
-    set band_size [llength $band]
-    for {set row 0} {$row < $sub_rows} {incr row} {
-      set first [expr {$band_size * $row / $sub_rows}]
-      set last [expr {$band_size * ($row + 1) / $sub_rows - 1}]
-      set row_units [lsort -real -index 0 [lrange $band $first $last]]
-      if {$row % 2} {
-        set row_units [lreverse $row_units]
-      }
-      foreach unit $row_units {
-        lappend order {*}[lindex $unit 2]
+    set group_units [dict create]
+    foreach unit $band {
+      dict lappend group_units [lindex $unit 3] $unit
+    }
+    dict for {group band} $group_units {
+      set band_size [llength $band]
+      for {set row 0} {$row < $sub_rows} {incr row} {
+        set first [expr {$band_size * $row / $sub_rows}]
+        set last [expr {$band_size * ($row + 1) / $sub_rows - 1}]
+        set row_units [lsort -real -index 0 [lrange $band $first $last]]
+        if {$row % 2} {
+          set row_units [lreverse $row_units]
+        }
+        foreach unit $row_units {
+          lappend order {*}[lindex $unit 2]
+        }
       }
     }
     lappend chains $order
