@@ -4,7 +4,8 @@
 # A band macro needs 50 ps of hold on its 138 inputs and gives its data 218 ps after the clock.
 # Its early clock cuts the hold buffers on the inputs and widens the read paths. The tree builds a
 # latency set on a clock pin as skew, and then removes the latency.
-set band_advance 40.0
+# A part may ask the tree for another advance (band_advance_ps), where its tree falls short of 40 ps.
+set band_advance [setting band_advance_ps 40.0]
 set band_clocks [get_pins -of_objects [get_cells u_band.*.u_macro] -filter "name == clk"]
 set_clock_latency -$band_advance $band_clocks
 

@@ -7,7 +7,7 @@ foreach name {block chain_plan sub_rows clock_cache units first_stages flop_coun
               members prefix suffix x y domain_units chain_count port_base total unit chains start placed
               chain_units chain_index target band band_size order row first last row_units port previous_net
               step flop scan_input last bterm old_net loads driver term next input lengths gate_patterns
-              gate_cache group groups group_units} {
+              gate_cache group groups group_units rank pair rank_index} {
   variable $name
 }
 
@@ -55,10 +55,11 @@ proc clock_port {net} {
   return $port
 }
 
-# Clock gates of the RTL whose flops a part keeps together in its chains (setting scan_unit_gates, none for the
-# release part): the flops behind one such gate, the innermost on the clock path, form contiguous stretches of the
-# chains, so that a scan link rarely joins two flops whose clock branches part above such a gate.
-set gate_patterns [setting scan_unit_gates {}]
+# Clock gates whose flops a part keeps together in its chains (setting scan_gate_groups, none for the release part):
+# the flops behind one gate, the innermost on the clock path whose name matches one of the patterns, form a
+# contiguous stretch of the chains, so that a scan link rarely joins two flops whose clock branches part above a
+# gate. The stretches follow one another by their mean place, south to north.
+set gate_patterns [setting scan_gate_groups {}]
 set gate_cache [dict create]
 proc unit_gate {net} {
   variable gate_patterns
@@ -75,8 +76,8 @@ proc unit_gate {net} {
       set inst [$term getInst]
       set name [string map {\\ {}} [$inst getName]]
       foreach pattern $gate_patterns {
-        if {[string match $pattern $name]} {
-          set found $pattern
+        if {[string match ICG* [[$inst getMaster] getName]] && [string match $pattern $name]} {
+          set found $name
           break
         }
       }
@@ -121,7 +122,7 @@ foreach inst [$block getInsts] {
     set members [list $inst]
   }
   lassign [$inst getLocation] x y
-  set group [expr {[llength $gate_patterns] ? [lsearch -exact $gate_patterns [unit_gate [[$inst findITerm CLK] getNet]]] + 1 : 0}]
+  set group [expr {[llength $gate_patterns] ? [unit_gate [[$inst findITerm CLK] getNet]] : ""}]
   dict lappend units $domain [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $members $group]
 }
 puts "flow: $flop_count scan flops, [llength $first_stages] synchronizer first stages kept off chain ends"
@@ -129,13 +130,20 @@ puts "flow: $flop_count scan flops, [llength $first_stages] synchronizer first s
 # Order each domain's flops and cut them into chains of balanced length
 set lengths {}
 foreach {domain chain_count port_base} $chain_plan {
-  set domain_units [lsort -integer -index 3 [lsort -real -index 1 [dict get $units $domain]]]
+  set domain_units [lsort -real -index 1 [dict get $units $domain]]
   if {[llength $gate_patterns]} {
+    # Rank each gate's stretch by the mean y of its flops
     set groups [dict create]
     foreach unit $domain_units {
-      dict incr groups [lindex $unit 3] [llength [lindex $unit 2]]
+      dict lappend groups [lindex $unit 3] [lindex $unit 1]
     }
-    puts "flow: scan $domain flops by clock gate of the RTL (0 none, then [join $gate_patterns {, }]): [dict values $groups]"
+    set rank [dict create]
+    set rank_index 0
+    foreach pair [lsort -real -index 1 [lmap {group ys} $groups { list $group [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] }]] {
+      dict set rank [lindex $pair 0] [incr rank_index]
+    }
+    set domain_units [lsort -integer -index 4 [lmap unit $domain_units { list {*}$unit [dict get $rank [lindex $unit 3]] }]]
+    puts "flow: scan $domain flops behind [expr {[dict size $groups] - [dict exists $groups {}]}] clock gates kept together, [expr {[dict exists $groups {}] ? [llength [dict get $groups {}]] : 0}] behind none"
   }
   set total 0
   foreach unit $domain_units {

@@ -42,3 +42,8 @@ proc hook_before_tree {} {
       [expr {hypot([$box xMin] - $x, [$box yMin] - $y) / [[ord::get_db_tech] getDbUnitsPerMicron]}] $name]
   }
 }
+
+# The band macros' advance asked of the tree
+# With the gates and drivers at the macros' pins, the tree built the 40 ps asked as 24.2 to 32.8 ps after the tree and
+# 25.5 to 32.5 ps (mean 27.9 ps) on the final layout at SS (run compact-5; b0 40.7 ps). The tree is asked for 50 ps.
+set ::flow_settings(band_advance_ps) 50.0

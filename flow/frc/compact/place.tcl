@@ -58,7 +58,8 @@ foreach group [[ord::get_db_block] getGroups] {
   puts "flow: compact fence [$group getName] holds $count cells"
 }
 
-# Scan chains keep the flops behind each unit gate of the RTL together (runs/hold-1-cause.rst): in b0, 1,015 scan links
-# joined a flop behind a unit gate to one outside it, whose clock branches part 138.5 ps above the flops at the fast
-# corner, and their ends took 1,648 of b0's hold buffers.
-set ::flow_settings(scan_unit_gates) {u_mc.g_lanes_gate.* g_mc_gate.* u_rep.g_lane?0?.g_gate.* u_rep.g_lane?1?.g_gate.* u_band.g_pack_gate.*}
+# Scan chains keep the flops behind each clock gate together (runs/hold-1-cause.rst): in b0, 1,015 scan links joined a
+# flop behind a unit gate of the RTL to one outside it, whose clock branches part 138.5 ps above the flops at the fast
+# corner, and their ends took 1,648 of b0's hold buffers; links between flops behind different gates of synthesis
+# took most of the rest. Every clock gate is a group, the innermost on a flop's clock path.
+set ::flow_settings(scan_gate_groups) {*}
