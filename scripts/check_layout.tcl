@@ -530,13 +530,14 @@ proc net_sinks {net} {
         continue
       }
       set master [lindex [dict get $components $instance] 0]
+      # Repair may buffer a chain with a pair of inverters of either kind (INV, or CKINVDC where a wire is long).
       if {$pin eq "SI" && [string match SDFH* $master]} {
         lappend found [list $instance SI $inversions]
-      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
         set output [lindex [dict get $outputs $master] 0]
         global term_net
         if {[dict exists $term_net "$instance $output"]} {
-          lappend queue [dict get $term_net "$instance $output"] [expr {$inversions + [string match INV* $master]}]
+          lappend queue [dict get $term_net "$instance $output"] [expr {$inversions + [regexp {^(INV|CKINV)} $master]}]
         }
       }
     }
