@@ -323,3 +323,343 @@ with the settings of ``flow/frc/b0/``, into ``build/frc-b0/``.
 - Static IR: ``make VARIANT=b0 ir`` at b0-1's placement read 1.96% on
   ``VDD`` and 2.06% on ``VSS``; the sign-off's ir check on b0-2 reads 1.15%
   and 1.58%.
+
+Derivative compact
+------------------
+
+The derivative ``compact`` (``spec.rst``, Derivative compact) is laid out
+by the same scripts with the settings of ``flow/frc/compact/``, into
+``build/frc-compact/``. Its die is its own, so its macros, rows, pins and
+supply feed are placed anew. The figures below are those of layout
+``compact-6`` at commit 56ec0a1 (``runs/compact-1-first-layout.rst``), read
+from the flow's logs and its final DEF unless a row names another source.
+Its sign-off figures are in ``runs/signoff-compact-1.rst``.
+
+Outline
+~~~~~~~
+
+The outline is written as numbers in ``flow/frc/compact/floorplan.tcl``
+(``core_sites`` 4,883 and ``core_rows`` 646) and does not follow synthesis.
+The margin between core and die is A0's 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Source
+   * - Core
+     - 4,883 sites x 0.054 um by 646 rows x 0.270 um: 263.682 x 174.420 um
+       (45,991 um2)
+     - ``flow/frc/compact/floorplan.tcl``
+   * - Die
+     - 268.002 x 178.740 um (47,903 um2), 1.4994:1, 79.4% of A0's 60,361 um2
+     - ``flow/frc/compact/floorplan.tcl``
+   * - Core in die coordinates
+     - x 2.160 to 265.842 um, y 2.160 to 176.580 um
+     -
+   * - Cells of the synthesized netlist
+     - 11,971.0 um2 (b0's netlist, the same SHA-256)
+     - floorplan log of ``compact-6``
+   * - Starting utilization
+     - (11,971.0 + 17,907.1) / 45,991 = 65.0%
+     - floorplan log of ``compact-6``; ``make VARIANT=compact check``
+       (``runs/compact-checks-1.rst``)
+   * - Chroma arrangement
+     - columns (the floorplan study, below)
+     - ``flow/frc/compact/floorplan.tcl``, setting ``chroma``
+
+The layout check holds the starting utilization to 65.0% within half a
+point (``CHECK_UTILIZATION=0.65`` in ``tools/compact_checks.mk``), as it
+holds A0's to 52%.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is 35 x 35 um against the new north edge, at die x 116.478 to
+151.478 um and y 143.740 to 178.740 um. Its left edge is snapped to the
+0.054 um site, so its centre stands 0.023 um west of the die's centre line
+(134.001 um). The script cuts 122 rows there, drops the row pieces under
+5.4 um beside it, and adds the placement blockage and the routing
+blockages on M1 to M7, as for A0. M8 and M9 straps cross it.
+
+Luma row
+~~~~~~~~
+
+The eight luma macros stand in A0's two frame groups, with A0's channel
+(5 um), back-to-back gap (1.08 um) and gap to the keep-out (4 um). The row
+is 4 x 38.44 + 2 x 1.08 + 35 + 8 = 198.92 um wide:
+
+- die x 34.506 to 233.422 um, ``u_band_l0`` to ``l3`` west of the keep-out
+  and ``u_band_l4`` to ``l7`` east of it;
+- die y 91.488 to 175.488 um.
+
+The row stands four rows (4 x 0.270 = 1.08 um) below the core's north edge
+(``luma_top_rows`` 4). The macro's origin is snapped down to the 0.048 um
+grid of the M4 tracks (``put_macro`` in ``flow/lib/common.tcl``), so its
+north face is 1.092 um below the core's north edge (die y 176.580 um). The
+floorplan check allows the rows kept above the row plus A0's 0.3 um, 1.380
+um (``CHECK_LUMA_GAP_UM`` in ``tools/compact_checks.mk``).
+
+The taps' halos leave no row above the macros but the channels' own.
+``hook_rows`` lays two rows (148 sites, 7.99 um) over the north end of each
+pair's channel, at die y 176.040 to 176.580 um, 0.552 um clear of the macro
+tops, with an end cap at each end:
+
+======  ==================  ==================
+Pair    Channel, die x      Driver rows, die x
+======  ==================  ==================
+l0, l1  51.226 to 56.214    49.734 to 57.726
+l2, l3  90.754 to 95.742    89.208 to 97.200
+l4, l5  172.186 to 177.174  170.694 to 178.686
+l6, l7  211.714 to 216.702  210.168 to 218.160
+======  ==================  ==================
+
+A placement blockage keeps placement and its repairs out of these rows. The
+tree's stage removes the four blockages before it places the pair's two
+clock drivers and gates there (``flow/frc/compact/cts.tcl``). The reason is
+review C-3. A luma clock pin lies at the north end of its pair's channel,
+whose rows are under 1 um wide once the taps' 2 um halos are cut. With the
+row flush with the core's north edge, the luma drivers stood 18.9 to
+41.5 um from their pins (layout ``compact-1``; A0 and b0 20 to 60 um). With
+these rows they stand 1.0 to 1.2 um from their pins (``compact-6``;
+``clocking.rst``, Derivative compact).
+
+Chroma arrangement
+~~~~~~~~~~~~~~~~~~
+
+The chroma pairs cannot stand outboard of the luma row: that needs 198.92 +
+2 x (38.44 + 4) = 283.80 um of core width against 263.682 um, and the
+32.36 and 32.40 um left at the row's ends are narrower than a pair
+(38.44 um).
+The floorplan study (``runs/compact-fp-1.rst``) placed and globally routed
+three arrangements on compact's outline, on the placement as it stands
+(ideal clocks, no repair after placement):
+
+- ``corners``: the pairs in the south corners, with the chroma capture
+  registers fenced into the pocket above each pair (and ``u_pix`` into the
+  east one), and the pixel and scan pins beside the pockets.
+- ``south``: the pairs in the south, 12 um from the core's edges, with the
+  FIFOs and vector rows between them.
+- ``columns``: each pair split into a column of two against the west and
+  east core edges, pin edges toward the logic.
+
+The study ran twice. The first round (code of 009621a) had the luma row
+flush with the north edge, and the corners' west pocket was empty, since
+the floorplan's scan swap had emptied its group. The second round (commit
+4b88a7e) had the luma row four rows down with its driver rows, and the
+place stage filled the pockets (240 chroma capture registers in the west
+pocket, 240 and the 281 cells of ``u_pix`` in the east one).
+
+===========================================  ==========  ==========  ==========
+Figure, first round                          columns     corners     south
+===========================================  ==========  ==========  ==========
+Edges over the adjusted capacity (GRT-9010)  264         1,013       2,047
+Edges over the full capacity                 0           0           0
+Listed edges at the luma channel mouths      14          626         162
+Listed edges at the keep-out corners         3           32          5
+Setup on the global routes                   +7.0 ps     -38.7 ps    -7.5 ps
+Chroma capture paths                         +126.9 ps   +46.2 ps    +10.1 ps
+Luma capture paths                           +7.0 ps     -38.7 ps    -7.5 ps
+Wire on the global routes, M2 to M7          674,321 um  725,091 um  813,285 um
+===========================================  ==========  ==========  ==========
+
+===========================================  ==========  ==========  ==========
+Figure, second round                         columns     corners     south
+===========================================  ==========  ==========  ==========
+Fill of the rows that can hold cells         60.0%       60.9%       62.1%
+Global placement density                     0.80        0.81        0.82
+Edges over the adjusted capacity (GRT-9010)  432         360         2,302
+Edges over the full capacity                 0           0           0
+Listed edges at the luma channel mouths      81          275         143
+Listed edges at the keep-out corners         7           0           6
+Setup on the global routes                   +30.4 ps    -67.4 ps    -5.5 ps
+Chroma capture paths                         +167.5 ps   +68.6 ps    -3.8 ps
+Luma capture paths                           +60.3 ps    -67.4 ps    +3.1 ps
+Wire on the global routes, M2 to M7          654,823 um  744,050 um  803,499 um
+===========================================  ==========  ==========  ==========
+
+A0's global route (``route-3``) had 368 edges over the adjusted capacity and
+none over the full capacity. The congestion maps and placement pictures are
+``runs/compact-fp-1-ARR-*.png`` (first round) and
+``runs/compact-fp-2-ARR-*.png`` (second round).
+
+Columns is taken, for these reasons:
+
+- It keeps the most setup margin on the global routes: +30.4 ps, against
+  -67.4 ps for corners and -5.5 ps for south in the second round.
+- It has the shortest wire: 12.0% less than corners and 18.5% less than
+  south in the second round.
+- It walls in no row region (Rows, below).
+- No edge is over its full capacity.
+
+Corners has fewer edges in the reserve in the second round (360 against
+432), but its worst setup, at the luma capture paths, is 97.8 ps below that
+of columns. South has a cluster of 1,107 edges in the west pocket beside the
+luma row, where the scan pins and the west pair's pin channel meet.
+
+The columns' edges in the reserve form two clusters, at the south mouths of
+the strips between each column and the luma row (300 listed edges west, 52
+east, second round). The strips are 15.6 um wide (die x 18.88 to 34.51 um in
+the west). Of the 400 nets most often listed at the west cluster, 156 reach
+``u_band.luma_capture`` registers and 45 are read data of l0 to l2 (first
+round): the placer puts the west luma pairs' capture registers in the strip
+and below its mouth. The cause is the placement density:
+
+- At a density of 0.72 (fill + 0.12) the edges in the reserve fell from
+  432 to 191 and the west cluster from 300 to 161 listed edges, but setup on
+  the global routes fell from +30.4 to -15.1 ps (chroma capture paths) and
+  the wire grew 11% (654,823 to 728,407 um).
+- A partial blockage holding the strips to 50% density was refused by the
+  placement check (DPL-0033), since the strips' taps stand under it.
+- ``-routability_driven`` gave the same placement, edges and slacks.
+
+The density stays at 0.80. The cluster stays inside the reserve, and the
+router's detailed routing clears it: 0 markers on ``compact-1`` to
+``compact-6``.
+
+Columns has two costs. The west and east edges face the backs of the
+columns, whose obstructions cover M1 to M4, so the pixel and scan pins are
+on M6 and cross the columns (Pins, below). The abstract lists the layer
+change.
+
+The column macros, 16.72 x 84 um each:
+
+===============  ======  ==========================
+Macro            Orient  Die x, y of the lower left
+===============  ======  ==========================
+``u_band_c0``    FN      2.160, 2.160
+``u_band_c1``    FN      2.160, 91.488
+``u_band_c2``    N       249.102, 2.160
+``u_band_c3``    N       249.102, 91.488
+===============  ======  ==========================
+
+The upper macro of each column stands level with the luma row. The west
+column is FN and the east one N, so each column's pins face the logic.
+
+Rows
+~~~~
+
+A row region that joins the rest only through rows under 10 um tall holds
+planned logic or is removed (``min_join_um`` in
+``flow/frc/compact/floorplan.tcl``). In columns the script removes the rows
+between the two macros of each column, 5.34 um tall (core x 0.00 to 17.22
+um and 246.46 to 263.68 um, y 84.00 to 89.34 um, 92.0 um2 each). The
+strips between the columns and the luma row stay open to the south. The
+driver rows over the luma channels hold the clock drivers and gates, and
+are blocked until the tree.
+
+Rows that can hold cells are the core less the macros' 0.5 um halos, the
+keep-out, the row pieces beside it and the rows under placement blockages.
+``flow/frc/compact/place.tcl`` sets global placement's target density from
+them: the fill of those rows plus 0.20, as A0 has (13,819.7 um2 of cells in
+34,343.0 um2 of rows, 40.2%, at 0.60).
+
+==================================  =============  =============
+Figure                              A0             compact-6
+==================================  =============  =============
+Rows that can hold cells            34,343.0 um2   22,217.5 um2
+Cells at placement (scan, taps)     13,819.7 um2   13,329.0 um2
+Fill                                40.2%          60.0%
+Global placement density            0.60           0.80
+==================================  =============  =============
+
+The compact figures are the place stage's line ``flow: compact rows that
+can hold cells``.
+
+FIFO and vector-row macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFOs and vector rows straddle the lowest VSS feed row, at die y
+39.37 um, as A0's straddle its row at 50 um (``design_review.rst``, R-3). The FIFOs keep A0's
+offset from that row (24 um above the core's edge with the row at 50 um),
+so they stand 13.37 um above the core's edge. Their x positions take A0's
+fractions of the core width.
+
+========================  ==========================  ==================
+Macros                    Die x of the lower left     Die y
+========================  ==========================  ==================
+``u_fifo_r0``, ``r1``     73.494, 85.860              15.504 to 43.504
+``u_fifo_v``              119.232                     15.504 to 43.504
+``u_vrow0`` to ``vrow3``  147.150, 165.780, 184.410,  36.336 to 42.336
+                          203.040
+========================  ==========================  ==================
+
+Pins
+~~~~
+
+Every signal pin is on A0's side, and on each side in A0's order
+(``hook_pins`` and ``pins_in_order`` in ``flow/frc/compact/floorplan.tcl``,
+which read A0's routed DEF). Each group spreads evenly over its span, each
+pin at the centre of its share on the layer's nearest track. The south spans
+take A0's fractions of the core width (20%, 42%, 50% and 54%). In die
+coordinates, from compact-6's final DEF:
+
+====================================  =====  =====  ====  ====================  ===========================
+Ports, in A0's order                  Edge   Layer  Pins  Span, um              Pin centres, um
+====================================  =====  =====  ====  ====================  ===========================
+``m_axi_*``                           south  M5     188   x 54.896 to 112.906   x 55.068 to 112.764
+``vec_*``                             south  M5     66    x 112.906 to 134.001  x 113.052 to 133.836
+``clk_fab``, ``clk_core``, ``rst_n``  south  M5     3     x 134.001 to 144.548  x 135.756, 139.260, 142.812
+``pix_*``                             east   M6     130   y 10.000 to 168.000   y 10.576 to 167.376
+``scan_*``                            west   M6     37    y 20.000 to 158.000   y 21.840 to 156.112
+====================================  =====  =====  ====  ====================  ===========================
+
+A pin on M5 is 0.024 um wide and 0.084 um deep, one on M6 0.032 um wide and
+0.084 um deep. A0 has the same sides and order, with its east and west pins
+on M4. The flow stops if a group does not fit its span at two tracks a pin,
+if two pins share a track, or if a side leaves A0's order.
+
+Power grid
+~~~~~~~~~~
+
+``flow/frc/pdn.tcl`` builds A0's grid on the new die: M1 rails, M9 straps at
+A0's pitch and width, M8 straps over every rail, and the stacks and macro
+joins of Power grid above. The M9 straps carry 98 ``VDD`` and 101 ``VSS``
+supply pin shapes (A0: 112 and 114).
+
+The pads of 16 x 16 um of M9 at a 50 um pitch are laid out again so that
+their rows and columns cover the die symmetrically, the north edge's row
+included:
+
+- ``VDD`` pads near (9 + 50 i, 14.37 + 50 j) um, i = 0 to 5, j = 0 to 3:
+  24 pads. The nominal points stand 9 um from the west and east edges and
+  14.37 um from the south and north edges.
+- ``VSS`` pads near (34 + 50 i, 39.37 + 50 j) um, i = 0 to 4, j = 0 to 2:
+  15 pads. The nominal points stand 34 um from the west and east edges and
+  39.37 um from the south and north edges.
+
+Each pad is centred on the full-height M9 strap of its net nearest to that
+point (``pad_start_VDD`` and ``pad_start_VSS`` in
+``flow/frc/compact/ir.tcl``). ``integration.rst`` lists each pad centre.
+The sign-off takes each pad as five points on the straps under it (``[power]``
+of ``signoff/frc-compact.toml``, 120 ``VDD`` and 75 ``VSS`` points).
+
+A0's grid clipped to compact's die would keep 15 ``VDD`` pads of 24 (x 25
+to 225 um, y 25 to 125 um) and all 15 ``VSS`` pads (x 50 to 250 um, y 50 to
+150 um). Its top ``VDD`` row would stand at y 125 um, 50.5 um below the
+luma row's north face (the plan's 51.6 um is to the core's north edge).
+Compact's top ``VDD`` row, at y 164.37 um, lies over the luma row.
+
+``make VARIANT=compact ir`` on the placement of compact-2's floorplan, with
+the same grid and pads, reads 1.73% (10.90 mV) on ``VDD`` and 1.68%
+(10.57 mV) on ``VSS`` against 2.5%; the worst cell on both rails is the
+compensator lanes' unit gate (``runs/compact-1-first-layout.rst``). Every
+point of ``signoff/frc-compact.toml`` lies on a wire of its net, and the file
+lacks none of the die's points. The sign-off's ir check of the routed layout
+is in ``runs/signoff-compact-1.rst``.
+
+Spares and scan
+~~~~~~~~~~~~~~~
+
+The place stage lays the spare clusters on a 5 x 4 grid of 45.8 x 43.6 um
+tiles over compact's rows (place stage log of ``compact-6``):
+
+- 27 clusters, 26 on ``clk_core`` and 1 on ``clk_fab`` (A0: 33).
+- Worst distance from a row point to a cluster: 35.2 um (limit 40 um).
+- 83.5 um2, 0.61% of 13,592.7 um2 of cells (limit 3%).
+- One cluster at the centre of the 22 compare-stage registers.
+
+The scan chains are stitched on the placed flops, 18 chains of 15,970
+flops, with the flops behind each clock gate kept together
+(``clocking.rst``, Derivative compact).
