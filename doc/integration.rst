@@ -413,3 +413,202 @@ Timing views
    buffer levels on ``clk_core`` (A0: 6 to 12) and a mean insertion of
    370.1 ps at SS (A0: 343.0 ps). The views carry the block's own
    insertion; the SoC's tree balances to it as to A0's.
+
+Derivative compact
+------------------
+
+The derivative ``compact`` has revision b0's function and power at the
+same clock, 1.188 GHz (841.75 ps), in a 3:2 die of 268.002 x 178.740 um,
+20.6% less area than A0's (``spec.rst``, Derivative compact). Compact is not
+a drop-in for A0. You place it anew: its outline, keep-out place, signal pin
+positions and supply pins are its own. Its signal pins keep A0's sides and,
+on each side, A0's order. Clocks and reset, Interface timing, AXI port,
+Frames in memory and Software sequence hold for compact as written above.
+This section gives the rest. All positions are in compact's die
+coordinates, with the origin at the die's lower left corner. They come from
+layout ``compact-6`` (commit 56ec0a1) and its final DEF. Its sign-off is
+recorded in ``runs/signoff-compact-1.rst``.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+``make handoff`` builds the views of compact with the other parts'
+(``views-compact``, which runs ``make VARIANT=compact views``). It writes
+the files of the table under Hand-off views from ``build/frc-compact/final/``
+into ``build/frc-compact/views/``, and ``manifest.txt`` names the part. The
+SDC files are the release constraints (841.75 ps). ``make views`` compares
+the abstract with the final DEF and stops on any difference, as for A0.
+
+On an earlier compact layout (``runs/compact-checks-1.rst``) every view was
+written and the pin check read ``pins: LEF matches the DEF``. The views of
+``compact-6`` are built by the sign-off's make (``runs/signoff-compact-1.rst``).
+
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
+
+=======================  ==================================================
+Figure                   Value in compact's die coordinates
+=======================  ==================================================
+Die, abstract's outline  0.000 0.000 268.002 178.740 um (47,903 um2, 1.4994:1)
+Core                     2.160 2.160 265.842 176.580 um
+Keep-out                 116.478 143.740 151.478 178.740 um, 35 x 35 um
+=======================  ==================================================
+
+The keep-out stands against the north edge. Its centre is 0.023 um west of
+the die's centre line (134.001 um), since its edge lies on the 0.054 um site
+grid. The abstract leaves it open on M1 to M7 and the implant layers, so
+that you can place and wire the monitor there, and blocked on M8 and M9,
+whose straps cross it, as in A0's abstract.
+
+Signal pins
+~~~~~~~~~~~
+
+The 424 signal pins keep A0's names, directions, sides and order along each
+side. Along the south edge the order runs from west to east, along the east
+and west edges from south to north, as in A0. Each group spreads evenly over
+its span:
+
+====================================  ======  =====  ====  ====================  ===========================
+Ports, in A0's order                  Edge    Layer  Pins  Span, um              Pin centres, um
+====================================  ======  =====  ====  ====================  ===========================
+``m_axi_*``                           south   M5     188   x 54.896 to 112.906   x 55.068 to 112.764
+``vec_*``                             south   M5     66    x 112.906 to 134.001  x 113.052 to 133.836
+``clk_fab``, ``clk_core``, ``rst_n``  south   M5     3     x 134.001 to 144.548  x 135.756, 139.260, 142.812
+``pix_*``                             east    M6     130   y 10.000 to 168.000   y 10.576 to 167.376
+``scan_*``                            west    M6     37    y 20.000 to 158.000   y 21.840 to 156.112
+====================================  ======  =====  ====  ====================  ===========================
+
+- A south pin is 0.024 um wide and 0.084 um deep on M5, an east or west pin
+  0.032 um wide and 0.084 um deep on M6.
+- The east and west pins are on M6, not A0's M4, because the chroma macros
+  stand in columns against those edges and their obstructions cover M1 to M4
+  (``floorplan.rst``, Derivative compact). Reach them on M6 or above.
+- ``build/frc-compact/lef_compare.log`` of ``make VARIANT=compact
+  lef-compare`` lists each pin's position and layer in A0 and in compact.
+
+Supply feed
+~~~~~~~~~~~
+
+``VDD`` and ``VSS`` are pins on the block's M9 straps, which run north to
+south: 98 shapes of ``VDD`` and 101 of ``VSS`` (A0: 112 and 114). The static
+IR sign-off of compact assumes that each rail is fed through 16 x 16 um pads
+of M9 at a 50 um pitch, laid out for compact's die so that their rows and
+columns cover it. The pads are not A0's. Each pad is centred on the
+full-height strap of its net nearest to (9 + 50 i, 14.37 + 50 j) um for
+``VDD`` and (34 + 50 i, 39.37 + 50 j) um for ``VSS``. The pad centres:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Net
+     - Pad row, y
+     - Pad centres, x
+   * - ``VDD``
+     - 14.370 um
+     - 9.585, 58.185, 109.485, 158.085, 209.385, 257.985 um
+   * - ``VDD``
+     - 64.370 um
+     - 9.585, 58.185, 109.485, 158.085, 209.385, 257.985 um
+   * - ``VDD``
+     - 114.370 um
+     - 9.585, 58.185, 109.485, 158.085, 209.385, 257.985 um
+   * - ``VDD``
+     - 164.370 um
+     - 9.585, 58.185, 109.485, 158.085, 209.385, 257.985 um
+   * - ``VSS``
+     - 39.370 um
+     - 35.235, 83.835, 135.135, 183.735, 235.035 um
+   * - ``VSS``
+     - 89.370 um
+     - 35.235, 83.835, 135.135, 183.735, 235.035 um
+   * - ``VSS``
+     - 139.370 um
+     - 35.235, 83.835, 135.135, 183.735, 235.035 um
+
+That is 24 ``VDD`` pads and 15 ``VSS`` pads. The sign-off takes each pad as
+five points on the pad's centre line, one on each strap of its net under
+it, 2.7 um apart (``[power]`` in ``signoff/frc-compact.toml``: 120 ``VDD``
+and 75 ``VSS`` points). A ``VDD`` pad at (9.585, 14.370) um is thus fed at
+x 4.185, 6.885, 9.585, 12.285 and 14.985 um. Feed compact from the SoC's M9
+at these points or closer. A0's feed points clipped to compact's die keep
+only 15 ``VDD`` pads, none over the north part of the luma row.
+
+``make VARIANT=compact ir`` at a placement with this grid reads 1.73% on
+``VDD`` and 1.68% on ``VSS`` (est., at the specification's macro power;
+``runs/compact-1-first-layout.rst``). The sign-off's figures are in
+``runs/signoff-compact-1.rst``. The SoC's own drop adds to the block's.
+
+What stays as b0
+~~~~~~~~~~~~~~~~
+
+- The function: revision A1's, with both package switches set (equal costs
+  keep the last scored candidate, and the CLIP register records clipped
+  vectors), and b0's three power switches (macro clock gates, unit clock
+  gates, held data). The ports, words, registers and reset behaviour of
+  ``interface.rst``. Compact is built from b0's RTL copy with b0's
+  synthesis settings, and its synthesized netlist equals b0's.
+- The power goals on the workload at TT: ``power_mw`` at most 130 mW and
+  ``cell_power_mw`` at most 38 mW (b0: 105.5 mW and 25.5 mW). The macro
+  models' share is given apart, as for b0, since the models charge every
+  clock edge.
+- The timing budgets: both clocks and the 10 ns scan clock, the port
+  budgets and loads of Interface timing, the crossing bounds, the 10-cycle
+  block-to-block loop and 80 cycles a block. The SDC files are the release
+  ones.
+- The port names and their order: the 424 signal ports with A0's names and
+  directions, and on each edge A0's order. The sign-off holds the order to
+  A0's routed DEF (``[frozen]`` ``pin_order`` of
+  ``signoff/frc-compact.toml``).
+- The modes, ``func`` and ``shift``, the 18 scan chains with the clocks and
+  ports of Scan, the 19 SRAM macros and their clock gates, and the reads in
+  flight of AXI port.
+- The unit clock gates: the reset must last at least four cycles of the
+  slower clock, as for A0.
+
+What differs from A0 and b0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The outline, the keep-out's place, the signal pin positions and the east
+  and west pin layer, the supply pins and the feed points (above).
+- The scan chains' contents. Each chain keeps the flops behind each clock
+  gate together (``clocking.rst``, Derivative compact): 15,970 flops,
+  939 to 940 a chain on ``clk_core`` and 471 on ``clk_fab``
+  (``compact-6``'s placement).
+- The clock tree's insertion: 331.0 ps at SS on ``clk_core`` (317.9 to
+  347.3 ps), against A0's 343.0 ps and b0's 370.1 ps; ``clk_fab`` 137.5 ps
+  (``build/frc-compact/final/clock.rpt`` of ``compact-6``). The views carry
+  the block's own insertion.
+- The timing, power and IR figures of the layout, which are in
+  ``runs/signoff-compact-1.rst``.
+
+Abstract compare against A0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make VARIANT=compact lef-compare`` runs ``scripts/compare_lef.tcl -sides``
+on A0's abstract and compact's. It fails on any signal pin whose name,
+direction, use or side differs, on a side whose pins leave A0's order, and
+on a keep-out of another size or place. It lists the rest as LEF
+differences. On the layout of ``runs/compact-checks-1.rst`` it passed, with
+424 of 424 signal pins matching (south 257, east 130, west 37, each side in
+A0's order), and listed 5 items that differ:
+
+==================  ======================================  ======================================
+Item                A0                                      compact
+==================  ======================================  ======================================
+Outline             300.888 x 200.610 um, 60,361.1 um2      268.002 x 178.740 um, 47,902.7 um2
+Keep-out opening    132.948 165.610 167.948 200.610 um      116.478 143.740 151.478 178.740 um
+Signal pins         south on M5, east and west on M4        424 of 424 at other positions; east
+                                                            and west on M6, south on M5
+``VDD`` pin         112 M9 straps                           98 M9 straps, none the same
+``VSS`` pin         114 M9 straps                           101 M9 straps, none the same
+==================  ======================================  ======================================
+
+Both are open on M1 to M7 and the implant layers at the keep-out. That
+layout's final stage had the luma row flush with the north edge.
+``compact-6``'s final DEF has the same pin sides, order and layers and the
+same counts of M9 supply shapes (98 and 101); its abstract compare is part
+of ``runs/signoff-compact-1.rst``'s build. Two failing cases were run on
+copies of compact's abstract: two south pins exchanged fail on the edge's
+order, and a pixel and a scan pin exchanged fail on their edges (``make
+VARIANT=compact lef-side-cases``).
