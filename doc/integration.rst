@@ -607,8 +607,8 @@ Signal pins         south on M5, east and west on M4        424 of 424 at other 
 Both are open on M1 to M7 and the implant layers at the keep-out. That
 layout's final stage had the luma row flush with the north edge.
 ``compact-6``'s final DEF has the same pin sides, order and layers and the
-same counts of M9 supply shapes (98 and 101); its abstract compare is part
-of ``runs/signoff-compact-1.rst``'s build. Two failing cases were run on
+same counts of M9 supply shapes (98 and 101). ``make signoff-compact``
+runs the compare again on ``compact-6`` (``runs/signoff-compact-1.rst``). Two failing cases were run on
 copies of compact's abstract: two south pins exchanged fail on the edge's
 order, and a pixel and a scan pin exchanged fail on their edges (``make
 VARIANT=compact lef-side-cases``).
