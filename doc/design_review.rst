@@ -468,3 +468,121 @@ as enables and the command's RTL comparison ran on b0's first synthesis
 lines that A1's patches change; the one mutant of a gate's enable that
 survived (17, the compensator's gate enable stuck at 1) is listed with
 its reason in ``runs/signoff-b0-1.rst``.
+
+Review of derivative compact
+----------------------------
+
+The plan of the derivative ``compact`` (revision b0's function and power in
+a 3:2 die of at most 80% of A0's area, signal pins on A0's sides in A0's
+order) was read against the requirements, the locked limits of ``frc-b0``,
+the released floorplan, placement, clock-tree, IR and layout-check scripts,
+and the records ``route-3``, ``b0-1`` and ``signoff-b0-1``, before its first
+layout. Each row is tested by the run or check it names. Where the result is
+the sign-off's, it is in ``runs/signoff-compact-1.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 18 12
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - C-1
+     - At 263.682 um of core the chroma pairs went to the south corners
+       (84 um tall). The two pockets of rows above them, about 2,865 um2
+       each, joined the rest on M1 to M4 only through 5.4 um of rows, each
+       chroma pin channel opened into one, and the pixel and scan pins faced
+       the backs of c3 and c0, 2.2 um away. The rows that can hold cells
+       were about 25,460 um2, so b0's final cells filled 58.0% of them;
+       without the pockets global placement saw 66.6% against A0's target
+       density of 0.60 and stopped.
+     - serious
+     - Three chroma arrangements compared at placement and global route. A
+       row region joined to the rest only through rows under 10 um tall
+       holds planned logic or is removed. Pin spans follow the logic.
+       Global placement's density is the fill of the rows that can hold
+       cells plus 0.20, as A0's 0.60 at 40.2% (``floorplan.rst``,
+       Derivative compact).
+     - ``runs/compact-fp-1.rst``, two rounds. Second round, columns,
+       corners and south: setup on the global routes +30.4, -67.4 and
+       -5.5 ps; wire 654,823, 744,050 and 803,499 um; edges in the reserve
+       432, 360 and 2,302 (A0 368), none over the full capacity. The
+       columns' cluster at the west strip's mouth traced to the placement
+       density (0.72: 191 edges, setup -15.1 ps; 0.80 kept). Columns taken;
+       the 5.34 um rows between each column's macros removed; density 0.80
+       at 60.0% fill of 22,217.5 um2 (``compact-6``); 0 router markers on
+       ``compact-1`` to ``compact-6``
+       (``runs/compact-1-first-layout.rst``)
+     - done: columns taken; routing checks of the sign-off in
+       ``runs/signoff-compact-1.rst``
+   * - C-2
+     - The statement of work fixes 52% starting utilization and the layout
+       check held it to 0.52 within half a point. Compact's 65.0% failed
+       that check on every landing, and dropping the check would leave the
+       outline unheld.
+     - serious
+     - A0, A1, ``fast`` and ``b0`` keep the statement of work's outline.
+       Compact's outline is the derivative's own specification: a die at
+       most 80% of A0's, planned at 65.0% (``spec.rst``, Derivative
+       compact, Outline). The layout check holds compact to 65.0% within
+       half a point (``CHECK_UTILIZATION=0.65``), with the core as the die
+       less 2.16 um (``CHECK_CORE_MARGIN``).
+     - ``runs/compact-checks-1.rst``: the layout check on compact's
+       placement, 65.0% (11,971 um2 of cells and 17,907 um2 of macros in
+       45,991 um2 of core), PASS; ``make layout-cases``, 24 passed, with
+       the case ``compact-at-52`` (a compact floorplan at 52.0% against
+       65%) and ``compact-default`` (65% against the default 52%) each
+       failing on utilization alone; the sign-off's goals
+       ``die_area_um2`` and ``die_aspect``
+     - passes (``compact-checks-1``); goals in
+       ``runs/signoff-compact-1.rst``
+   * - C-3
+     - b0 put each macro gate's BUFx24 where A0's driver stood, read from
+       A0's routed DEF. In compact every band macro moves, and A0's c2 and
+       c3 clock pins lie 9 to 14 um beyond compact's east edge. The drivers
+       of the 25 fF pins would stand 27 to over 100 um from them (b0: 0.0
+       to 1.1 um), and the 40 ps advance and 80 ps sink slew would be lost
+       at the chroma macros.
+     - serious
+     - Each gate and its BUFx24 stand at their own macro's clock pin, and
+       no driver place is read from A0 (``flow/frc/compact/cts.tcl``). Each
+       macro gate is moved to its pin before the tree. The luma row stands
+       four rows below the core's north edge, with driver rows over each
+       pair's channel. The tree is asked for a 50 ps advance
+       (``clocking.rst``, Derivative compact).
+     - ``runs/compact-1-first-layout.rst``: on ``compact-6`` every driver
+       1.0 to 4.7 um from its pin, the band macros' 1.0 to 3.8 um
+       (``compact-1``: luma 18.9 to 41.5 um); every band macro 38.8 to
+       43.8 ps before the register mean at SS after the tree, chroma 39.4
+       to 43.7 ps; 43.6 ps (36.4 to 47.4) on the final layout (b0 40.7 ps);
+       the clock report at SS, TT and FF; the slack and electrical checks
+       of the sign-off
+     - passes in the flow (``compact-6``); slack and electrical checks in
+       ``runs/signoff-compact-1.rst``
+
+The lesser findings were folded into the plan and run:
+
+- A0's source grid clipped to compact's die keeps 15 ``VDD`` pads of 24 and
+  none over the north part of the luma row, so the pads were laid out again
+  to cover the die: 24 ``VDD`` and 15 ``VSS`` pads (``floorplan.rst``,
+  Derivative compact), listed in ``integration.rst``. ``make VARIANT=compact
+  ir`` at a placement read 1.73% on ``VDD`` and 1.68% on ``VSS``
+  (``runs/compact-1-first-layout.rst``); the sign-off's ir check is in
+  ``runs/signoff-compact-1.rst``.
+- The luma row and the pocket south of the keep-out keep A0's sizes, so the
+  setup estimate rested on b0's final margins (+13.4 ps interpolator,
+  +15.6 ps loop cost). ``compact-6`` has +14.0 ps of setup on the extracted
+  route in the flow; the sign-off's slack is in
+  ``runs/signoff-compact-1.rst``.
+- ``route-3`` showed no overflow while 368 edges used the reserve, so each
+  arrangement's edges in the reserve were counted at the channel mouths and
+  keep-out corners, and each cluster was traced (``runs/compact-fp-1.rst``).
+  No edge was over its full capacity in any study run or layout.
+- The luma row is 198.92 um wide (4 x 38.44 + 2 x 1.08 + 35 + 8); the
+  floorplan document's 198.96 um was a sum error and is mended.
+- The abstract also differs in its M9 supply pins and its keep-out place:
+  the abstract compare lists both (``runs/compact-checks-1.rst``,
+  ``integration.rst``, Derivative compact).
