@@ -1080,3 +1080,39 @@ What differs
 - The abstract. Compact's LEF differs from A0's in the outline, the
   keep-out, the signal pin positions and the M9 supply pins. b0's LEF equals
   A0's.
+
+Arrangement taken
+~~~~~~~~~~~~~~~~~
+
+- Chroma in columns: each pair split into a column of two macros against
+  the west (P0, ``u_band_c0`` and ``c1``) and east (P1, ``c2`` and ``c3``)
+  core edges, pin edges toward the logic. It kept the most setup on the
+  global routes and the shortest wire of the three arrangements studied,
+  and walls in no row region (``floorplan.rst``, Derivative compact,
+  Chroma arrangement).
+- The FIFOs and vector rows straddle the lowest ``VSS`` feed row, at die
+  y 39.37 um (``floorplan.rst``, Derivative compact).
+- Global placement's density: the fill of the rows that can hold cells
+  plus 0.20, 0.80 at 60.0% (``floorplan.rst``, Derivative compact, Rows).
+
+What differs from the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The luma row stands four rows (1.08 um) below the core's north edge, not
+  against it, with rows of 8 um over each pair's channel for its clock
+  drivers. Against the north edge, the luma drivers stood 18.9 to 41.5 um
+  from their pins (C-3). The macro's origin on the 0.048 um M4 track grid
+  puts its north face 1.092 um below the edge (``floorplan.rst``,
+  Derivative compact, Luma row; ``clocking.rst``, Derivative compact).
+- The west and east signal pins are on M6, not A0's M4. The chroma columns
+  cover those edges, and the macros' obstructions cover M1 to M4, so the
+  pins cross the columns (``floorplan.rst``, Derivative compact, Pins;
+  ``integration.rst``, Derivative compact).
+- The scan chains are ordered by clock gate: the flops behind each clock
+  gate form one stretch of the chains. b0's extra hold buffers sat at scan
+  links across a unit gate (``runs/hold-1-cause.rst``). Layout ``compact-6``
+  has 2,196 hold buffers against b0's 7,117 (``clocking.rst``, Derivative
+  compact, Hold buffers).
+- The tree is asked for a 50 ps band advance, since with the gates at the
+  pins 40 ps asked gave 27.9 to 36.0 ps (``clocking.rst``, Derivative
+  compact, Band advance).
