@@ -421,7 +421,7 @@ clock drivers and gates there (``flow/frc/compact/cts.tcl``). The reason is
 review C-3. A luma clock pin lies at the north end of its pair's channel,
 whose rows are under 1 um wide once the taps' 2 um halos are cut. With the
 row flush with the core's north edge, the luma drivers stood 18.9 to
-41.5 um from their pins (layout ``compact-1``; A0 and b0 20 to 60 um). With
+41.5 um from their pins (layout ``compact-1``; A0 and b0 19 to 60 um). With
 these rows they stand 1.0 to 1.2 um from their pins (``compact-6``;
 ``clocking.rst``, Derivative compact).
 
@@ -638,7 +638,8 @@ of ``signoff/frc-compact.toml``, 120 ``VDD`` and 75 ``VSS`` points).
 A0's grid clipped to compact's die would keep 15 ``VDD`` pads of 24 (x 25
 to 225 um, y 25 to 125 um) and all 15 ``VSS`` pads (x 50 to 250 um, y 50 to
 150 um). Its top ``VDD`` row would stand at y 125 um, 50.5 um below the
-luma row's north face (the plan's 51.6 um is to the core's north edge).
+luma row's north face (``spec.rst`` gives 51.6 um, to the core's north
+edge).
 Compact's top ``VDD`` row, at y 164.37 um, lies over the luma row.
 
 ``make VARIANT=compact ir`` on the placement of compact-2's floorplan, with
