@@ -398,8 +398,8 @@ The row stands four rows (4 x 0.270 = 1.08 um) below the core's north edge
 (``luma_top_rows`` 4). The macro's origin is snapped down to the 0.048 um
 grid of the M4 tracks (``put_macro`` in ``flow/lib/common.tcl``), so its
 north face is 1.092 um below the core's north edge (die y 176.580 um). The
-floorplan check allows the rows kept above the row plus A0's 0.3 um, 1.380
-um (``CHECK_LUMA_GAP_UM`` in ``tools/compact_checks.mk``).
+floorplan check allows the rows kept above the row plus A0's 0.3 um,
+1.380 um (``CHECK_LUMA_GAP_UM`` in ``tools/compact_checks.mk``).
 
 The taps' halos leave no row above the macros but the channels' own.
 ``hook_rows`` lays two rows (148 sites, 7.99 um) over the north end of each
@@ -431,8 +431,7 @@ Chroma arrangement
 The chroma pairs cannot stand outboard of the luma row: that needs 198.92 +
 2 x (38.44 + 4) = 283.80 um of core width against 263.682 um, and the
 32.36 and 32.40 um left at the row's ends are narrower than a pair
-(38.44 um).
-The floorplan study (``runs/compact-fp-1.rst``) placed and globally routed
+(38.44 um). The floorplan study (``runs/compact-fp-1.rst``) placed and globally routed
 three arrangements on compact's outline, on the placement as it stands
 (ideal clocks, no repair after placement):
 
@@ -454,7 +453,7 @@ pocket, 240 and the 281 cells of ``u_pix`` in the east one).
 ===========================================  ==========  ==========  ==========
 Figure, first round                          columns     corners     south
 ===========================================  ==========  ==========  ==========
-Edges over the adjusted capacity (GRT-9010)  264         1,013       2,047
+Edges over the adjusted capacity             264         1,013       2,047
 Edges over the full capacity                 0           0           0
 Listed edges at the luma channel mouths      14          626         162
 Listed edges at the keep-out corners         3           32          5
@@ -469,7 +468,7 @@ Figure, second round                         columns     corners     south
 ===========================================  ==========  ==========  ==========
 Fill of the rows that can hold cells         60.0%       60.9%       62.1%
 Global placement density                     0.80        0.81        0.82
-Edges over the adjusted capacity (GRT-9010)  432         360         2,302
+Edges over the adjusted capacity             432         360         2,302
 Edges over the full capacity                 0           0           0
 Listed edges at the luma channel mouths      81          275         143
 Listed edges at the keep-out corners         7           0           6
@@ -479,9 +478,10 @@ Luma capture paths                           +60.3 ps    -67.4 ps    +3.1 ps
 Wire on the global routes, M2 to M7          654,823 um  744,050 um  803,499 um
 ===========================================  ==========  ==========  ==========
 
-A0's global route (``route-3``) had 368 edges over the adjusted capacity and
-none over the full capacity. The congestion maps and placement pictures are
-``runs/compact-fp-1-ARR-*.png`` (first round) and
+An edge over the adjusted capacity uses the quarter of M2 to M7 that the
+router keeps for detailed routing. A0's global route (``route-3``) had 368
+such edges and none over the full capacity. The congestion maps and
+placement pictures are ``runs/compact-fp-1-ARR-*.png`` (first round) and
 ``runs/compact-fp-2-ARR-*.png`` (second round).
 
 Columns is taken, for these reasons:
@@ -511,8 +511,9 @@ and below its mouth. The cause is the placement density:
   the global routes fell from +30.4 to -15.1 ps (chroma capture paths) and
   the wire grew 11% (654,823 to 728,407 um).
 - A partial blockage holding the strips to 50% density was refused by the
-  placement check (DPL-0033), since the strips' taps stand under it.
-- ``-routability_driven`` gave the same placement, edges and slacks.
+  placement check, since the strips' taps stand under it.
+- Routability-driven global placement gave the same placement, edges and
+  slacks.
 
 The density stays at 0.80. The cluster stays inside the reserve, and the
 router's detailed routing clears it: 0 markers on ``compact-1`` to
@@ -571,9 +572,9 @@ FIFO and vector-row macros
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The FIFOs and vector rows straddle the lowest VSS feed row, at die y
-39.37 um, as A0's straddle its row at 50 um (``design_review.rst``, R-3). The FIFOs keep A0's
-offset from that row (24 um above the core's edge with the row at 50 um),
-so they stand 13.37 um above the core's edge. Their x positions take A0's
+39.37 um, as A0's straddle its row at 50 um (``design_review.rst``, R-3).
+The FIFOs keep A0's offset from that row (24 um above the core's edge with
+the row at 50 um), so they stand 13.37 um above the core's edge. Their x positions take A0's
 fractions of the core width.
 
 ========================  ==========================  ==================
@@ -632,22 +633,23 @@ included:
 Each pad is centred on the full-height M9 strap of its net nearest to that
 point (``pad_start_VDD`` and ``pad_start_VSS`` in
 ``flow/frc/compact/ir.tcl``). ``integration.rst`` lists each pad centre.
-The sign-off takes each pad as five points on the straps under it (``[power]``
-of ``signoff/frc-compact.toml``, 120 ``VDD`` and 75 ``VSS`` points).
+The sign-off takes each pad as five points on the straps under it
+(``[power]`` of ``signoff/frc-compact.toml``, 120 ``VDD`` and 75 ``VSS``
+points).
 
 A0's grid clipped to compact's die would keep 15 ``VDD`` pads of 24 (x 25
 to 225 um, y 25 to 125 um) and all 15 ``VSS`` pads (x 50 to 250 um, y 50 to
 150 um). Its top ``VDD`` row would stand at y 125 um, 50.5 um below the
 luma row's north face (``spec.rst`` gives 51.6 um, to the core's north
-edge).
-Compact's top ``VDD`` row, at y 164.37 um, lies over the luma row.
+edge). Compact's top ``VDD`` row, at y 164.37 um, lies over the luma row.
 
 ``make VARIANT=compact ir`` on the placement of compact-2's floorplan, with
 the same grid and pads, reads 1.73% (10.90 mV) on ``VDD`` and 1.68%
-(10.57 mV) on ``VSS`` against 2.5%; the worst cell on both rails is the
-compensator lanes' unit gate (``runs/compact-1-first-layout.rst``). Every
-point of ``signoff/frc-compact.toml`` lies on a wire of its net, and the file
-lacks none of the die's points. The sign-off's ir check of the routed layout
+(10.57 mV) on ``VSS`` against 2.5% (``runs/compact-1-first-layout.rst``,
+section 5). The run's log names the compensator lanes' unit gate as the
+worst cell on both rails, finds every point of ``signoff/frc-compact.toml``
+on a wire of its net, and finds none of the die's points missing from the
+file. The sign-off's ir check of the routed layout
 is in ``runs/signoff-compact-1.rst``.
 
 Spares and scan
