@@ -203,8 +203,8 @@ hold study of b0 (``runs/hold-1-cause.rst``) tried the tree builder's gate
 copies, A0's 25 ps skew and copies of the unit gates on b0's placement.
 None removed the cause of b0's hold buffers (Hold buffers, below). The best
 trial, gate copies at 25 ps (``clone25``), cut 596 of 7,117 hold buffers for
-about 6.6 mW of clock power (est.), and eqcheck gave its netlist no verdict
-in 1,800 s, so it was not taken.
+about 6.6 mW of clock power (est.), and the equivalence check gave its
+netlist no verdict in 1,800 s, so it was not taken.
 
 Macro clock drivers
 ~~~~~~~~~~~~~~~~~~~
