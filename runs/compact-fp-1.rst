@@ -133,7 +133,7 @@ emptied the groups as well. From commit ``4b88a7e`` the place stage fills the
 pockets' groups (``flow/frc/compact/place.tcl``: 240 chroma capture registers
 of c0 and c1 in the west pocket, 240 of c2 and c3 and the 281 cells of
 ``u_pix`` in the east one). The luma row then stood four rows below the
-core's north edge with the driver rows of section 6. All three arrangements
+core's north edge with the driver rows of section 7. All three arrangements
 were placed and routed again at that commit, each at ``PNR_THREADS=4``
 (``make VARIANT=compact BUILD=build/study-ARR COMPACT_CHROMA=ARR place timing
 groute PNR_THREADS=4``):
@@ -162,15 +162,17 @@ Listed edges: other                         282          10           1,242
   ``runs/compact-fp-2-ARR-placed.png``.
 - ``corners`` with its pockets planned: 360 edges, two clusters south of the
   outer luma mouths (184 and 88 edges), and the luma capture paths 67.4 ps
-  short on the global routes, with 12% more wire than columns.
+  short on the global routes, with 13.6% more wire than columns.
 - ``south``: a cluster of 1,107 edges in the west pocket beside the luma row,
   and the chroma capture paths 3.8 ps short.
 - ``columns``: the cluster at the west strip's mouth (300 edges) and one at the east strip's (52 edges), as in the first round; no
   path class is short on the global routes.
 - The choice stands: columns keeps the most setup margin (+30.4 ps against
   -67.4 and -5.5), the shortest wire, and no walled row region; corners has
-  fewer edges in the reserve (360 against 432) but loses 98 ps on the luma
-  capture paths, which no repair after placement was asked to make up.
+  fewer edges in the reserve (360 against 432) but its worst setup on the
+  global routes is 97.8 ps below columns' (the luma capture paths 127.7 ps
+  below), which no repair after placement was asked to make up. Columns has
+  12.0% less wire than corners and 18.5% less than south.
 
 The columns' cluster at the west strip's mouth, answered in placement
 ---------------------------------------------------------------------

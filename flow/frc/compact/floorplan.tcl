@@ -23,7 +23,7 @@ if {[info exists ::env(FLOW_CHROMA)] && $::env(FLOW_CHROMA) ne ""} {
 # Rows above the luma row for its clock drivers (review C-3)
 # A luma macro's clock pin lies at the north end of its pair's pin channel, whose rows are under 1 um wide once the
 # taps' 2 um halos are cut: with the row flush with the core's north edge, the BUFx24 and the gate of a luma clock pin
-# stood 19 to 41 um from it (run compact-1; 20 to 60 um in A0 and b0). The row stands four rows (1.08 um) below the
+# stood 19 to 41 um from it (run compact-1; 19 to 60 um in A0 and b0). The row stands four rows (1.08 um) below the
 # core's north edge; the taps' halos leave no row there but the channel's, and hook_rows then lays rows 8 um wide
 # over the north end of each channel, two rows clear of the macros (the power grid keeps 0.5 um round them), with their end caps, for that pair's two drivers
 # and gates. A blockage keeps placement and its repairs out of them; the tree's stage removes it before it places
@@ -95,7 +95,7 @@ proc hook_macros {} {
     }
     south {
       # Pairs in the south beside the FIFO and vector-row macros, 12 um from the core's edges; the rows between a
-      # pair's top and the luma row (6.42 um) are blocked where they lie under the row.
+      # pair's top and the luma row (5.34 um) are removed where they lie under the row.
       set inset 12.0
       set x_west $inset
       set x_east [expr {$core_width - $inset - $pair_width}]
