@@ -333,8 +333,8 @@ Hold at FF on the route (flow)        +7.8 ps    +8.4 ps    +6.9 ps    +6.4 ps
   Keeping every gate's flops together (``compact-5``) cut the final count
   from 5,026 to 2,782.
 - The worst setup class of ``compact-5``'s final layout is the loop cost
-  (+5.8 ps); ``compact-6``'s path classes are in
-  ``runs/signoff-compact-1.rst``.
+  (+5.8 ps); on ``compact-6``'s it is the interpolator (+14.0 ps, loop cost
+  +20.3 ps; ``runs/signoff-compact-1.rst``), and the sign-off reads +20.1 ps.
 
 The chains cost wire at their ends. A chain starts and ends where its first
 and last gate's flops stand, not beside the scan pins, so its scan input and

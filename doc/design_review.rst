@@ -516,8 +516,9 @@ the sign-off's, it is in ``runs/signoff-compact-1.rst``.
        at 60.0% fill of 22,217.5 um2 (``compact-6``); 0 router markers on
        ``compact-1`` to ``compact-6``
        (``runs/compact-1-first-layout.rst``)
-     - done: columns taken; routing checks of the sign-off in
-       ``runs/signoff-compact-1.rst``
+     - done: columns taken; ``signoff-compact-1`` routing 6 of 6 (0 opens,
+       0 shorts, 0 rule violations, nothing above M7), SIGNOFF PASS
+       (``runs/signoff-compact-1.rst``)
    * - C-2
      - The statement of work fixes 52% starting utilization and the layout
        check held it to 0.52 within half a point. Compact's 65.0% failed
@@ -537,8 +538,9 @@ the sign-off's, it is in ``runs/signoff-compact-1.rst``.
        65%) and ``compact-default`` (65% against the default 52%) each
        failing on utilization alone; the sign-off's goals
        ``die_area_um2`` and ``die_aspect``
-     - passes (``compact-checks-1``); goals in
-       ``runs/signoff-compact-1.rst``
+     - passes (``compact-checks-1``, and ``compact-checks`` on
+       ``compact-6``); ``signoff-compact-1`` goals 6 of 6 (47,903 um2,
+       1.4994)
    * - C-3
      - b0 put each macro gate's BUFx24 where A0's driver stood, read from
        A0's routed DEF. In compact every band macro moves, and A0's c2 and
@@ -560,8 +562,9 @@ the sign-off's, it is in ``runs/signoff-compact-1.rst``.
        to 43.7 ps; 43.6 ps (36.4 to 47.4) on the final layout (b0 40.7 ps);
        the clock report at SS, TT and FF; the slack and electrical checks
        of the sign-off
-     - passes in the flow (``compact-6``); slack and electrical checks in
-       ``runs/signoff-compact-1.rst``
+     - passes: ``signoff-compact-1`` slack 36 of 36 (setup +20.1 ps, hold
+       +9.6 ps), electrical 13 of 13, clocks 16 of 16 (clock pin slew
+       28.6 ps at TT, limit 60 ps)
 
 The lesser findings were folded into the plan and run:
 
@@ -570,13 +573,13 @@ The lesser findings were folded into the plan and run:
   to cover the die: 24 ``VDD`` and 15 ``VSS`` pads (``floorplan.rst``,
   Derivative compact), listed in ``integration.rst``. ``make VARIANT=compact
   ir`` at a placement read 1.73% on ``VDD`` and 1.68% on ``VSS``
-  (``runs/compact-1-first-layout.rst``); the sign-off's ir check is in
-  ``runs/signoff-compact-1.rst``.
+  (``runs/compact-1-first-layout.rst``); the sign-off's ir check on the
+  routed layout read 1.11% and 1.26% (``runs/signoff-compact-1.rst``).
 - The luma row and the pocket south of the keep-out keep A0's sizes, so the
   setup estimate rested on b0's final margins (+13.4 ps interpolator,
   +15.6 ps loop cost). ``compact-6`` has +14.0 ps of setup on the extracted
-  route in the flow; the sign-off's slack is in
-  ``runs/signoff-compact-1.rst``.
+  route in the flow and +20.1 ps in the sign-off
+  (``runs/signoff-compact-1.rst``).
 - ``route-3`` showed no overflow while 368 edges used the reserve, so each
   arrangement's edges in the reserve were counted at the channel mouths and
   keep-out corners, and each cluster was traced (``runs/compact-fp-1.rst``).

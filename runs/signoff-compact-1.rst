@@ -112,6 +112,16 @@ then ``signoff run signoff/frc-compact.toml --record -j 12``, which took
   mutants | all 96.667 % (at least 85), 29 of 30; control 90 % (at least 70), 18 of 20; survivors 17, 95, 109
   coverage | lines 98.711 %, branches 97.959 %
 
+Path classes of ``compact-6`` (``make VARIANT=compact path-classes
+CLASS_STAGE=place``, ``=cts`` and ``=final``, 200 worst setup paths, the
+flow's timing): no class negative. Worst at placement ``other:u_band``
++30.0 ps, ``free_ready`` +36.8 ps, ``sad_lanes`` +38.5 ps; after the tree
+``macro_address`` +22.1 ps, ``interpolator`` +23.9 ps, ``free_ready``
++32.1 ps; on the final layout ``interpolator`` +14.0 ps, ``loop_cost``
++20.3 ps, ``sad_lanes`` +22.0 ps. The macro gate enables (22 paths) keep
++221.5, +132.3 and +171.4 ps. The sign-off's setup on the same final layout
+is +20.1 ps (``u_mc.phase[1]`` to ``u_mc.pull[11]``, an interpolator path).
+
 4. Against b0 (``signoff-b0-1``)
 --------------------------------
 
