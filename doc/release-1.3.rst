@@ -63,7 +63,33 @@ stay as released.
 3. Earlier releases as released
 -------------------------------
 
-RELEASE_DIGESTS
+A0, A1, fast and b0 were rebuilt with the flow of release 1.3 in the release
+run's fresh clone (section 4), each to its released digests
+(``doc/release-1.2.rst``); A0's placed and tree databases also in the
+project tree.
+
+==============================  ================================================================
+File                            SHA-256
+==============================  ================================================================
+A0 final netlist                ``8fc7e256fe95490d0001b8c150a8889dafc2b8deee15a8f26f43a1b8101419b1``
+A0 final DEF                    ``0561b643cc2f6061836efc6e0f39b6c23a3068cf01616a5d987a0539c377f961``
+A1 final DEF                    ``f764b9b4e9c030ef0002d43affe2b101046532c68c9147dece18b8bd23c3615b``
+fast final netlist              ``e1d13aa78f565d18f816288d017776016ee6ad63352dd2b82d2caff6a7150c80``
+fast final DEF                  ``dea43950cd0700890430810f6f1a5d8b9856c4df5b9ac76448d9ec10261c817d``
+b0 synthesized netlist          ``b7ecb34b3fb2e952126665a1dc680ac6ffd339dd2f3db335fc2646071f6182f8``
+b0 final netlist                ``886c23a37c4c06d1866b0fb7d9d03722e07629eb0e7168354f71fe13969f4779``
+b0 final DEF                    ``f477b85e1dd0b63960d8db315e764cd5fe18c53eb949f47772c9404a8af23f4e``
+compact synthesized netlist     ``b7ecb34b3fb2e952126665a1dc680ac6ffd339dd2f3db335fc2646071f6182f8``
+compact final netlist           ``feef42643c03a1b4616c3f1d791e9471bdf7e05035da17d3af6f40a5a7eaff4a``
+compact final DEF               ``a677819e3300b93a07b512eb8eba716cf6b8e2799ead948e897f7f23a2c250a1``
+==============================  ================================================================
+
+compact's netlist and DEF from the clone equal those of layout ``compact-6``
+in the project tree, which ``signoff-compact-1`` recorded; its synthesized
+netlist is b0's. compact's GDS from the clone (``245d42a5...``) and from the
+project tree (``3c36824d...``) are equal but for their date records:
+``python3 scripts/gds_records.py`` on the two printed "0 bytes differ" with
+the dates set equal.
 
 4. Release run
 --------------

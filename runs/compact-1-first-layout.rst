@@ -1,5 +1,5 @@
 Layouts of derivative compact (compact-1 to compact-6)
-=====================================================
+======================================================
 
 Derivative ``compact`` laid out from RTL: b0's RTL copy and synthesis
 (netlist SHA-256 ``b7ecb34b...``, equal to b0's), the columns arrangement of

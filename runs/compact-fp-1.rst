@@ -1,5 +1,5 @@
 Floorplan study of derivative compact (compact-fp-1)
-===================================================
+====================================================
 
 Three arrangements of the four chroma macros in compact's die (review C-1),
 each placed and globally routed, then compared by the congestion of the global

@@ -65,6 +65,15 @@ so-fast-3     83,146     sign-off   +30.6 ps      met          0            +8.1
 so-b0-2       79,388     sign-off   +22.4 ps      met          0            +9.2 ps   --        0       14,761      ``signoff-6.rst``
 hold-1-b0     79,407     routed     +13.6 ps      +279.3 ps    0            +8.9 ps   0         0       --          ``hold-1-cause.rst``
 hold-1-clone  79,407     routed     +23.9 ps      +273.7 ps    0            +9.2 ps   0         0       --          ``hold-1-cause.rst``
+fp-columns    79,388     placement  +33.7 ps      --           0            --        none      --      --          ``compact-fp-1.rst``
+fp-corners    79,388     placement  -68.3 ps      --           --           --        none      --      --          ``compact-fp-1.rst``
+fp-south      79,388     placement  +16.4 ps      --           0            --        none      --      --          ``compact-fp-1.rst``
+compact-1     79,388     routed     +19.1 ps      --           0            +7.8 ps   0         0       --          ``compact-1-first-layout.rst``
+compact-3     79,388     routed     +24.7 ps      --           0            +7.8 ps   0         0       --          ``compact-1-first-layout.rst``
+compact-4     79,388     routed     +30.1 ps      --           0            +8.4 ps   0         0       --          ``compact-1-first-layout.rst``
+compact-5     79,388     routed     +5.8 ps       --           0            +6.9 ps   0         0       --          ``compact-1-first-layout.rst``
+compact-6     79,388     routed     +14.0 ps      --           0            +6.4 ps   0         0       --          ``compact-1-first-layout.rst``
+signoff-cmp   79,388     sign-off   +20.1 ps      met          0            +9.6 ps   --        0       14,222      ``signoff-compact-1.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with
@@ -87,6 +96,13 @@ repeats b0-2's cts, route and eco stages on b0-1's placement at 4 threads,
 with 7,117 hold buffers as b0-2; ``hold-1-clone`` is the same with the
 tree builder's gate copies and 25 ps of skew (6,521 hold buffers), a trial
 that was not taken.
+
+Rows ``fp-columns`` onwards are derivative compact at 841.75 ps, built with
+``make VARIANT=compact`` into ``build/frc-compact`` (the floorplan study in
+folders of its own). The ``fp-`` rows are the study's second round at
+placement (``make groute``; overflow: no edge over its full capacity). The
+routed rows give the flow's figures on the extracted route; ``signoff-cmp``
+is the whole run ``signoff-compact-1`` on ``compact-6``, recorded.
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole
