@@ -71,24 +71,24 @@ Router markers                                  0          0          0         
   reaches it there.
 - compact-6, every macro clock pin (tree stage's log):
 
-==================================  ==========  ====================  ====================
-Clock pin                           BUFx24      BUFx24 from the pin   Gate from the BUFx24
-==================================  ==========  ====================  ====================
-``u_band.u_band_c0.u_macro/clk``    sized       2.2 um                2.9 um
-``u_band.u_band_c1.u_macro/clk``    sized       2.2 um                0.3 um
-``u_band.u_band_c2.u_macro/clk``    sized       3.4 um                3.4 um
-``u_band.u_band_c3.u_macro/clk``    sized       3.8 um                0.7 um
-``u_band.u_band_l0`` to ``l5``      sized       1.0 um each           1.0 um each
-``u_band.u_band_l6.u_macro/clk``    sized       1.2 um                1.0 um
-``u_band.u_band_l7.u_macro/clk``    sized       1.0 um                1.0 um
-``u_cdc.u_fifo_r0`` rclk, wclk      sized       3.8, 3.8 um           1.2, 0.8 um
-``u_cdc.u_fifo_r1`` rclk, wclk      sized       4.7, 4.5 um           2.8, 2.3 um
-``u_cdc.u_fifo_v`` rclk, wclk       sized       3.8, 3.8 um           0.7, 0.5 um
-``u_mc.u_vrow2.u_macro/clk``        sized       2.4 um                1.0 um
-``u_rep.u_vrow1.u_macro/clk``       sized       2.4 um                1.2 um
-``u_vfe.u_vrow0.u_macro/clk``       sized       2.4 um                4.2 um
-``u_vfe.u_vrow3.u_macro/clk``       sized       2.4 um                1.0 um
-==================================  ==========  ====================  ====================
+================================  ======  ===================  ====================
+Clock pin                         BUFx24  BUFx24 from the pin  Gate from the BUFx24
+================================  ======  ===================  ====================
+``u_band.u_band_c0.u_macro/clk``  sized   2.2 um               2.9 um
+``u_band.u_band_c1.u_macro/clk``  sized   2.2 um               0.3 um
+``u_band.u_band_c2.u_macro/clk``  sized   3.4 um               3.4 um
+``u_band.u_band_c3.u_macro/clk``  sized   3.8 um               0.7 um
+``u_band.u_band_l0`` to ``l5``    sized   1.0 um each          1.0 um each
+``u_band.u_band_l6.u_macro/clk``  sized   1.2 um               1.0 um
+``u_band.u_band_l7.u_macro/clk``  sized   1.0 um               1.0 um
+``u_cdc.u_fifo_r0`` rclk, wclk    sized   3.8, 3.8 um          1.2, 0.8 um
+``u_cdc.u_fifo_r1`` rclk, wclk    sized   4.7, 4.5 um          2.8, 2.3 um
+``u_cdc.u_fifo_v`` rclk, wclk     sized   3.8, 3.8 um          0.7, 0.5 um
+``u_mc.u_vrow2.u_macro/clk``      sized   2.4 um               1.0 um
+``u_rep.u_vrow1.u_macro/clk``     sized   2.4 um               1.2 um
+``u_vfe.u_vrow0.u_macro/clk``     sized   2.4 um               4.2 um
+``u_vfe.u_vrow3.u_macro/clk``     sized   2.4 um               1.0 um
+================================  ======  ===================  ====================
 
 - Band macros before the register mean after compact-6's tree (placement
   wires, SS): c0 43.1, c1 39.4, c2 43.7, c3 43.1, l0 42.6, l1 43.3, l2 40.9,
@@ -130,14 +130,14 @@ layout): VDD 1.73% (10.90 mV), VSS 1.68% (10.57 mV), limit 2.5%, with
 
 Worst class at each stage of compact-4 and compact-6 (setup, SS, ps):
 
-===========================  =========  =========  =========  =========
-Layout and stage             Worst      Class      Second     Class
-===========================  =========  =========  =========  =========
-compact-4 placement          +40.5      interp.    +41.2      u_band
-compact-4 tree               +21.9      macro adr  +24.9      interp.
-compact-4 final              +29.8      loop cost  +36.2      interp.
-compact-5 final              +5.8       loop cost  +19.6      SAD lanes
-===========================  =========  =========  =========  =========
+===================  =====  =========  ======  =========
+Layout and stage     Worst  Class      Second  Class
+===================  =====  =========  ======  =========
+compact-4 placement  +40.5  interp.    +41.2   u_band
+compact-4 tree       +21.9  macro adr  +24.9   interp.
+compact-4 final      +29.8  loop cost  +36.2   interp.
+compact-5 final      +5.8   loop cost  +19.6   SAD lanes
+===================  =====  =========  ======  =========
 
 The macro gate enables kept +113.9 ps or more at every stage. compact-6's
 classes are in its sign-off record (``runs/signoff-compact-1.rst``).

@@ -47,23 +47,23 @@ routes, the band macros' path slack and the wire length.
 2. Results
 ----------
 
-==========================================  ===========  ===========  ===========
-Figure                                      columns (c)  corners (a)  south (b)
-==========================================  ===========  ===========  ===========
-Rows that can hold cells                    22,395.5 um2 22,121.1 um2 21,694.6 um2
-Cells at placement (scan flops, taps)       13,328.0 um2 13,365.3 um2 13,396.2 um2
-Fill of those rows                          59.5%        60.4%        61.7%
-Global placement density (fill + 0.20)      0.80         0.80         0.82
-Setup after placement (placement wires)     +45.0 ps     -47.5 ps     +2.3 ps
-Edges over the adjusted capacity (GRT)      264          1,013        2,047
-Edges over the full capacity                none         none         none
-Setup on the global routes                  +7.0 ps      -38.7 ps     -7.5 ps
-Chroma read (macro to capture register)     +496.2 ps    +509.3 ps    +484.6 ps
-Chroma capture (from capture registers)     +126.9 ps    +46.2 ps     +10.1 ps
-Chroma inputs                               +75.5 ps     +115.3 ps    +113.2 ps
-Luma capture                                +7.0 ps      -38.7 ps     -7.5 ps
-Global route wire length, M2 to M7          674,321 um   725,091 um   813,285 um
-==========================================  ===========  ===========  ===========
+=======================================  ============  ============  ============
+Figure                                   columns (c)   corners (a)   south (b)
+=======================================  ============  ============  ============
+Rows that can hold cells                 22,395.5 um2  22,121.1 um2  21,694.6 um2
+Cells at placement (scan flops, taps)    13,328.0 um2  13,365.3 um2  13,396.2 um2
+Fill of those rows                       59.5%         60.4%         61.7%
+Global placement density (fill + 0.20)   0.80          0.80          0.82
+Setup after placement (placement wires)  +45.0 ps      -47.5 ps      +2.3 ps
+Edges over the adjusted capacity (GRT)   264           1,013         2,047
+Edges over the full capacity             none          none          none
+Setup on the global routes               +7.0 ps       -38.7 ps      -7.5 ps
+Chroma read (macro to capture register)  +496.2 ps     +509.3 ps     +484.6 ps
+Chroma capture (from capture registers)  +126.9 ps     +46.2 ps      +10.1 ps
+Chroma inputs                            +75.5 ps      +115.3 ps     +113.2 ps
+Luma capture                             +7.0 ps       -38.7 ps      -7.5 ps
+Global route wire length, M2 to M7       674,321 um    725,091 um    813,285 um
+=======================================  ============  ============  ============
 
 - "Edges over the adjusted capacity" is the router's GRT-9010 count; each
   line of it ends "all have free tracks", so no edge is over its full
@@ -71,14 +71,14 @@ Global route wire length, M2 to M7          674,321 um   725,091 um   813,285 um
 - The congestion report lists fewer edges than GRT-9010 counts (223, 696 and
   1,297); ``congestion_classes.py`` sorts the listed ones:
 
-==============================  =======  =======  =======
-Class of listed edges           columns  corners  south
-==============================  =======  =======  =======
-Luma channel mouths             14       626      162
-Keep-out corners                3        32       5
-Chroma pin edges                11       0        96
-Other                           195      38       1,034
-==============================  =======  =======  =======
+=====================  =======  =======  =====
+Class of listed edges  columns  corners  south
+=====================  =======  =======  =====
+Luma channel mouths    14       626      162
+Keep-out corners       3        32       5
+Chroma pin edges       11       0        96
+Other                  195      38       1,034
+=====================  =======  =======  =====
 
 - Pictures: ``runs/compact-fp-1-ARR-congestion.png`` (macros, and the edges
   over the adjusted capacity, red for the worst) and
@@ -138,25 +138,25 @@ were placed and routed again at that commit, each at ``PNR_THREADS=4``
 (``make VARIANT=compact BUILD=build/study-ARR COMPACT_CHROMA=ARR place timing
 groute PNR_THREADS=4``):
 
-==========================================  ===========  ===========  ===========
-Figure                                      columns (c)  corners (a)  south (b)
-==========================================  ===========  ===========  ===========
-Rows that can hold cells                    22,217.5 um2 21,946.4 um2 21,559.0 um2
-Fill of those rows, density                 60.0%, 0.80  60.9%, 0.81  62.1%, 0.82
-Setup after placement (placement wires)     +33.7 ps     -68.3 ps     +16.4 ps
-Edges over the adjusted capacity (GRT)      432          360          2,302
-Edges over the full capacity                none         none         none
-Setup on the global routes                  +30.4 ps     -67.4 ps     -5.5 ps
-Chroma read                                 +493.9 ps    +490.9 ps    +493.9 ps
-Chroma capture                              +167.5 ps    +68.6 ps     -3.8 ps
-Chroma inputs                               +137.9 ps    +94.5 ps     +95.2 ps
-Luma capture                                +60.3 ps     -67.4 ps     +3.1 ps
-Global route wire length, M2 to M7          654,823 um   744,050 um   803,499 um
-Listed edges: luma mouths                   81           275          143
-Listed edges: keep-out corners              7            0            6
-Listed edges: chroma pin edges              6            2            115
-Listed edges: other                         282          10           1,242
-==========================================  ===========  ===========  ===========
+=======================================  ============  ============  ============
+Figure                                   columns (c)   corners (a)   south (b)
+=======================================  ============  ============  ============
+Rows that can hold cells                 22,217.5 um2  21,946.4 um2  21,559.0 um2
+Fill of those rows, density              60.0%, 0.80   60.9%, 0.81   62.1%, 0.82
+Setup after placement (placement wires)  +33.7 ps      -68.3 ps      +16.4 ps
+Edges over the adjusted capacity (GRT)   432           360           2,302
+Edges over the full capacity             none          none          none
+Setup on the global routes               +30.4 ps      -67.4 ps      -5.5 ps
+Chroma read                              +493.9 ps     +490.9 ps     +493.9 ps
+Chroma capture                           +167.5 ps     +68.6 ps      -3.8 ps
+Chroma inputs                            +137.9 ps     +94.5 ps      +95.2 ps
+Luma capture                             +60.3 ps      -67.4 ps      +3.1 ps
+Global route wire length, M2 to M7       654,823 um    744,050 um    803,499 um
+Listed edges: luma mouths                81            275           143
+Listed edges: keep-out corners           7             0             6
+Listed edges: chroma pin edges           6             2             115
+Listed edges: other                      282           10            1,242
+=======================================  ============  ============  ============
 
 - Pictures: ``runs/compact-fp-2-ARR-congestion.png`` and
   ``runs/compact-fp-2-ARR-placed.png``.
