@@ -94,7 +94,20 @@ the dates set equal.
 4. Release run
 --------------
 
-RELEASE_RUN
+The release run (``runs/signoff-7.rst``) is ``make signoff`` with the
+release bars, in a fresh clone at c61b117 with an empty ``build/`` and the
+specification's lock folder beside it (05:09 to 07:51 UTC, 161.6 minutes,
+exit 0)::
+
+  make signoff SIGNOFF_FLAGS="--release -j 12" PNR_THREADS=8
+
+- A0 ``signoff-7``: SIGNOFF PASS, 29 passed, record 17 of 17.
+- A1 ``signoff-a1-5``: SIGNOFF PASS, 30 passed, record 17 of 17.
+- fast ``signoff-fast-4``: SIGNOFF PASS, 30 passed.
+- b0 ``signoff-b0-3``: SIGNOFF PASS, 30 passed.
+- compact ``signoff-compact-2``: SIGNOFF PASS, 30 passed.
+- Every part was built from synthesis in the clone, to the digests of
+  section 3. ``make handoff`` was not run in this clone.
 
 5. compact against its goals
 ----------------------------

@@ -5,19 +5,20 @@ builds a frame at any phase between two decoded 10-bit 4:2:0 frames, one 8x8
 block at a time in stripes 256 pixels wide, and runs at 1.188 GHz in ASAP7 as
 one flat level, `frc`, with 19 SRAM macros.
 
-| Part | What it is | State | Recorded sign-off: run, commit, layout | Release run of 1.2: run, commit |
+| Part | What it is | State | Recorded sign-off: run, commit, layout | Release run of 1.3: run, commit |
 |---|---|---|---|---|
-| A0 | revision A0, the first tape-out: the release RTL at 841.75 ps (1.188 GHz), laid out from RTL in the statement of work's outline | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-4`, SIGNOFF PASS, 27 passed, 7 with nothing to judge; 30e26fc; `full-12` | `signoff-6`, SIGNOFF PASS, 29 passed; 290714c |
-| A1 | revision A1, the metal-only respin of the routed A0 from spare cells: equal costs keep the last scored, and a sticky clip flag | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-a1-2`, SIGNOFF PASS, 28 passed, frozen among them; 87d51ac; A0's `full-12` with A1's two changes | `signoff-a1-4`, SIGNOFF PASS, 30 passed; 290714c |
-| fast | speed grade: `frc` at 765 ps (1.307 GHz) with A1's function, laid out from RTL in A0's outline and pins (`doc/spec.rst`, Speed grade fast) | signed off, release 1.1 (`doc/release-1.1.rst`) | `signoff-fast-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 661e31d; `fast-1` | `signoff-fast-3`, SIGNOFF PASS, 30 passed; 290714c |
-| b0 | revision B0: `frc` at 841.75 ps with A1's function and three power switches, laid out from RTL in A0's outline and pins; 105.5 mW on the workload against the goal of 130 mW, 25.5 mW in the cells against 38 mW (`doc/spec.rst`, Revision B0) | signed off, release 1.2 (`doc/release-1.2.rst`) | `signoff-b0-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 53c0cab; `b0-2` | `signoff-b0-2`, SIGNOFF PASS, 30 passed; 290714c |
-| compact | derivative: b0's function, RTL and synthesis settings in a 3:2 die of 268.002 x 178.740 um (79.4% of A0's area), signal pins on A0's sides in A0's order; not a drop-in (`doc/spec.rst`, Derivative compact) | signed off; release 1.3 awaits its release run | `signoff-compact-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 56ec0a1; `compact-6` | release 1.3's release run (`doc/release-1.3.rst`) |
+| A0 | revision A0, the first tape-out: the release RTL at 841.75 ps (1.188 GHz), laid out from RTL in the statement of work's outline | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-4`, SIGNOFF PASS, 27 passed, 7 with nothing to judge; 30e26fc; `full-12` | `signoff-7`, SIGNOFF PASS, 29 passed; c61b117 |
+| A1 | revision A1, the metal-only respin of the routed A0 from spare cells: equal costs keep the last scored, and a sticky clip flag | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-a1-2`, SIGNOFF PASS, 28 passed, frozen among them; 87d51ac; A0's `full-12` with A1's two changes | `signoff-a1-5`, SIGNOFF PASS, 30 passed; c61b117 |
+| fast | speed grade: `frc` at 765 ps (1.307 GHz) with A1's function, laid out from RTL in A0's outline and pins (`doc/spec.rst`, Speed grade fast) | signed off, release 1.1 (`doc/release-1.1.rst`) | `signoff-fast-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 661e31d; `fast-1` | `signoff-fast-4`, SIGNOFF PASS, 30 passed; c61b117 |
+| b0 | revision B0: `frc` at 841.75 ps with A1's function and three power switches, laid out from RTL in A0's outline and pins; 105.5 mW on the workload against the goal of 130 mW, 25.5 mW in the cells against 38 mW (`doc/spec.rst`, Revision B0) | signed off, release 1.2 (`doc/release-1.2.rst`) | `signoff-b0-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 53c0cab; `b0-2` | `signoff-b0-3`, SIGNOFF PASS, 30 passed; c61b117 |
+| compact | derivative: b0's function, RTL and synthesis settings in a 3:2 die of 268.002 x 178.740 um (79.4% of A0's area), signal pins on A0's sides in A0's order; not a drop-in (`doc/spec.rst`, Derivative compact) | signed off, release 1.3 (`doc/release-1.3.rst`) | `signoff-compact-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 56ec0a1; `compact-6` | `signoff-compact-2`, SIGNOFF PASS, 30 passed; c61b117 |
 
 Each recorded sign-off is a whole run with `--record` into
 `runs/signoff.csv`, and the figures below come from it. The release run of
-1.2 (`runs/signoff-6.rst`) judged A0, A1, fast and b0 with the release bars
-in a fresh clone, lock and record among the passed checks. The release
-notes give each release's runs and digests.
+1.3 (`runs/signoff-7.rst`) judged A0, A1, fast, b0 and compact with the
+release bars in a fresh clone at c61b117, lock and record among the passed
+checks, and rebuilt each part to the digests of its recorded layout. The
+release notes give each release's runs and digests.
 
 ![Routed layout of frc](doc/layout.png)
 
@@ -125,7 +126,7 @@ silicon. The cells' 21.0 mW is not (`doc/integration.rst`, Revision B0).
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: 30 passed; fast: 30 passed; b0: 30 passed | Release 1.2's release run ran every part with `--release` in a fresh clone (`runs/signoff-6.rst`). b0's record comes from `signoff-b0-1` in the project tree, on a layout with the same final netlist and DEF. | all pass |
+| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: 30 passed; fast: 30 passed; b0: 30 passed; compact: 30 passed | Release 1.3's release run ran every part with `--release` in a fresh clone (`runs/signoff-7.rst`). compact's record comes from `signoff-compact-1` in the project tree, on a layout with the same final netlist and DEF. | all pass |
 | DRC coverage | 131 of 651 windows a run | The deck samples windows. Two draws on `full-10` (seeds 1 and 2) and the release run's draw on each revision pass; the other windows were not run. | listed |
 | Mutants | 4 survivors of 50 | Survivors 30, 95, 105 and 106 stay, each with its reason in `runs/mutants-1.rst`; the bars pass. | listed |
 | Hold margin at the next level | +8.9 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
@@ -133,7 +134,7 @@ silicon. The cells' 21.0 mW is not (`doc/integration.rst`, Revision B0).
 | fast: VSS drop margin | 2.47% against 2.5% (17.27 mV, 0.24 mV to spare) | The worst VSS point is a clock buffer in the north edge's top row, 48 um from the last VSS feed row. No current was moved for fast; a change that adds current there needs that margin first (`runs/fast-1-first-layout.rst`). | listed |
 | fast: reads in flight | 216 beats, 36 bursts at 400 ns (est.) | The locked bench prints no reads in flight; the figures follow by Little's law from its totals and the 30.2 beats a block of a 3840-pixel picture (`doc/integration.rst`, `runs/fast-bench-1.rst`). | listed |
 | fast: hold margin at the next level | +8.1 ps at FF | As for A0, flat timing in the SoC can read hold a few ps worse. | listed |
-| Release 1.2 release run | A0, A1, fast, b0: SIGNOFF PASS with `--release` | The first run at 430fe22 passed A0, A1 and fast but its make failed in fast's own checks on the views' manifest rule (`tools/views.mk`); the rule was mended and the run made again in the same clone at 290714c, exit 0 (`runs/signoff-6.rst`). | all pass |
+| Release 1.3 release run | A0, A1, fast, b0, compact: SIGNOFF PASS with `--release` | One run in a fresh clone at c61b117, every part built from synthesis, make's exit 0 (`runs/signoff-7.rst`). | all pass |
 | b0 and compact: mutants | 3 survivors of 50 | 17 (the compensator's unit gate enable stuck at 1: the gate stays open and no output changes; the command's proof left it undecided), 95 and 109 (A0's 95 and 105 in b0's RTL copy) (`runs/signoff-b0-1.rst`, `runs/signoff-compact-1.rst`). Mutant 17 fails the unit gate check of `make b0-unit-gate-cases` (`runs/b0-unit-gate-check-1.rst`); the command's design check refuses that check in the sign-off's bench (it reaches inside the design), and its mutants run a flat netlist, so the command still counts 17 as a survivor. | listed |
 | compact: the luma row | north face 1.092 um below the core's north edge | Four rows above the row hold the luma macros' clock drivers and gates at their pins (review C-3; the plan had the row flush with the edge); the macro origin snaps to the 0.048 um grid. | listed |
 | compact: west and east pins | on M6, across the chroma columns | The columns cover the west and east edges but for 5.34 um; the abstract compare lists the layer change against A0's M4 (`runs/compact-checks-1.rst`). | listed |
