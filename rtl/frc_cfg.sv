@@ -131,8 +131,16 @@ module frc_cfg
 
   assign reply_full = (reply_count == 3'd4);
 
-  // A CLIP read waits until no vector is left ahead of the clamp.
+  // A CLIP read waits until no vector is left ahead of the clamp. While it waits, the fabric side
+  // fetches as with CONTROL.quiesce at 0, so the vectors ahead can pass. Each start and end of the wait
+  // sends the quiesce level across again, and axi_idle reads 1 only once the last has been acknowledged.
+  logic control_quiesce;
+  logic clip_wait;
+  logic clip_hold;
+
   assign clip_ready = !item_valid && vfe_drained;
+  assign clip_wait = is_read && (held_addr == REG_CLIP) && !clip_ready;
+  assign quiesce = control_quiesce && !clip_hold;
 
   assign vector_take = is_vector && in_frame && item_free;
   assign vector_drop = is_vector && !in_frame;
@@ -147,7 +155,7 @@ module frc_cfg
   // Register writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      quiesce <= 1'b0;
+      control_quiesce <= 1'b0;
       pic_w <= '0;
       pic_h <= '0;
       phase <= '0;
@@ -161,7 +169,7 @@ module frc_cfg
     end else if (write_take) begin
       case (held_addr)
         REG_CONTROL: begin
-          quiesce <= held_data[0];
+          control_quiesce <= held_data[0];
         end
         REG_PIC_SIZE: begin
           pic_w <= held_data[11:0];
@@ -214,8 +222,10 @@ module frc_cfg
     if (!rst_n) begin
       quiesce_wr <= 1'b0;
       rresp_err_clr <= 1'b0;
+      clip_hold <= 1'b0;
     end else begin
-      quiesce_wr <= write_take && (held_addr == REG_CONTROL);
+      quiesce_wr <= (write_take && (held_addr == REG_CONTROL)) || (control_quiesce && (clip_wait != clip_hold));
+      clip_hold <= clip_wait;
       rresp_err_clr <= write_take && (held_addr == REG_STATUS) && held_data[1];
     end
   end
@@ -241,7 +251,7 @@ module frc_cfg
   always_comb begin
     case (held_addr)
       REG_ID: read_data = ID_VALUE;
-      REG_CONTROL: read_data = {31'd0, quiesce};
+      REG_CONTROL: read_data = {31'd0, control_quiesce};
       REG_STATUS: read_data = {29'd0, bad_word, rresp_err, axi_idle};
       REG_CLIP: read_data = {31'd0, clip_value};
       REG_PIC_SIZE: read_data = {4'd0, pic_h, 4'd0, pic_w};

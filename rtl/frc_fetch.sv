@@ -182,8 +182,8 @@ module frc_fetch
   logic [10:0] next_chroma_line;
   logic [23:0] next_luma_offset;
   logic [23:0] next_chroma_offset;
-  logic [11:0] luma_room;
-  logic [10:0] chroma_room;
+  logic [12:0] luma_room;
+  logic [11:0] chroma_room;
 
   always_comb begin
     if (fill_row == 9'd0) begin
@@ -202,8 +202,9 @@ module frc_fetch
       next_luma_offset   = luma_offset + 24'({stride, 3'd0});
       next_chroma_offset = chroma_offset + 24'({stride, 2'd0});
     end
-    luma_room   = picture_lines - next_luma_line;
-    chroma_room = chroma_lines - next_chroma_line;
+    // One bit wider than the line numbers, so the top bit is the sign for every picture height
+    luma_room   = {1'b0, picture_lines} - {1'b0, next_luma_line};
+    chroma_room = {1'b0, chroma_lines} - {1'b0, next_chroma_line};
   end
 
   // Clip the chunk to the picture
@@ -303,10 +304,10 @@ module frc_fetch
             luma_count   <= (picture_lines < 12'd21) ? 5'(picture_lines) : 5'd21;
             chroma_count <= (chroma_lines < 11'd11) ? 4'(chroma_lines) : 4'd11;
           end else begin
-            luma_count   <= luma_room[11] || luma_room == '0 ? 5'd0 :
-                            (luma_room < 12'd8) ? 5'(luma_room) : 5'd8;
-            chroma_count <= chroma_room[10] || chroma_room == '0 ? 4'd0 :
-                            (chroma_room < 11'd4) ? 4'(chroma_room) : 4'd4;
+            luma_count   <= luma_room[12] || luma_room == '0 ? 5'd0 :
+                            (luma_room < 13'd8) ? 5'(luma_room) : 5'd8;
+            chroma_count <= chroma_room[11] || chroma_room == '0 ? 4'd0 :
+                            (chroma_room < 12'd4) ? 4'(chroma_room) : 4'd4;
           end
           fill_chunk <= '0;
           fill_state <= FILL_CHUNK;
