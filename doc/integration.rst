@@ -55,6 +55,9 @@ the values your interconnect expects. The interconnect must accept at least
 33 outstanding bursts (194 beats, 400 ns at the fabric's rate) for the block
 to hold its throughput at the longest read latency it was specified for. The
 speed grade fast needs 36 (216 beats; Speed grade fast, Reads in flight).
+The master does not bound its outstanding bursts and holds RREADY low while
+its read buffer is full. An interconnect that must bound them does so with
+ARREADY.
 
 Frames in memory
 ----------------

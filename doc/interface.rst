@@ -205,10 +205,12 @@ word of the next frame.
 A reply answers one READ word. Replies keep the order of their READ words, and
 each stands between two blocks (or before the first, or after the last).
 Replies are not ordered against blocks and frame ends: a reply can come out
-before blocks whose vectors were sent ahead of its READ word. Four replies can
-wait inside the block. While four wait, the decoder stalls on the next READ
-until one leaves, so a stalled pixel stream can stall the vector stream, and
-every reply comes out once the pixel stream takes words again.
+before blocks whose vectors were sent ahead of its READ word. Up to six
+replies can wait inside the block, four in the decoder's queue and two in the
+pixel port's output registers when no block word holds them. While the queue
+holds four, the decoder stalls on the next READ until one leaves it, so a
+stalled pixel stream can stall the vector stream, and every reply comes out
+once the pixel stream takes words again.
 
 Registers
 ---------
@@ -293,7 +295,9 @@ The frame planes in memory hold one 10-bit sample in the low bits of each
 ``P_LUMA + y x STRIDE + 2x``. The chroma plane holds Cb and Cr interleaved:
 Cb(x, y) at ``P_CHROMA + y x STRIDE + 4x`` and Cr(x, y) two bytes above it,
 for x below W/2 and y below H/2. The master reads only bytes inside these
-planes' pictures, widened to whole 16-byte beats.
+planes' pictures, widened to whole 16-byte beats. A frame's planes must hold
+their content from its FRAME_START until its frame end word leaves. No sample
+is kept from one frame to the next.
 
 Quiesce and idle
 ----------------
@@ -306,19 +310,20 @@ time are not allowed, since the block may need new band lines to take them.
 axi_idle is 1 only when the fabric side has acknowledged the latest CONTROL
 write, quiesce is 1, no read address is pending and no read beat is in
 flight. It reads 0 from the cycle after a CONTROL write until that
-acknowledgement returns, so a status read that follows a quiesce write
-directly reads 0. Once axi_idle is 1, no new read address is issued until
-quiesce is cleared.
+acknowledgement returns, so a STATUS read right behind a quiesce write reads
+0, unless it waits at the decoder for room in the reply queue. Once axi_idle
+is 1, no new read address is issued until quiesce is cleared.
 
 The clip flag
 -------------
 
 At stepping A1 the CLIP register records whether any vector of the current
 frame was clipped to the reach. It is cleared when a FRAME_START passes the
-vector front end. A READ of CLIP is held until every vector word ahead of it
-has passed the front end's clamp, so a read placed after a frame's last
-vector reports that frame's flag, whatever follows it. Reads of other
-registers are answered at decode. At stepping A0, reads of CLIP take the
+vector front end. A READ of CLIP is held until the front end has taken every
+VECTOR and FRAME_START word ahead of it and has clamped every vector among
+them, so a read right behind a FRAME_START reads 0, and a read placed after a
+frame's last vector reports that frame's flag, whatever follows it. Reads of
+other registers are answered at decode. At stepping A0, reads of CLIP take the
 same path and return 0. The package switch ``CLIP_FLAG`` selects the A1
 behaviour.
 
@@ -326,9 +331,11 @@ Reset
 -----
 
 ``rst_n`` resets both clock domains. Each domain sees the reset through its
-own two-flop synchronizer, so it enters and leaves reset two cycles of its own
-clock after the pin. Hold ``rst_n`` low for at least four cycles of the slower
-clock with both clocks running.
+own two-flop synchronizer. Each domain's registers take their reset values at
+the third edge of its own clock after ``rst_n`` falls, and run again from the
+third edge after it rises. A vector word taken at the third edge after
+``rst_n`` falls is discarded with the rest. Hold ``rst_n`` low for at least
+four cycles of the slower clock with both clocks running.
 
 A domain whose clock is stopped while ``rst_n`` is low is not reset. If only
 one domain sees a reset, that domain returns to its reset state and every
@@ -338,7 +345,8 @@ a core-domain reset are discarded. No stale word crosses, but the other
 domain's own state is kept, so the block must then be reset again with both
 clocks running before it is used.
 
-During reset and until both domains are out of it:
+From the third edge of each port's clock after ``rst_n`` falls until both
+domains are out of reset:
 
 - ``vec_ready`` is 0, so no vector word is taken
 - ``m_axi_arvalid`` and ``m_axi_rready`` are 0

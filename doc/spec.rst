@@ -205,10 +205,11 @@ The figure ``cycles_per_block`` is the mean number of ``clk_core`` cycles
 between the last words of consecutive blocks on the pixel stream, with
 ``pix_ready`` held at 1, from the first block of block row 2 to the last block
 of the frame. The bench prints it from its workload run of a 256x64 picture
-with 200 ns read latency. The limit is 80. At 3840x2160 and 120 Hz output,
-the block must average 95 cycles a block over the whole frame, stripe prefill
-included; the reference model reports that figure from the measured steady
-state.
+with 200 ns from each address handshake to its burst's first beat, beats back
+to back, and the vector stream never empty. The limit is 80. At 3840x2160
+and 120 Hz output, the block must average 95 cycles a block over the whole
+frame, stripe prefill included; the reference model reports that figure from
+the measured steady state.
 
 Units
 -----
@@ -330,7 +331,9 @@ clk_core    841.75 ps   10 ns      every unit but the two below, the FIFO read s
 clk_fab     1000 ps     10 ns      ``frc_vin``, ``frc_axi``, the FIFO write sides
 ==========  ==========  =========  ==============================================
 
-The two clocks are asynchronous. Signals cross only at these places:
+The two clocks are asynchronous. The function holds at any ratio of the two
+clocks. The throughput figures need the rated frequencies. Signals cross only
+at these places:
 
 - the vector FIFO and the read data FIFO, on the two-clock macros, with Gray
   pointers through two-flop synchronizers
@@ -924,7 +927,7 @@ Ports         Input and output delay    Driver                 Load
 ============  ========================  =====================  ======
 ``m_axi_*``   450 ps in ``func``        BUFx4_ASAP7_75t_R      10 fF
 ``vec_*``     500 ps in ``func``        BUFx4_ASAP7_75t_R      20 fF
-``pix_*``     300 ps in ``func``        BUFx4_ASAP7_75t_R      5 fF
+``pix_*``     300 ps in ``func``        BUFx4_ASAP7_75t_R      10 fF
 every other   none                      BUFx4_ASAP7_75t_R      10 fF
 ============  ========================  =====================  ======
 
