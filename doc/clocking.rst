@@ -66,6 +66,9 @@ Hold buffers that drive band macro inputs  191         73
 Worst setup slack, ``clk_core``            +7.6 ps     +5.8 ps
 =========================================  ==========  ===========
 
+The setup slack row is an estimate that rests on the macros' typical-only
+view (TT, 0.7 V, 25 C) with a 10% derate (``spec.rst``, Clocks and resets).
+
 After routing, the band macros are clocked 40.5 ps before the register mean
 at the slow corner, 27.8 ps at the typical corner and 20.9 ps at the fast
 corner. The spread over the twelve macros is 29.1 to 47.5 ps at the slow
@@ -324,6 +327,9 @@ Setup on the extracted route (flow)   +24.7 ps   +30.1 ps   +5.8 ps    +14.0 ps
 Hold at FF on the route (flow)        +7.8 ps    +8.4 ps    +6.9 ps    +6.4 ps
 ====================================  =========  =========  =========  =========
 
+- The setup and hold rows are estimates that rest on the macros'
+  typical-only view (TT, 0.7 V, 25 C) with a 10% derate (``spec.rst``,
+  Clocks and resets).
 - The counts are ``scripts/hold_count.py`` on each final netlist. A0 has
   4,742 and b0 7,117. ``compact-6`` has 2,196, under A0's, and 19 of them
   drive a band macro input (A0 50, b0 1).
@@ -334,7 +340,8 @@ Hold at FF on the route (flow)        +7.8 ps    +8.4 ps    +6.9 ps    +6.4 ps
   from 5,026 to 2,782.
 - The worst setup class of ``compact-5``'s final layout is the loop cost
   (+5.8 ps); on ``compact-6``'s it is the interpolator (+14.0 ps, loop cost
-  +20.3 ps; ``runs/signoff-compact-1.rst``), and the sign-off reads +20.1 ps.
+  +20.3 ps; ``runs/signoff-compact-1.rst``), and the sign-off reads +20.1 ps
+  (every figure est., TT-only macro view).
 
 The chains cost wire at their ends. A chain starts and ends where its first
 and last gate's flops stand, not beside the scan pins, so its scan input and

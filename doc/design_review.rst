@@ -228,7 +228,8 @@ that stops the respin and asked for four things, listed under R-1.
        ``beats()`` takes the tie as an argument, and the layout checks and
        keeps the tie net and the respin nets (``keep_respin_nets``).
      - ``runs/a1-trial.rst``: both changes from spares 2 to 18 um from the
-       logic they join; the compare keeps 149.8 ps at A1
+       logic they join; the compare keeps 149.8 ps at A1 (est., TT-only
+       macro view)
      - A1 built and frozen (``signoff-a1-2``); tie, clip and both proved
        by the chain of ``runs/a1-proof-chain.rst``
    * - R-2
@@ -361,8 +362,8 @@ layout. Each row is tested by the run or check it names.
        both sides of the macros show slack.
      - ``make VARIANT=fast path-classes`` at placement, after the tree and
        on the final layout of ``fast-1`` (``runs/fast-1-first-layout.rst``):
-       no class negative, macro address pins +61.2 ps, advance kept at
-       40 ps
+       no class negative, macro address pins +61.2 ps (est., TT-only
+       macro view), advance kept at 40 ps
      - passes
 
 Review of revision B0
@@ -404,19 +405,20 @@ check it names.
      - A macro gate's enable is checked at the gate's clock pin, 100 to
        240 ps earlier than today's check at the macro pin, and a band
        macro's write enable passes the fill queue's compare logic (-53 ps
-       at ``ce_in`` in an early placed run).
+       at ``ce_in`` in an early placed run; est., TT-only macro view).
      - serious
      - The gate's enable is a superset of the port's enable, from register
        outputs in at most 3 gate levels; ``ce_in`` stays exact; the budget
        is written down (``doc/b0_macro_gates.rst``, 598.2 ps at SS for the
        band macros).
-     - the path class ``macro_gate_enable`` (22 paths): +177.1 ps at the
-       placement of b0-1 and b0-2; after the tree +97.4 ps (b0-1) and
-       +131.8 ps (b0-2); on the final layout +152.8 ps (b0-1) and
-       +171.5 ps (b0-2) (``runs/b0-1-first-layout.rst``,
-       ``runs/signoff-b0-1.rst``); the slack check of
-       ``signoff-b0-1`` (+22.4 ps at SS); the bench-side gate check
-       (``make b0-gate-cases``, seen failing on a dropped term)
+     - the path class ``macro_gate_enable`` (22 paths; setup est., TT-only
+       macro view): +177.1 ps at the placement of b0-1 and b0-2; after the
+       tree +97.4 ps (b0-1) and +131.8 ps (b0-2); on the final layout
+       +152.8 ps (b0-1) and +171.5 ps (b0-2)
+       (``runs/b0-1-first-layout.rst``, ``runs/signoff-b0-1.rst``); the
+       slack check of ``signoff-b0-1`` (+22.4 ps at SS, est., TT-only macro
+       view); the bench-side gate check (``make b0-gate-cases``, seen
+       failing on a dropped term)
      - passes
    * - B0-3
      - Nothing sized a driver for the 25 fF macro clock pin behind a gate:
@@ -508,10 +510,11 @@ the sign-off's, it is in ``runs/signoff-compact-1.rst``.
        Derivative compact).
      - ``runs/compact-fp-1.rst``, two rounds. Second round, columns,
        corners and south: setup on the global routes +30.4, -67.4 and
-       -5.5 ps; wire 654,823, 744,050 and 803,499 um; edges in the reserve
-       432, 360 and 2,302 (A0 368), none over the full capacity. The
-       columns' cluster at the west strip's mouth traced to the placement
-       density (0.72: 191 edges, setup -15.1 ps; 0.80 kept). Columns taken;
+       -5.5 ps (est., TT-only macro view); wire 654,823, 744,050 and
+       803,499 um; edges in the reserve 432, 360 and 2,302 (A0 368), none
+       over the full capacity. The columns' cluster at the west strip's
+       mouth traced to the placement density (0.72: 191 edges, setup
+       -15.1 ps, est., TT-only macro view; 0.80 kept). Columns taken;
        the 5.34 um rows between each column's macros removed; density 0.80
        at 60.0% fill of 22,217.5 um2 (``compact-6``); 0 router markers on
        ``compact-1`` to ``compact-6``
@@ -563,8 +566,8 @@ the sign-off's, it is in ``runs/signoff-compact-1.rst``.
        the clock report at SS, TT and FF; the slack and electrical checks
        of the sign-off
      - passes: ``signoff-compact-1`` slack 36 of 36 (setup +20.1 ps, hold
-       +9.6 ps), electrical 13 of 13, clocks 16 of 16 (clock pin slew
-       28.6 ps at TT, limit 60 ps)
+       +9.6 ps, est., TT-only macro view), electrical 13 of 13, clocks 16 of
+       16 (clock pin slew 28.6 ps at TT, limit 60 ps)
 
 The lesser findings were folded into the plan and run:
 
@@ -577,9 +580,9 @@ The lesser findings were folded into the plan and run:
   routed layout read 1.11% and 1.26% (``runs/signoff-compact-1.rst``).
 - The luma row and the pocket south of the keep-out keep A0's sizes, so the
   setup estimate rested on b0's final margins (+13.4 ps interpolator,
-  +15.6 ps loop cost). ``compact-6`` has +14.0 ps of setup on the extracted
-  route in the flow and +20.1 ps in the sign-off
-  (``runs/signoff-compact-1.rst``).
+  +15.6 ps loop cost; est., TT-only macro view). ``compact-6`` has +14.0 ps
+  of setup on the extracted route in the flow and +20.1 ps in the sign-off
+  (est., TT-only macro view; ``runs/signoff-compact-1.rst``).
 - ``route-3`` showed no overflow while 368 edges used the reserve, so each
   arrangement's edges in the reserve were counted at the channel mouths and
   keep-out corners, and each cluster was traced (``runs/compact-fp-1.rst``).

@@ -255,6 +255,9 @@ is a worst setup slack of at least -42 ps on ``clk_core`` and -50 ps on
      - 54.9%
      - run ``place-9``
 
+The three slack rows are estimates that rest on the macros' typical-only
+view (TT, 0.7 V, 25 C) with a 10% derate (``spec.rst``, Clocks and resets).
+
 Two measures keep the scan flip-flops' larger setup inside the clock.
 Synthesis times with a late derate 5% over the layout's, and the band
 registers the located repair request before the macros, so that no cycle
@@ -297,8 +300,9 @@ same scripts with the settings of ``flow/frc/fast/``, into
   ``runs/fast-1-first-layout.rst``).
 - Macros: the 19 macros stand where A0's stand. No path report or IR report
   of fast gave a reason to move one: on the final layout of ``fast-1`` the
-  macro address pins have +61.2 ps and no macro read path is among the worst
-  3,000, and the static drop is within its limit on both rails.
+  macro address pins have +61.2 ps (est., TT-only macro view) and no macro
+  read path is among the worst 3,000, and the static drop is within its
+  limit on both rails.
 - Pins: each of the 424 signal pins takes its layer, shape and place from
   A0's routed DEF (``pins_from_def`` in ``flow/lib/common.tcl``). The
   supply pins are the grid's, which is A0's; fast's LEF abstract equals A0's
@@ -478,8 +482,11 @@ Luma capture paths                           +60.3 ps    -67.4 ps    +3.1 ps
 Wire on the global routes, M2 to M7          654,823 um  744,050 um  803,499 um
 ===========================================  ==========  ==========  ==========
 
-An edge over the adjusted capacity uses the quarter of M2 to M7 that the
-router keeps for detailed routing. A0's global route (``route-3``) had 368
+The setup rows of both tables (setup on the global routes, chroma capture
+paths and luma capture paths) are estimates that rest on the macros'
+typical-only view (TT, 0.7 V, 25 C) with a 10% derate (``spec.rst``, Clocks
+and resets). An edge over the adjusted capacity uses the quarter of M2 to M7
+that the router keeps for detailed routing. A0's global route (``route-3``) had 368
 such edges and none over the full capacity. The congestion maps and
 placement pictures are ``runs/compact-fp-1-ARR-*.png`` (first round) and
 ``runs/compact-fp-2-ARR-*.png`` (second round).
@@ -487,7 +494,8 @@ placement pictures are ``runs/compact-fp-1-ARR-*.png`` (first round) and
 Columns is taken, for these reasons:
 
 - It keeps the most setup margin on the global routes: +30.4 ps, against
-  -67.4 ps for corners and -5.5 ps for south in the second round.
+  -67.4 ps for corners and -5.5 ps for south in the second round (est.,
+  TT-only macro view).
 - It has the shortest wire: 12.0% less than corners and 18.5% less than
   south in the second round.
 - It walls in no row region (Rows, below).
@@ -495,7 +503,7 @@ Columns is taken, for these reasons:
 
 Corners has fewer edges in the reserve in the second round (360 against
 432), but its worst setup, at the luma capture paths, is 97.8 ps below that
-of columns. South has a cluster of 1,107 edges in the west pocket beside the
+of columns (est., TT-only macro view). South has a cluster of 1,107 edges in the west pocket beside the
 luma row, where the scan pins and the west pair's pin channel meet.
 
 The columns' edges in the reserve form two clusters, at the south mouths of
@@ -508,8 +516,8 @@ and below its mouth. The cause is the placement density:
 
 - At a density of 0.72 (fill + 0.12) the edges in the reserve fell from
   432 to 191 and the west cluster from 300 to 161 listed edges, but setup on
-  the global routes fell from +30.4 to -15.1 ps (chroma capture paths) and
-  the wire grew 11% (654,823 to 728,407 um).
+  the global routes fell from +30.4 to -15.1 ps (chroma capture paths; est.,
+  TT-only macro view) and the wire grew 11% (654,823 to 728,407 um).
 - A partial blockage holding the strips to 50% density was refused by the
   placement check, since the strips' taps stand under it.
 - Routability-driven global placement gave the same placement, edges and

@@ -107,9 +107,9 @@ repository. On the layout of run ``full-3`` the A0 views took about 110 s
 with two threads.
 
 The block's worst hold slack is +8.9 ps at FF in shift mode and +10.3 ps
-in the functional mode (``signoff-4``). Flat timing of the block inside
-the SoC can read hold a few ps worse than the block's own views, so the
-SoC's timing keeps that margin.
+in the functional mode (``signoff-4``; est., TT-only macro view). Flat
+timing of the block inside the SoC can read hold a few ps worse than the
+block's own views, so the SoC's timing keeps that margin.
 
 =================  ===========================================================
 File               Contents
@@ -143,8 +143,11 @@ TT      0.70 V, 25 C    the kit's TT cell libraries in RVT, LVT and SLVT
 FF      0.77 V, 0 C     the kit's FF cell libraries in RVT, LVT and SLVT
 ======  ==============  =======================================================
 
-The SRAM macros have a typical view only, which all three corners read and
-the constraints derate by 10% either way.
+The SRAM macros have a typical view only (TT, 0.7 V, 25 C), which all three
+corners read and the constraints derate by 10% either way. The setup and hold
+slack of paths through them is therefore an estimate at every corner
+(``spec.rst``, Clocks and resets), and this page marks each setup and hold
+slack "est., TT-only macro view".
 
 Timing views
 ~~~~~~~~~~~~
@@ -278,11 +281,12 @@ Timing views
    sets is 765 ps (``spec.rst``, Crossing bounds). Flat timing in the SoC
    can read hold a few ps worse than the block's own views, as for A0.
 
-   Worst hold slack at FF (run ``signoff-fast-1``): +9.7 ps in mode
-   ``func``, +8.1 ps in mode ``shift``; A0 has +10.3 ps and +8.9 ps. The
-   Liberty view at FF, written without input drivers, reads +11.6 ps on
-   ``clk_core`` and +7.0 ps on ``clk_fab`` (A0's: +11.3 ps and +5.2 ps;
-   ``build/frc-fast/views/manifest.txt``). Setup at SS is +30.6 ps.
+   Worst hold slack at FF (run ``signoff-fast-1``; est., TT-only macro
+   view): +9.7 ps in mode ``func``, +8.1 ps in mode ``shift``; A0 has
+   +10.3 ps and +8.9 ps. The Liberty view at FF, written without input
+   drivers, reads +11.6 ps on ``clk_core`` and +7.0 ps on ``clk_fab`` (A0's:
+   +11.3 ps and +5.2 ps; ``build/frc-fast/views/manifest.txt``; est.,
+   TT-only macro view). Setup at SS is +30.6 ps (est., TT-only macro view).
 
 Power
    The power rises with the core clock.
@@ -404,11 +408,12 @@ Timing views
    views`` (or ``make views-b0``) writes the views from
    ``build/frc-b0/final/`` into ``build/frc-b0/views/``.
 
-   Worst hold slack at FF (run ``signoff-b0-1``): +9.2 ps in both modes;
-   A0 has +10.3 ps in mode ``func`` and +8.9 ps in mode ``shift``. The
-   Liberty view at FF, written without input drivers, reads +9.4 ps on
-   ``clk_core`` and +8.9 ps on ``clk_fab`` (A0's: +11.3 ps and +5.2 ps;
-   ``build/frc-b0/views/manifest.txt``). Setup at SS is +22.4 ps. Flat
+   Worst hold slack at FF (run ``signoff-b0-1``; est., TT-only macro view):
+   +9.2 ps in both modes; A0 has +10.3 ps in mode ``func`` and +8.9 ps in
+   mode ``shift``. The Liberty view at FF, written without input drivers,
+   reads +9.4 ps on ``clk_core`` and +8.9 ps on ``clk_fab`` (A0's: +11.3 ps
+   and +5.2 ps; ``build/frc-b0/views/manifest.txt``; est., TT-only macro
+   view). Setup at SS is +22.4 ps (est., TT-only macro view). Flat
    timing in the SoC can read hold a few ps worse than the block's own
    views, as for A0.
 

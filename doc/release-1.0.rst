@@ -72,7 +72,7 @@ The project's own checks in the same run:
   moved or resized (the sign-off counts 1 cell added and 9 removed by
   their connections, ``signoff/frc-a1.toml``). GDS XOR: no device-layer difference, 709
   metal and via shapes changed. Timing: setup +18.0 ps, compare stage
-  +164.9 ps (flow, extracted).
+  +164.9 ps (flow, extracted; both est., TT-only macro view).
 
 4. Open items and limits of what was checked
 --------------------------------------------
@@ -91,11 +91,14 @@ What the runs did not cover, or covered in part:
   ``runs/mutants-1.rst``; both bars pass.
 - The first proof of the A1 chain gave no counterexample on the bad inputs
   tried; it failed them by running out of time (``runs/a1-proof-chain.rst``).
-- Hold: +8.9 ps at FF in shift mode, +10.3 ps in functional mode. Flat
-  timing at the next level can read hold a few ps worse than the block
-  alone (``doc/integration.rst``).
-- The macros' timing views are typical only, so paths through them are
-  estimates at SS and FF (a note of the slack check).
+- Hold: +8.9 ps at FF in shift mode, +10.3 ps in functional mode (est.,
+  TT-only macro view). Flat timing at the next level can read hold a few ps
+  worse than the block alone (``doc/integration.rst``).
+- The macros' timing views are typical only (TT, 0.7 V, 25 C), read at
+  every corner with a 10% derate, so paths through them are estimates at SS
+  and FF (a note of the slack check; ``doc/spec.rst``, Clocks and resets).
+  Each setup and hold figure of this note is marked "est., TT-only macro
+  view".
 - ``signoff run --release`` (the release bars) ran after the release run,
   in the project tree on copies of its build: A0 gives SIGNOFF PASS (29
   passed) and A1 SIGNOFF PASS (30 passed), lock and record among them.

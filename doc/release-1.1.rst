@@ -100,10 +100,11 @@ fast        ``signoff-fast-2``     SIGNOFF PASS: 30 passed, lock, frozen and
                                    faults
 ==========  =====================  ===========================================
 
-A0's and A1's figures equal release 1.0's (setup +23.0 ps, hold +8.9 ps,
-174.6 mW). fast's equal ``signoff-fast-1``'s, which recorded them at
-661e31d in the project tree on a layout with the same final netlist and DEF
-(SHA-256 ``e1d13aa7...`` and ``dea43950...``, ``runs/signoff-5.rst``).
+A0's and A1's figures equal release 1.0's (setup +23.0 ps and hold +8.9 ps,
+est., TT-only macro view; 174.6 mW). fast's equal ``signoff-fast-1``'s,
+which recorded them at 661e31d in the project tree on a layout with the
+same final netlist and DEF (SHA-256 ``e1d13aa7...`` and ``dea43950...``,
+``runs/signoff-5.rst``).
 
 ``signoff-fast-1`` is the whole sign-off of layout ``fast-1`` with
 ``--record`` (``runs/signoff-fast-1.rst``): SIGNOFF PASS, 29 passed; not
@@ -122,7 +123,8 @@ date record); the rest of that difference was not analysed.
 ----------------------------
 
 - Core period 765 ps; setup +30.6 ps at SS; hold +8.1 ps at FF in shift
-  mode, +9.7 ps in functional mode.
+  mode, +9.7 ps in functional mode (setup and hold est., TT-only macro
+  view).
 - 74 cycles a block at 200 ns and at 400 ns read latency (73.26 in the
   stress run), with the tie rule on and off.
 - 189.5 mW on the workload at TT; static drop 2.31% on ``VDD`` and 2.47% on
@@ -153,9 +155,13 @@ What the runs did not cover, or covered in part:
   placed and final netlists equal to its RTL.
 - Mutants: survivors 30, 95, 105 and 106 remain in each part, with their
   reasons in ``runs/mutants-1.rst``; both bars pass.
-- Hold: +8.1 ps at FF for fast and +8.9 ps for A0 and A1. Flat timing at the
-  next level can read hold a few ps worse than the block alone.
-- The macros' timing views are typical only, so paths through them are
-  estimates at SS and FF (a note of the slack check).
+- Hold: +8.1 ps at FF for fast and +8.9 ps for A0 and A1 (est., TT-only
+  macro view). Flat timing at the next level can read hold a few ps worse
+  than the block alone.
+- The macros' timing views are typical only (TT, 0.7 V, 25 C), read at
+  every corner with a 10% derate, so paths through them are estimates at SS
+  and FF (a note of the slack check; ``doc/spec.rst``, Clocks and resets).
+  Each setup and hold figure of this note is marked "est., TT-only macro
+  view".
 - The items of release 1.0's note (``doc/release-1.0.rst``, section 4)
   stand for A0 and A1.

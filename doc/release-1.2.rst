@@ -128,7 +128,7 @@ layout ``b0-2``, file for file; its GDS view was not compared.
 ------------------------
 
 - Core period 841.75 ps; setup +22.4 ps at SS; hold +9.2 ps at FF in both
-  modes.
+  modes (setup and hold est., TT-only macro view).
 - 105.5 mW on the workload at TT against the goal of 130 mW (A0
   174.6 mW), of which the specification's macro power 56.5 mW, the kit's
   macro models 23.5 mW and the cells 25.5 mW against the goal of 38 mW (A0
@@ -180,7 +180,12 @@ What the runs did not cover, or covered in part:
   equivalent to its RTL with clock gates as enables.
 - DRC: the deck samples 131 of the die's 651 windows in a run, for each
   part.
-- Hold: +9.2 ps for b0, +8.1 ps for fast, +8.9 ps for A0 and A1 at FF.
-  Flat timing at the next level can read hold a few ps worse.
+- Hold: +9.2 ps for b0, +8.1 ps for fast, +8.9 ps for A0 and A1 at FF
+  (est., TT-only macro view). Flat timing at the next level can read hold a
+  few ps worse.
+- The macros' timing views are typical only (TT, 0.7 V, 25 C), read at
+  every corner with a 10% derate, so paths through them are estimates at SS
+  and FF (``doc/spec.rst``, Clocks and resets). Each setup and hold figure
+  of this note is marked "est., TT-only macro view".
 - The items of release 1.1's note (``doc/release-1.1.rst``, section 6)
   stand for A0, A1 and fast.

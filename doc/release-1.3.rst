@@ -112,15 +112,15 @@ exit 0)::
 5. compact against its goals
 ----------------------------
 
-=================================  ===========================  ==================================
+=================================  ===========================  ========================================
 Figure                             Limit or aim                 compact (``signoff-compact-1``)
-=================================  ===========================  ==================================
+=================================  ===========================  ========================================
 Die area                           at most 48,289 um2           47,903 um2
 Width over height                  1.495 to 1.505               1.4994
 Starting utilization               65.0% within half a point    65.0% (69.9% final)
 Cycles a block                     at most 80                   74
-Setup, SS with OCV                 0                            +20.1 ps
-Hold, every corner and mode        0                            +9.6 ps (FF)
+Setup, SS with OCV                 0                            +20.1 ps (est., TT-only macro view)
+Hold, every corner and mode        0                            +9.6 ps (FF; est., TT-only macro view)
 ``power_mw``                       at most 130 mW               104.54 mW (b0 105.47)
 ``cell_power_mw``                  at most 38 mW                24.55 mW (b0 25.51)
 IR drop a rail                     2.5%                         1.11% VDD, 1.26% VSS
@@ -128,8 +128,11 @@ SLVT share                         32%                          5.2% placed, 6.3
 Spares                             40 um, under 3%              35.3 um, 0.61%, 27 clusters
 Final cell area (aim)              b0's 14,761 um2              14,222 um2
 Hold buffers (aim)                 A0's 4,742                   2,196
-=================================  ===========================  ==================================
+=================================  ===========================  ========================================
 
 - The power aim (within 3% of b0's 105.5 mW and 25.5 mW) is met on the
   total (0.9% under); the cells come out 3.8% under b0's.
+- The setup and hold figures rest on the macros' typical-only view (TT,
+  0.7 V, 25 C), read at every corner with a 10% derate (``doc/spec.rst``,
+  Clocks and resets).
 - Open items and limits of what was checked are in the README.

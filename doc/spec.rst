@@ -352,6 +352,22 @@ and nets and 10% on the macros, whose views are typical only. Hold is signed
 off at every corner. The uncertainty is 25 ps for setup on ``clk_core``,
 30 ps on ``clk_fab`` and 8 ps for hold.
 
+The three macros (fakeram_256x128, fakeram7_64x28 and fakeregfile_64x64)
+have a Liberty view at TT (0.7 V, 25 C) only, which every corner reads with
+the 10% derate above. A delay derate leaves the macros' setup and hold
+requirements at their TT values at every corner. The kit's own cells move
+further between corners. In the ``cell_rise`` and ``cell_fall`` tables of
+DFFHQNx1_ASAP7_75t_R, BUFx4_ASAP7_75t_R and BUFx4_ASAP7_75t_L, an entry at
+SS is 1.22 to 1.59 times its TT value, and 1.35 to 1.49 times on a table's
+mean. An entry at FF is 0.67 to 0.83 times its TT value, and 0.70 to 0.78
+times on a table's mean. Scaled by those means, the band macro's
+clock-to-output of 218 ps would be 295 to 325 ps at SS, against 240 ps as
+timed for setup, and 153 to 169 ps at FF, against 196 ps as timed for hold.
+Its setup requirement of 50 ps would be 68 to 75 ps at SS. The setup and
+hold slack of every path through a macro is therefore an estimate. The
+documents mark each setup or hold slack of a part "est., TT-only macro
+view".
+
 Test
 ----
 
