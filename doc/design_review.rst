@@ -160,9 +160,15 @@ Second review
        read and the clearing write behind it were never decoded.
      - serious
      - From the quiesce write until it is cleared, the stream carries only
-       register words (interface, Quiesce and idle).
-     - bench run ``quiesce`` in mid-frame
-     - passes at 4aebf09
+       register words (interface, Quiesce and idle). A READ of CLIP among
+       them no longer waits on fetches that the quiesce stops: while it is
+       held, the fabric side fetches as with quiesce at 0, so the vectors
+       ahead pass and the words behind it are decoded (interface, The clip
+       flag).
+     - bench run ``quiesce`` in mid-frame; a READ of CLIP among the
+       register words of a quiesce: ``runs/quiesce-clip-1.rst``
+     - passes at 4aebf09; the READ of CLIP during a quiesce waits for
+       ``runs/quiesce-clip-1.rst``
    * - DR-16
      - Clamping d0 and d1 apart at t = 0.2 and v = 100 pels gave a pair
        that crossed the output frame 9.6 pels from the pixel, and left the
@@ -186,10 +192,16 @@ Second review
        answered before that vector reached the clamp, and the next frame
        start cleared the flag, so the clip was never seen.
      - serious
-     - A read of CLIP is held until all earlier vectors have passed the
-       clamp. axi_idle lives in STATUS, which is answered at once.
-     - bench run ``regs`` (the read follows a clipped last vector)
-     - passes at A0 and, with both respin switches set in a copy of the package, at A1
+     - A read of CLIP is held until the front end has taken every VECTOR
+       and FRAME_START word ahead of it and has clamped every vector among
+       them. While it is held, the fabric side fetches as with quiesce at
+       0, so the hold no longer waits on fetches that a quiesce stops.
+       axi_idle lives in STATUS, which is answered at once.
+     - bench run ``regs`` (the read follows a clipped last vector); a read
+       of CLIP during a quiesce: ``runs/quiesce-clip-1.rst``
+     - passes at A0 and, with both respin switches set in a copy of the
+       package, at A1; the read during a quiesce waits for
+       ``runs/quiesce-clip-1.rst``
 
 Closure review
 --------------

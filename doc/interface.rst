@@ -306,13 +306,23 @@ To stop the master without a reset, write CONTROL.quiesce = 1 and read STATUS
 until axi_idle is 1. From the quiesce write until the write that clears it,
 the stream must carry register words only: vectors or frame starts in that
 time are not allowed, since the block may need new band lines to take them.
+CONTROL reads back the bit written.
 
 axi_idle is 1 only when the fabric side has acknowledged the latest CONTROL
-write, quiesce is 1, no read address is pending and no read beat is in
-flight. It reads 0 from the cycle after a CONTROL write until that
-acknowledgement returns, so a STATUS read right behind a quiesce write reads
-0, unless it waits at the decoder for room in the reply queue. Once axi_idle
-is 1, no new read address is issued until quiesce is cleared.
+write and the latest start or end of a CLIP hold, quiesce is 1, no READ of
+CLIP is held, no read address is pending and no read beat is in flight. It
+reads 0 from the cycle after a CONTROL write until that acknowledgement
+returns, so a STATUS read right behind a quiesce write reads 0, unless it
+waits at the decoder for room in the reply queue. Once axi_idle is 1, no new
+read address is issued until quiesce is cleared or a READ of CLIP is held.
+
+A READ of CLIP among the register words of a quiesce is answered. While it is
+held (The clip flag), the master fetches the lines that the vectors ahead of
+it need, so they pass and the reply carries the flag of every vector ahead,
+also of one placed after a frame's last vector. axi_idle reads 0 while the
+READ is held, and reads 1 again only after the hold has ended and the master
+has drained again. The STATUS reads and the write that clears quiesce behind
+it are decoded in turn.
 
 The clip flag
 -------------
@@ -322,10 +332,12 @@ frame was clipped to the reach. It is cleared when a FRAME_START passes the
 vector front end. A READ of CLIP is held until the front end has taken every
 VECTOR and FRAME_START word ahead of it and has clamped every vector among
 them, so a read right behind a FRAME_START reads 0, and a read placed after a
-frame's last vector reports that frame's flag, whatever follows it. Reads of
-other registers are answered at decode. At stepping A0, reads of CLIP take the
-same path and return 0. The package switch ``CLIP_FLAG`` selects the A1
-behaviour.
+frame's last vector reports that frame's flag, whatever follows it. While the
+READ is held, the quiesce level sent to the fabric side is 0, so the AXI
+master fetches the lines that those vectors need even while CONTROL.quiesce
+is 1 (Quiesce and idle). Reads of other registers are answered at decode.
+At stepping A0, reads of CLIP take the same path and return 0. The package
+switch ``CLIP_FLAG`` selects the A1 behaviour.
 
 Reset
 -----
