@@ -87,7 +87,7 @@ $(BUILD)/synth/inputs.sha: $(RTL) FORCE
 	$(call stamp,$(RTL) $(SDC_FUNC) $(SDC_PERIOD) $(SDC_GRADE) $(SYNTH_SCRIPT) $(SYNTH_SETTINGS),$(CANDS_PER_PASS))
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/frc.v FORCE
-	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) $(FLOW_SETTINGS_floorplan) flow/frc/floorplan.tcl flow/frc/scan_swap.tcl,)
+	$(call stamp,$(BUILD)/synth/frc.v $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) $(FLOW_SETTINGS_floorplan) flow/frc/floorplan.tcl flow/frc/a0_pins.def flow/frc/scan_swap.tcl,)
 
 $(BUILD)/pdn/inputs.sha: $(BUILD)/floorplan/frc.odb FORCE
 	$(call stamp,$(BUILD)/floorplan/frc.odb $(FLOW_LIB) $(FLOW_SETUP) $(SDC_ALL) $(FLOW_SETTINGS_pdn) flow/frc/pdn.tcl,)

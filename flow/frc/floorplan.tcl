@@ -165,9 +165,11 @@ if {[llength [info procs ::hook_pins]]} {
   set_io_pin_constraint -region [format "left:%.2f-%.2f" 5.0 [expr {$margin + $row_y - 5.0}]] -pin_names [get_ports scan_*]
   place_pins -hor_layers M4 -ver_layers M5
 }
-# A part that drops into the released one's place takes its pins from that part's routed DEF.
-if {[setting pins_def ""] ne ""} {
-  pins_from_def [setting pins_def ""]
+# A0 keeps the pins of its released layout (flow/frc/a0_pins.def), so that each new layout of it drops into
+# the same place. A part that drops into A0's place takes its pins from A0's routed DEF; a part with pins of
+# its own names no file.
+if {[setting pins_def $block_dir/a0_pins.def] ne ""} {
+  pins_from_def [setting pins_def $block_dir/a0_pins.def]
 }
 
 # Swap every flop for its scan twin

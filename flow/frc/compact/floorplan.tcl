@@ -5,6 +5,8 @@
 # Outline, written as numbers: it does not follow synthesis.
 # Core 4,883 sites by 646 rows: 263.682 x 174.420 um (45,991 um2). With A0's 2.16 um margin the die is
 # 268.002 x 178.740 um (47,903 um2, 1.4994:1, 79.4% of A0's 60,361 um2).
+# compact places its own pins (hook_pins), on A0's sides in A0's order.
+set ::flow_settings(pins_def) ""
 set ::flow_settings(core_sites) 4883
 set ::flow_settings(core_rows) 646
 
