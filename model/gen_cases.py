@@ -677,6 +677,71 @@ def case_clip():
     return case
 
 
+def vertical_overrides(rng, blocks_x, rows, limit_x, limit_y):
+    overrides = {}
+    for by in rows:
+        for bx in range(blocks_x):
+            # Point down in the lower rows and up in the upper ones, a quarter the other way, at the
+            # limit, 3 inside it or 5 beyond it
+            sign_y = 1 if 2 * by >= rows[-1] else -1
+            if rng.random() < 0.25:
+                sign_y = -sign_y
+            sign_x = 1 if (bx + by) % 2 == 0 else -1
+            mvx = sign_x * rng.randrange(1, limit_x + 20)
+            mvy = sign_y * rng.choice([limit_y, limit_y, limit_y - 3, limit_y + 5])
+            refdist = rng.choice([1, 1, 2])
+            overrides[(bx, by)] = (refdist * mvx, refdist * mvy, refdist, 0)
+    return overrides
+
+
+def case_tall():
+    case = Case("tall", 909)
+
+    # Make the planes one block row taller than the picture, so that a fetch past its bottom edge reads
+    # samples, and move the lowest rows both down and up
+    width, height, stride = 16, 2072, 80
+    scene = standard_scene(99, (-12, 56), [((2, 600, 10, 300), (30, -44), (600, 440, 590)),
+                                          ((0, 2000, 16, 120), (-10, 24), (330, 580, 460)),
+                                          ((8, 2050, 8, 60), (10, -20), (640, 470, 560))])
+    p0 = case.place(scene.picture(width, height + 8, 0), 0x20000, 0x48A40, stride)
+    p1 = case.place(scene.picture(width, height + 8, 1), 0x5D000, 0x85A70, stride)
+
+    # Put vectors at the vertical limit at the top and around line 2048
+    limit_x, limit_y = fm.limits(96)
+    rows = [0, 1, 2, 3, 254, 255, 256]
+    overrides = vertical_overrides(case.rng, width // 8, rows, limit_x, limit_y)
+    case.settings(width, height, 96, 3, 0x0536, p0, p1, stride)
+    case.words.append(frame_start_word())
+    case.words += case.vectors(scene, 0, width, height, 96, [1, 2], 3,
+                               outliers=0.08, intra=0.04, overrides=overrides)
+    case.read(fm.REG_PIC_SIZE)
+    return case
+
+
+def case_tallest():
+    case = Case("tallest", 1010)
+
+    # Take the largest height, in planes of 4096 lines
+    width, height, stride = 16, 4088, 48
+    scene = standard_scene(100, (10, -50), [((4, 1000, 10, 400), (30, 44), (620, 450, 580)),
+                                           ((0, 2010, 16, 70), (-26, 38), (340, 570, 470)),
+                                           ((8, 4030, 8, 70), (-20, 56), (680, 460, 550))])
+    p0 = case.place(scene.picture(width, height + 8, 0), 0x60000, 0x90010, stride)
+    p1 = case.place(scene.picture(width, height + 8, 1), 0xA9000, 0xD9030, stride)
+
+    # Put vectors at the vertical limit at the top, around line 2048 and at the bottom edge
+    blocks_y = height // 8
+    limit_x, limit_y = fm.limits(200)
+    rows = [0, 1, 2, 3, 254, 255, 256, 257, 258, blocks_y - 4, blocks_y - 3, blocks_y - 2, blocks_y - 1]
+    overrides = vertical_overrides(case.rng, width // 8, rows, limit_x, limit_y)
+    case.settings(width, height, 200, 5, 0x0627, p0, p1, stride)
+    case.words.append(frame_start_word())
+    case.words += case.vectors(scene, 0, width, height, 200, [1, 3], 3,
+                               outliers=0.08, intra=0.04, overrides=overrides)
+    case.read(fm.REG_PIC_SIZE)
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "phases": case_phases,
@@ -686,6 +751,8 @@ CASES = {
     "narrow": case_narrow,
     "band": case_band,
     "clip": case_clip,
+    "tall": case_tall,
+    "tallest": case_tallest,
 }
 
 
