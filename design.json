@@ -77,6 +77,7 @@
       "+test=case +case=regs +seed=6",
       "+test=case +case=tie +seed=7",
       "+test=case +case=narrow +seed=8",
+      "+test=case +case=tall +seed=15",
       "+test=replies +seed=9",
       "+test=rresp +seed=10",
       "+test=quiesce +seed=11",
