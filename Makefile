@@ -75,6 +75,7 @@ include tools/fast.mk
 -include tools/fast_bench.mk tools/fast_checks.mk
 include tools/b0.mk
 -include tools/b0_checks.mk tools/b0_bench.mk
+-include tools/tall_bench.mk
 include tools/compact.mk
 -include tools/compact_checks.mk
 
