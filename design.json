@@ -76,8 +76,7 @@
       "+test=case +case=reach,band +seed=5",
       "+test=case +case=regs +seed=6",
       "+test=case +case=tie +seed=7",
-      "+test=case +case=narrow +seed=8",
-      "+test=case +case=tall +seed=15",
+      "+test=case +case=narrow,tall +seed=8",
       "+test=replies +seed=9",
       "+test=rresp +seed=10",
       "+test=quiesce +seed=11",

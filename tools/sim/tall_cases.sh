@@ -66,7 +66,7 @@ print("\n".join("rtl/" + os.path.basename(f) for f in json.load(open(sys.argv[1]
 # $1 copy folder, $2 design files split by commas
 make_design() {
   python3 - "$1" "$2" <<'EOF'
-import json, os, sys
+import json, os, re, sys
 folder, designs = sys.argv[1], sys.argv[2].split(",")
 first = json.load(open(designs[0]))
 names = [os.path.basename(f) for f in first["files"]]
@@ -75,10 +75,12 @@ for name in designs:
     design = json.load(open(name))
     if [os.path.basename(f) for f in design["files"]] != names:
         sys.exit("tall-cases: FAIL, %s names other files than %s" % (name, designs[0]))
-    lines = [p for p in design["bench"]["plusargs"] if "+case=tall " in p + " "]
+    # The run whose case list holds tall, with tall alone, and again with tallest
+    lines = [p for p in design["bench"]["plusargs"] if re.search(r"\+case=(\S*,)?tall(,\S*)?(\s|$)", p)]
     if len(lines) != 1:
         sys.exit("tall-cases: FAIL, %s has %d runs of case tall" % (name, len(lines)))
-    runs += [lines[0], (lines[0] + " ").replace("+case=tall ", "+case=tallest ").strip()]
+    line = re.sub(r"\+case=\S+", "+case=tall", lines[0])
+    runs += [line, line.replace("+case=tall", "+case=tallest")]
 first["files"] = ["rtl/" + n for n in names]
 first["bench"]["plusargs"] = runs
 json.dump(first, open(os.path.join(folder, "design.json"), "w"), indent=2)
