@@ -53,9 +53,9 @@ slvt-final: $(BUILD)/final/frc.v
 	tclsh scripts/slvt_share.tcl $<
 
 # LEF abstract of the part against A0's (b0: outline and signal pins alike, supply pin changes listed)
-# Where A0's abstract is missing, make views in A0's build folder writes it.
-$(B0_A0_LEF):
-	$(MAKE) VARIANT=release BUILD=$(PART_A0_BUILD) views
+# make in A0's build folder writes A0's abstract where it is missing or older than A0's routed database.
+$(B0_A0_LEF): FORCE
+	$(MAKE) VARIANT=release BUILD=$(PART_A0_BUILD) $@
 
 lef-compare: $(B0_A0_LEF) $(VIEWS_OUT)/frc.lef scripts/compare_lef.tcl
 	$(LEF_COMPARE) $(B0_A0_LEF) $(VIEWS_OUT)/frc.lef A0 $(VARIANT) > $(BUILD)/lef_compare.log || { cat $(BUILD)/lef_compare.log; exit 1; }

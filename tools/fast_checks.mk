@@ -40,9 +40,9 @@ slvt-final: $(BUILD)/final/frc.v
 	tclsh scripts/slvt_share.tcl $<
 
 # LEF abstract of fast against A0's: outline and signal pins alike, supply pin changes listed
-# Where A0's abstract is missing, make views in A0's build folder writes it.
-$(FAST_A0_LEF):
-	$(MAKE) VARIANT=release BUILD=$(FAST_A0_BUILD) views
+# make in A0's build folder writes A0's abstract where it is missing or older than A0's routed database.
+$(FAST_A0_LEF): FORCE
+	$(MAKE) VARIANT=release BUILD=$(FAST_A0_BUILD) $@
 
 lef-compare: $(FAST_A0_LEF) $(VIEWS_OUT)/frc.lef scripts/compare_lef.tcl
 	tclsh scripts/compare_lef.tcl $(FAST_A0_LEF) $(VIEWS_OUT)/frc.lef A0 fast > $(BUILD)/lef_compare.log || { cat $(BUILD)/lef_compare.log; exit 1; }
