@@ -178,5 +178,43 @@ $(BUILD)/place/frc.def $(BUILD)/place/frc.v: $(BUILD)/place/frc.odb
 test:
 	sh scripts/run_tests.sh
 
+# Quiesce with a CLIP read waiting behind vectors, on one part's RTL (tests/quiesce_clip/run.sh), such as
+# make quiesce-clip QCLIP_PART=b0 QCLIP_CFG=old QCLIP_MEMORY=300/4
+# QCLIP_CFG=old puts the frc_cfg.sv of before the CLIP read fetched during quiesce in the copy, which must hang.
+# QCLIP_MEMORY is LATENCY_NS/BURSTS, or LATENCY_NS/BURSTS/ARREADY_LOW_PERCENT for a slow ARREADY.
+QCLIP_PART ?= A0
+QCLIP_CFG ?= new
+QCLIP_MEMORY ?= 600/2
+QCLIP_SEEDS ?= 16
+QCLIP_PARTS ?= A0 A1 fast b0 compact
+QCLIP_OUT := $(BUILD)/quiesce-clip
+QCLIP_RUN = sh tests/quiesce_clip/run.sh -s $(QCLIP_SEEDS) -m $(QCLIP_MEMORY) -o $(QCLIP_OUT)
+QCLIP_NAME = $(subst /,-,$(QCLIP_MEMORY))
+
+.PHONY: quiesce-clip quiesce-clip-cases
+quiesce-clip:
+	$(QCLIP_RUN) -p $(QCLIP_PART) -c $(QCLIP_CFG) -e $(if $(filter old,$(QCLIP_CFG)),fault,pass)
+
+# Every part before and after: the old frc_cfg.sv must hang on some CLIP read and on nothing else, the RTL must
+# pass every attempt. Then two broken copies must fail on their checks: a CLIP read answered at decode, and
+# drained reported with beats in flight.
+quiesce-clip-cases:
+	@mkdir -p $(QCLIP_OUT)
+	@rm -f $(QCLIP_OUT)/cases.failed
+	@for part in $(QCLIP_PARTS); do \
+	  $(QCLIP_RUN) -p $$part -c old -e fault || touch $(QCLIP_OUT)/cases.failed; \
+	  $(QCLIP_RUN) -p $$part -c new -e pass || touch $(QCLIP_OUT)/cases.failed; \
+	done
+	@if $(QCLIP_RUN) -s 4 -p A1 -x frc_cfg.sv:tests/cases/quiesce_clip/clip_no_wait.sed; then \
+	  echo "quiesce-clip-cases: clip_no_wait passed"; touch $(QCLIP_OUT)/cases.failed; fi
+	grep -h -m 1 "READ CLIP after .* replied" $(QCLIP_OUT)/A1-new-$(QCLIP_NAME)-clip_no_wait/sim*.log || \
+	  touch $(QCLIP_OUT)/cases.failed
+	@if $(QCLIP_RUN) -s 4 -p A0 -x frc_axi.sv:tests/cases/quiesce_clip/idle_in_flight.sed; then \
+	  echo "quiesce-clip-cases: idle_in_flight passed"; touch $(QCLIP_OUT)/cases.failed; fi
+	grep -h -m 1 "axi_idle 1 with [1-9][0-9]* bursts outstanding" $(QCLIP_OUT)/A0-new-$(QCLIP_NAME)-idle_in_flight/sim*.log || \
+	  touch $(QCLIP_OUT)/cases.failed
+	@if [ -e $(QCLIP_OUT)/cases.failed ]; then echo "quiesce-clip-cases: FAIL"; exit 1; fi
+	@echo "quiesce-clip-cases: PASS, every part hangs before and passes after, and each broken copy fails on its check"
+
 clean:
 	rm -rf $(BUILD)

@@ -41,5 +41,10 @@ done
 # Top-level bench
 run bench sh tools/sim/bench.sh
 
+# Quiesce with a CLIP read waiting behind vectors, on A0's and b0's RTL (make quiesce-clip-cases runs every part)
+for part in A0 b0; do
+  run "quiesce_clip_$part" sh tests/quiesce_clip/run.sh -p "$part" -s 4 -k 0 -i 1 -o build/tests/quiesce-clip
+done
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
