@@ -191,7 +191,7 @@ QCLIP_OUT := $(BUILD)/quiesce-clip
 QCLIP_RUN = sh tests/quiesce_clip/run.sh -s $(QCLIP_SEEDS) -m $(QCLIP_MEMORY) -o $(QCLIP_OUT)
 QCLIP_NAME = $(subst /,-,$(QCLIP_MEMORY))
 
-.PHONY: quiesce-clip quiesce-clip-cases
+.PHONY: quiesce-clip quiesce-clip-cases quiesce-clip-sweep
 quiesce-clip:
 	$(QCLIP_RUN) -p $(QCLIP_PART) -c $(QCLIP_CFG) -e $(if $(filter old,$(QCLIP_CFG)),fault,pass)
 
@@ -215,6 +215,18 @@ quiesce-clip-cases:
 	  touch $(QCLIP_OUT)/cases.failed
 	@if [ -e $(QCLIP_OUT)/cases.failed ]; then echo "quiesce-clip-cases: FAIL"; exit 1; fi
 	@echo "quiesce-clip-cases: PASS, every part hangs before and passes after, and each broken copy fails on its check"
+
+# CLIP and ID reads at every k from 50 to 180 on one seed, before and after, on each of QCLIP_SWEEP_PARTS
+QCLIP_SWEEP_PARTS ?= A0 b0
+quiesce-clip-sweep:
+	@mkdir -p $(QCLIP_OUT)
+	@rm -f $(QCLIP_OUT)/sweep.failed
+	@for part in $(QCLIP_SWEEP_PARTS); do \
+	  $(QCLIP_RUN) -s 1 -w -p $$part -c old -e fault || touch $(QCLIP_OUT)/sweep.failed; \
+	  $(QCLIP_RUN) -s 1 -w -p $$part -c new -e pass || touch $(QCLIP_OUT)/sweep.failed; \
+	done
+	@if [ -e $(QCLIP_OUT)/sweep.failed ]; then echo "quiesce-clip-sweep: FAIL"; exit 1; fi
+	@echo "quiesce-clip-sweep: PASS, every part hangs before and passes after"
 
 clean:
 	rm -rf $(BUILD)

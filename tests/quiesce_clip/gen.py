@@ -105,6 +105,8 @@ def main():
     parser.add_argument("--seeds", type=int, default=8, help="frames, one a seed")
     parser.add_argument("--ks", type=int, default=2, help="CLIP attempts a seed at a random k from 50 to 180")
     parser.add_argument("--ids", type=int, default=1, help="ID attempts a seed")
+    parser.add_argument("--sweep", action="store_true",
+                        help="CLIP and ID at every k from 50 to 180 on each seed, and CLIP after all vectors")
     parser.add_argument("--jobs", type=int, default=4)
     args = parser.parse_args()
 
@@ -120,6 +122,12 @@ def main():
     for name, first_clip, flags, differing in results:
         print("gen: %s, first clipped vector (from 1) %s, flag after all %d vectors %d, %d words differ with both switches"
               % (name, "none" if first_clip is None else first_clip + 1, BLOCKS, flags[-1], differing), flush=True)
+        if args.sweep:
+            for k in range(FIRST_K, LAST_K + 1):
+                lines.append("%s %d 03 %08x 00000000" % (name, k, flags[k]))
+                lines.append("%s %d 00 %08x %08x" % (name, k, fm.ID_VALUE, fm.ID_VALUE))
+            lines.append("%s %d 03 %08x 00000000" % (name, BLOCKS, flags[BLOCKS]))
+            continue
         ks = [rng.randint(FIRST_K, LAST_K) for _ in range(args.ks)]
         if first_clip is not None:
             ks.append(first_clip + 1)

@@ -13,6 +13,7 @@ usage: sh tests/quiesce_clip/run.sh [options]
   -s SEEDS    frames, one a seed (8)
   -k KS       CLIP attempts a seed at k from 50 to 180, besides the one after all vectors (2)
   -i IDS      ID attempts a seed (1)
+  -w          sweep: CLIP and ID at every k from 50 to 180 on each seed, and CLIP after all vectors (for -k and -i)
   -b CYCLES   bound on every wait, in clk_core cycles (40000)
   -x FILE:SED a broken copy: the sed script applied to that RTL file after the patches
   -e EXPECT   pass: every attempt passes; fault: some CLIP attempt hangs, every other attempt passes (pass)
@@ -31,9 +32,10 @@ ids=1
 bound=40000
 expect=pass
 broken=""
+sweep=""
 jobs=${QCLIP_JOBS:-4}
 out=build/quiesce-clip
-while getopts p:c:m:s:k:i:b:x:e:j:o:h option; do
+while getopts p:c:m:s:k:i:wb:x:e:j:o:h option; do
   case $option in
     p) part=$OPTARG ;;
     c) cfg=$OPTARG ;;
@@ -41,6 +43,7 @@ while getopts p:c:m:s:k:i:b:x:e:j:o:h option; do
     s) seeds=$OPTARG ;;
     k) ks=$OPTARG ;;
     i) ids=$OPTARG ;;
+    w) sweep=--sweep ;;
     b) bound=$OPTARG ;;
     x) broken=$OPTARG ;;
     e) expect=$OPTARG ;;
@@ -80,6 +83,11 @@ stall=${stall:-0}
 name=$part-$cfg-$(echo "$memory" | tr / -)
 if [ -n "$broken" ]; then
   name=$name-$(basename "${broken#*:}" .sed)
+fi
+cases=$out/cases-$seeds-$ks-$ids
+if [ -n "$sweep" ]; then
+  cases=$out/cases-sweep-$seeds
+  name=$name-sweep
 fi
 run=$out/$name
 mkdir -p "$run"
@@ -149,15 +157,14 @@ else
 fi
 
 # Cases, made again when the generator or the model changes
-cases=$out/cases-$seeds-$ks-$ids
 stamp=$(cat tests/quiesce_clip/gen.py model/frc_model.py model/gen_cases.py | sha256sum | cut -c1-16)
 if [ "$(cat "$cases/stamp" 2>/dev/null)" != "$stamp" ]; then
   rm -rf "$cases"
-  python3 tests/quiesce_clip/gen.py --out "$cases" --seeds "$seeds" --ks "$ks" --ids "$ids" --jobs "$jobs" \
-    > "$out/cases-$seeds-$ks-$ids.log" 2>&1 || { tail -20 "$out/cases-$seeds-$ks-$ids.log"; exit 1; }
+  python3 tests/quiesce_clip/gen.py --out "$cases" --seeds "$seeds" --ks "$ks" --ids "$ids" $sweep --jobs "$jobs" \
+    > "$cases.log" 2>&1 || { tail -20 "$cases.log"; exit 1; }
   echo "$stamp" > "$cases/stamp"
 fi
-grep "^gen:" "$out/cases-$seeds-$ks-$ids.log" | tail -1
+grep "^gen:" "$cases.log" | tail -1
 
 # Attempts shared out between the simulations
 rm -f "$run"/sim*.log
@@ -188,9 +195,9 @@ wall=$(($(date +%s) - start))
 echo "quiesce-clip: $name: $total of $listed attempts, $pass passed, $hang_clip of $clip_total CLIP reads hung, $other others failed, $wall s"
 if [ "$pass" -gt 0 ]; then
   sed -n 's/.*READ CLIP: PASS, reply [0-9a-f]* after \([0-9]*\) cycles, axi_idle 1 after [0-9]* polls and \([0-9]*\) more cycles, .* after \([0-9]*\) cycles$/\1 \2 \3/p' \
-    "$run/attempts.log" | sort -n | awk '
+    "$run/attempts.log" | sort -n | awk -v name="$name" '
       { if ($1 > reply) reply = $1; if ($2 > idle) idle = $2; if ($3 > frame) frame = $3; n++ }
-      END { if (n) printf "quiesce-clip: passing CLIP attempts, longest reply %d cycles, longest wait for axi_idle after it %d cycles, longest frame end %d cycles after the quiesce write\n", reply, idle, frame }'
+      END { if (n) printf "quiesce-clip: %s: passing CLIP attempts, longest reply %d cycles, longest wait for axi_idle after it %d cycles, longest frame end %d cycles after the quiesce write\n", name, reply, idle, frame }'
 fi
 
 ok=1
