@@ -166,7 +166,7 @@ if [ "$(cat "$cases/stamp" 2>/dev/null)" != "$stamp" ]; then
 fi
 grep "^gen:" "$cases.log" | tail -1
 
-# Attempts shared out between the simulations
+# Attempts divided between the simulations
 rm -f "$run"/sim*.log
 number=0
 while [ "$number" -lt "$jobs" ]; do
