@@ -1,19 +1,19 @@
 name,figure,value
 frc-a0,bench_cycles_per_block,74
-frc-a0,cell_area_um2,15715.1
+frc-a0,cell_area_um2,15763.8
 frc-a0,core_area_um2,58213.3
 frc-a0,die_area_um2,60361.1
 frc-a0,die_aspect,1.49987
 frc-a0,excepted_endpoints,416
 frc-a0,exceptions,32
-frc-a0,hold_slack_ns,0.008896
+frc-a0,hold_slack_ns,0.011544
 frc-a0,max_delays_ns,11.8417
 frc-a0,period_ns,0.84175
-frc-a0,power_mw,174.642
-frc-a0,setup_slack_ns,0.023028
-frc-a0,synth_cells,81424
-frc-a0,timed_endpoints,71510
-frc-a0,wire_length_um,745749
+frc-a0,power_mw,172.48
+frc-a0,setup_slack_ns,0.005794
+frc-a0,synth_cells,81584
+frc-a0,timed_endpoints,71514
+frc-a0,wire_length_um,738389
 frc-a1,bench_cycles_per_block,74
 frc-a1,cell_area_um2,15715.1
 frc-a1,core_area_um2,58213.3
