@@ -167,8 +167,8 @@ Second review
        flag).
      - bench run ``quiesce`` in mid-frame; a READ of CLIP among the
        register words of a quiesce: ``runs/quiesce-clip-1.rst``
-     - passes at 4aebf09; the READ of CLIP during a quiesce waits for
-       ``runs/quiesce-clip-1.rst``
+     - passes at 4aebf09; the READ of CLIP during a quiesce passes at
+       58c9f4b on every part's RTL (``make quiesce-clip-cases``)
    * - DR-16
      - Clamping d0 and d1 apart at t = 0.2 and v = 100 pels gave a pair
        that crossed the output frame 9.6 pels from the pixel, and left the
@@ -200,8 +200,8 @@ Second review
      - bench run ``regs`` (the read follows a clipped last vector); a read
        of CLIP during a quiesce: ``runs/quiesce-clip-1.rst``
      - passes at A0 and, with both respin switches set in a copy of the
-       package, at A1; the read during a quiesce waits for
-       ``runs/quiesce-clip-1.rst``
+       package, at A1; the read during a quiesce passes at 58c9f4b on
+       every part's RTL (``make quiesce-clip-cases``)
 
 Closure review
 --------------
