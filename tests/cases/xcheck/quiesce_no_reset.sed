@@ -1,2 +1,2 @@
 # Quiesce bit of the CONTROL register left out of the reset
-/^      quiesce <= 1'b0;$/d
+/^      control_quiesce <= 1'b0;$/d
