@@ -30,20 +30,20 @@ frc-a1,synth_cells,81722
 frc-a1,timed_endpoints,71512
 frc-a1,wire_length_um,745968
 frc-b0,bench_cycles_per_block,74
-frc-b0,cell_area_um2,14761.4
-frc-b0,cell_power_mw,25.5088
+frc-b0,cell_area_um2,14850.8
+frc-b0,cell_power_mw,26.7768
 frc-b0,core_area_um2,58213.3
 frc-b0,die_area_um2,60361.1
 frc-b0,excepted_endpoints,416
 frc-b0,exceptions,32
-frc-b0,hold_slack_ns,0.009233
+frc-b0,hold_slack_ns,0.009636
 frc-b0,max_delays_ns,11.8417
 frc-b0,period_ns,0.84175
-frc-b0,power_mw,105.474
-frc-b0,setup_slack_ns,0.022397
-frc-b0,synth_cells,79388
-frc-b0,timed_endpoints,68538
-frc-b0,wire_length_um,728641
+frc-b0,power_mw,106.694
+frc-b0,setup_slack_ns,0.03948
+frc-b0,synth_cells,79585
+frc-b0,timed_endpoints,68542
+frc-b0,wire_length_um,734207
 frc-compact,bench_cycles_per_block,74
 frc-compact,cell_area_um2,14221.5
 frc-compact,cell_power_mw,24.5462
