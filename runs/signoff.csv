@@ -45,21 +45,21 @@ frc-b0,synth_cells,79585
 frc-b0,timed_endpoints,68542
 frc-b0,wire_length_um,734207
 frc-compact,bench_cycles_per_block,74
-frc-compact,cell_area_um2,14221.5
-frc-compact,cell_power_mw,24.5462
+frc-compact,cell_area_um2,14400.8
+frc-compact,cell_power_mw,26.0968
 frc-compact,core_area_um2,39982.3
 frc-compact,die_area_um2,47902.7
 frc-compact,die_aspect,1.4994
 frc-compact,excepted_endpoints,416
 frc-compact,exceptions,32
-frc-compact,hold_slack_ns,0.009618
+frc-compact,hold_slack_ns,0.009224
 frc-compact,max_delays_ns,11.8417
 frc-compact,period_ns,0.84175
-frc-compact,power_mw,104.539
-frc-compact,setup_slack_ns,0.020111
-frc-compact,synth_cells,79388
-frc-compact,timed_endpoints,68514
-frc-compact,wire_length_um,748230
+frc-compact,power_mw,106.104
+frc-compact,setup_slack_ns,0.024728
+frc-compact,synth_cells,79585
+frc-compact,timed_endpoints,68518
+frc-compact,wire_length_um,779868
 frc-fast,bench_cycles_per_block,74
 frc-fast,cell_area_um2,16085.1
 frc-fast,core_area_um2,58213.3
