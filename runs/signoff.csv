@@ -15,20 +15,20 @@ frc-a0,synth_cells,81584
 frc-a0,timed_endpoints,71514
 frc-a0,wire_length_um,738389
 frc-a1,bench_cycles_per_block,74
-frc-a1,cell_area_um2,15715.1
+frc-a1,cell_area_um2,15763.8
 frc-a1,core_area_um2,58213.3
 frc-a1,die_area_um2,60361.1
 frc-a1,die_aspect,1.49987
 frc-a1,excepted_endpoints,416
 frc-a1,exceptions,32
-frc-a1,hold_slack_ns,0.008896
+frc-a1,hold_slack_ns,0.011544
 frc-a1,max_delays_ns,11.8417
 frc-a1,period_ns,0.84175
-frc-a1,power_mw,174.649
-frc-a1,setup_slack_ns,0.023028
-frc-a1,synth_cells,81722
-frc-a1,timed_endpoints,71512
-frc-a1,wire_length_um,745968
+frc-a1,power_mw,172.488
+frc-a1,setup_slack_ns,0.005791
+frc-a1,synth_cells,82134
+frc-a1,timed_endpoints,71516
+frc-a1,wire_length_um,738679
 frc-b0,bench_cycles_per_block,74
 frc-b0,cell_area_um2,14850.8
 frc-b0,cell_power_mw,26.7768
