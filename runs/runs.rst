@@ -74,6 +74,14 @@ compact-4     79,388     routed     +30.1 ps      --           0            +8.4
 compact-5     79,388     routed     +5.8 ps       --           0            +6.9 ps   0         0       --          ``compact-1-first-layout.rst``
 compact-6     79,388     routed     +14.0 ps      --           0            +6.4 ps   0         0       --          ``compact-1-first-layout.rst``
 signoff-cmp   79,388     sign-off   +20.1 ps      met          0            +9.6 ps   --        0       14,222      ``signoff-compact-1.rst``
+full-13       81,584     routed     +7.3 ps       +270.5 ps    0            +11.1 ps  0         0       --          ``mend-1.rst``
+signoff-8     81,584     sign-off   +5.8 ps       met          0            +11.5 ps  --        0       15,764      ``mend-1.rst``
+so-a1-6       82,134     sign-off   +5.8 ps       met          0            +11.5 ps  --        0       15,764      ``mend-1.rst``
+fast-2        83,003     routed     +21.9 ps      +245.9 ps    0            +10.9 ps  0         0       --          ``mend-1.rst``
+b0-3          79,585     routed     +32.6 ps      +268.6 ps    0            +9.8 ps   0         0       --          ``mend-1.rst``
+so-b0-4       79,585     sign-off   +39.5 ps      met          0            +9.6 ps   --        0       14,851      ``mend-1.rst``
+compact-7     79,585     routed     +18.1 ps      +273.3 ps    0            +10.0 ps  0         0       --          ``mend-1.rst``
+so-cmp-3      79,585     sign-off   +24.7 ps      met          0            +9.2 ps   --        0       14,401      ``mend-1.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with
@@ -103,6 +111,13 @@ folders of its own). The ``fp-`` rows are the study's second round at
 placement (``make groute``; overflow: no edge over its full capacity). The
 routed rows give the flow's figures on the extracted route; ``signoff-cmp``
 is the whole run ``signoff-compact-1`` on ``compact-6``, recorded.
+
+Rows ``full-13`` onwards are the layouts of the mended RTL (commit
+58c9f4b), each part laid out again from its RTL into its build folder, and
+their recorded whole sign-offs (``runs/mend-1.rst``): ``so-a1-6`` is
+``signoff-a1-6`` on A1 made from ``full-13``, ``so-b0-4`` is
+``signoff-b0-4``, ``so-cmp-3`` is ``signoff-compact-3`` and ``so-fast-5``
+is ``signoff-fast-5``.
 
 Rows ``route-3`` onwards are routed and timed with extracted wires at the
 slow corner for setup and the fast corner for hold. ``full-1`` is the whole

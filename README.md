@@ -5,45 +5,47 @@ builds a frame at any phase between two decoded 10-bit 4:2:0 frames, one 8x8
 block at a time in stripes 256 pixels wide, and runs at 1.188 GHz in ASAP7 as
 one flat level, `frc`, with 19 SRAM macros.
 
-| Part | What it is | State | Recorded sign-off: run, commit, layout | Release run of 1.3: run, commit |
-|---|---|---|---|---|
-| A0 | revision A0, the first tape-out: the release RTL at 841.75 ps (1.188 GHz), laid out from RTL in the statement of work's outline | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-4`, SIGNOFF PASS, 27 passed, 7 with nothing to judge; 30e26fc; `full-12` | `signoff-7`, SIGNOFF PASS, 29 passed; c61b117 |
-| A1 | revision A1, the metal-only respin of the routed A0 from spare cells: equal costs keep the last scored, and a sticky clip flag | signed off, release 1.0 (`doc/release-1.0.rst`) | `signoff-a1-2`, SIGNOFF PASS, 28 passed, frozen among them; 87d51ac; A0's `full-12` with A1's two changes | `signoff-a1-5`, SIGNOFF PASS, 30 passed; c61b117 |
-| fast | speed grade: `frc` at 765 ps (1.307 GHz) with A1's function, laid out from RTL in A0's outline and pins (`doc/spec.rst`, Speed grade fast) | signed off, release 1.1 (`doc/release-1.1.rst`) | `signoff-fast-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 661e31d; `fast-1` | `signoff-fast-4`, SIGNOFF PASS, 30 passed; c61b117 |
-| b0 | revision B0: `frc` at 841.75 ps with A1's function and three power switches, laid out from RTL in A0's outline and pins; 105.5 mW on the workload against the goal of 130 mW, 25.5 mW in the cells against 38 mW (`doc/spec.rst`, Revision B0) | signed off, release 1.2 (`doc/release-1.2.rst`) | `signoff-b0-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 53c0cab; `b0-2` | `signoff-b0-3`, SIGNOFF PASS, 30 passed; c61b117 |
-| compact | derivative: b0's function, RTL and synthesis settings in a 3:2 die of 268.002 x 178.740 um (79.4% of A0's area), signal pins on A0's sides in A0's order; not a drop-in (`doc/spec.rst`, Derivative compact) | signed off, release 1.3 (`doc/release-1.3.rst`) | `signoff-compact-1`, SIGNOFF PASS, 29 passed, 5 with nothing to judge; 56ec0a1; `compact-6` | `signoff-compact-2`, SIGNOFF PASS, 30 passed; c61b117 |
+| Part | What it is | State | Recorded sign-off: run, commit, layout |
+|---|---|---|---|
+| A0 | revision A0, the first tape-out: the release RTL at 841.75 ps (1.188 GHz), laid out from RTL in the statement of work's outline, with the pins of its released layout (`flow/frc/a0_pins.def`) | signed off with the mends of commit 58c9f4b | `signoff-8`, SIGNOFF PASS, 28 passed; bb206ae; `full-13` |
+| A1 | revision A1, the metal-only respin of the routed A0 from spare cells: equal costs keep the last scored, and a sticky clip flag | made again from the new A0 and signed off | `signoff-a1-6`, SIGNOFF PASS, 29 passed, frozen among them; 13eb294; `full-13` with A1's two changes |
+| fast | speed grade: `frc` at 765 ps (1.307 GHz) with A1's function, laid out from RTL in A0's outline and pins (`doc/spec.rst`, Speed grade fast) | laid out again with the mends of commit 58c9f4b (`fast-2`); its sign-off `signoff-fast-5` had not ended when this was written | none yet on `fast-2` |
+| b0 | revision B0: `frc` at 841.75 ps with A1's function and three power switches, laid out from RTL in A0's outline and pins; 106.7 mW on the workload against the goal of 130 mW, 26.8 mW in the cells against 38 mW (`doc/spec.rst`, Revision B0) | signed off with the mends of commit 58c9f4b | `signoff-b0-4`, SIGNOFF PASS, 29 passed; 7a46fee; `b0-3` |
+| compact | derivative: b0's function, RTL and synthesis settings in a 3:2 die of 268.002 x 178.740 um (79.4% of A0's area), signal pins on A0's sides in A0's order; not a drop-in (`doc/spec.rst`, Derivative compact) | signed off with the mends of commit 58c9f4b | `signoff-compact-3`, SIGNOFF PASS, 29 passed; 13eb294; `compact-7` |
 
-Each recorded sign-off is a whole run with `--record` into
-`runs/signoff.csv`, and the figures below come from it. The release run of
-1.3 (`runs/signoff-7.rst`) judged A0, A1, fast, b0 and compact with the
-release bars in a fresh clone at c61b117, lock and record among the passed
-checks, and rebuilt each part to the digests of its recorded layout. The
-release notes give each release's runs and digests.
+Every part carries the two mends of commit 58c9f4b: pictures taller than
+2064 lines are fetched whole, and a READ of CLIP during quiesce no longer
+hangs the block (`runs/mend-1.rst`, `runs/tall-1.rst`,
+`runs/quiesce-clip-1.rst`). Each part was laid out again from its RTL, A1
+again from the new A0, and each recorded sign-off above is a whole run with
+`--record` into `runs/signoff.csv`, in the project tree; the figures below
+come from those runs. No release run has been made of these layouts.
+Releases 1.0 to 1.3 (`doc/release-1.0.rst` to `doc/release-1.3.rst`) hold
+the layouts made before the mends, which have both faults.
 
 ![Routed layout of frc](doc/layout.png)
 
-Routed layout of run `full-11` (commit 105aa05), whose final netlist the
-release run's `full-12` repeats byte for byte; drawn by `make picture`: the
-luma band macros in two frame groups along the north edge around the
-keep-out, chroma macros outboard, and the FIFO and vector-row macros in the
-south on the lowest VSS feed row.
+Routed layout of A0, run `full-13` (signed off as `signoff-8`), drawn by
+`make picture`: the luma band macros in two frame groups along the north
+edge around the keep-out, chroma macros outboard, and the FIFO and
+vector-row macros in the south on the lowest VSS feed row.
 
 ![Routed layout of fast](doc/layout-fast.png)
 
-Routed layout of the speed grade, run `fast-1` (commit 26272e4), drawn by
-`scripts/layout_picture.tcl`: the same macros in the same places, with
-fast's own cells and wires.
+Routed layout of the speed grade, run `fast-2` (signed off as
+`signoff-fast-5 (not ended)`), drawn by `scripts/layout_picture.tcl`: the same macros in
+the same places, with fast's own cells and wires.
 
 ![Routed layout of b0](doc/layout-b0.png)
 
-Routed layout of revision B0, run `b0-2` (commit 53c0cab, signed off as
-`signoff-b0-1`), drawn by `make VARIANT=b0 build/frc-b0/final/frc_routed.png`:
-A0's macros in A0's places, with b0's own cells, clock gates and wires.
+Routed layout of revision B0, run `b0-3` (signed off as `signoff-b0-4`),
+drawn by `make VARIANT=b0 build/frc-b0/final/frc_routed.png`: A0's macros
+in A0's places, with b0's own cells, clock gates and wires.
 
 ![Routed layout of compact](doc/layout-compact.png)
 
-Routed layout of derivative compact, run `compact-6` (commit 56ec0a1, signed
-off as `signoff-compact-1`), drawn by `make VARIANT=compact
+Routed layout of derivative compact, run `compact-7` (signed off as
+`signoff-compact-3`), drawn by `make VARIANT=compact
 build/frc-compact/final/frc_routed.png`: the luma row on the north edge
 around the keep-out, each chroma pair split into a column of two against the
 west and east edges, the FIFO and vector-row macros in the south on the
@@ -51,124 +53,129 @@ lowest VSS feed row; the west and east pins on M6 cross the chroma columns.
 
 ## Targets and results
 
-The release run of 1.0 (`runs/signoff-4.rst`) is `make signoff` from a
-fresh clone with an empty `build/`, in two parts in that clone: A0 at commit
-30e26fc (layout `full-12`, sign-off `signoff-4`), then A1 at commit
-87d51ac, which changes only A1's proof rules (`make signoff-a1`, sign-off
-`signoff-a1-2`). Both sign-offs ran with `--record`. The fast column comes
-from `signoff-fast-1` (`runs/signoff-fast-1.rst`), the whole sign-off of
-layout `fast-1` at commit 661e31d with `--record`. Release 1.1's release
-run (`runs/signoff-5.rst`, a fresh clone of 661e31d, all three parts with
-`--release`) gave the same figures for each part. The b0 column comes from
-`signoff-b0-1` (`runs/signoff-b0-1.rst`), the whole sign-off of layout
-`b0-2` at commit 53c0cab with `--record`. The compact column comes from
-`signoff-compact-1` (`runs/signoff-compact-1.rst`), the whole sign-off of
-layout `compact-6` at commit 56ec0a1 with `--record`. A figure comes from
-those runs unless its row names another.
+Each column comes from its part's recorded sign-off in the parts table,
+made in the project tree on the layouts of `runs/mend-1.rst`, and from the
+project's own checks on the same layout. A figure comes from those runs
+unless its row names another. Setup and hold slack of paths through the
+SRAM macros are estimates: the kit's macros have a typical view only (TT,
+0.7 V, 25 C), which every corner reads with a 10% delay derate
+(`doc/spec.rst`, Clocks and resets).
 
 | Target | Limit | A0 result | A1 result | fast result | b0 result | compact result | Source |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff-4`, `signoff-a1-2`, `signoff-fast-1`, `signoff-b0-1` |
-| Core clock | A0, A1, b0: 841.75 ps; fast: 765 ps | 841.75 ps | 841.75 ps | 765 ps | 841.75 ps | 841.75 ps | sdc |
-| Cycles per block, 200 ns read latency | 80 | 74 | 74 | 74 | 74 | 74 | sign-off bench (A0, fast), `design-a1.json` bench (A1) |
-| Cycles per block, 400 ns read latency | 80 | | 73.26 | 73.26 | 73.26 | 73.26 (b0's RTL copy, equal to compact's) | stress run of the bench (`runs/fast-bench-1.rst`); b0: `make b0-switch-bench` |
-| Cycles per block over a 3840x2160 frame | 95 | 74.2 | | |  | | `model/throughput.py 74 1700` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | not yet | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff-8`, `signoff-a1-6`, `signoff-fast-5 (not ended)`, `signoff-b0-4`, `signoff-compact-3` |
+| Core clock | A0, A1, b0, compact: 841.75 ps; fast: 765 ps | 841.75 ps | 841.75 ps | 765 ps | 841.75 ps | 841.75 ps | sdc |
+| Cycles per block, 200 ns read latency | 80 | 74 | 74 | 74 (`make fast-bench`) | 74 | 74 | bench |
+| Cycles per block, 400 ns read latency | 80 | | 73.26 | 73.26 | 73.26 | 73.26 (b0's RTL copy, equal to compact's) | stress run of the bench: `make fast-bench`, `make b0-switch-bench` |
+| Cycles per block over a 3840x2160 frame | 95 | 74.2 | | | | | `model/throughput.py 74 1700` |
+| Pictures up to 4088 lines | every block as the model gives it | case `tall` passes | case `tall` passes | case `tall` passes | case `tall` passes | case `tall` passes | bench and gatesim; `make tall-cases` (`runs/tall-1.rst`) |
+| CLIP read during quiesce | answered; the quiesce ends | 76 of 76 attempts | 76 of 76 | 76 of 76 | 76 of 76 | 76 of 76 | `make quiesce-clip-cases` (`runs/quiesce-clip-1.rst`) |
 | Block-to-block loop | 10 cycles | 10 | 10 | 10 | 10 | 10 | assertion in every bench run |
-| Setup, `clk_core`, SS with OCV, both modes | 0 ps | +23.0 ps | +23.0 ps | +30.6 ps | +22.4 ps | +20.1 ps | slack |
-| Setup, compare stage of `frc_cmp` | 100 ps at A0 | +191.6 ps (flow) | +164.9 ps (flow) | no respin: not held | no respin: not held | no respin: not held | `make a1-timing` |
-| Hold, every corner and mode | 0 ps | +8.9 ps (FF, shift) | +8.9 ps (FF, shift) | +8.1 ps (FF, shift) | +9.2 ps (FF, func and shift) | +9.6 ps (FF, func and shift) | slack |
-| Port skew, `clk_core` at SS, func | 5% of the period: 42 ps, fast 38.25 ps | 5.4 ps | | 4.6 ps | 2.0 ps | 10.1 ps | clocks |
-| Cells | 150,000 (1.5 x 100,000) | 81,239 | A0's placed cells | 83,146 synthesized | 79,388 synthesized | 79,388 synthesized (b0's netlist) | size |
-| SLVT share of cells | 32% | 4.7% | A0's placed cells | 6.0% placed, 10.1% final | 6.0% placed, 5.7% final | 5.2% placed, 6.3% final | `scripts/slvt_share.tcl` |
+| Setup, `clk_core`, SS with OCV, both modes (est. where a path passes a macro) | 0 ps | +5.8 ps | +5.8 ps | +21.9 ps (flow, eco stage) | +39.5 ps | +24.7 ps | slack |
+| Setup, compare stage of `frc_cmp` (est.) | 100 ps at A0 | +231.7 ps (flow) | +208.7 ps (flow) | no respin: not held | no respin: not held | no respin: not held | `make a1-timing` |
+| Hold, every corner and mode (est. where a path passes a macro) | 0 ps | +11.5 ps (FF, func and shift) | +11.5 ps (FF, func and shift) | +10.9 ps (flow, eco stage) | +9.6 ps (FF, func and shift) | +9.2 ps (FF, func and shift) | slack |
+| Port skew, `clk_core` at SS, func | 5% of the period: 42 ps, fast 38.25 ps | 4.4 ps | 4.4 ps |  | 14.1 ps | 12.8 ps | clocks |
+| Cells | 150,000 (1.5 x 100,000) | 81,584 | 82,134 synthesized from the patched RTL | 83,003 synthesized | 79,585 synthesized | 79,585 synthesized (b0's netlist) | size |
+| SLVT share of cells | 32% | 6.8% placed | A0's placed cells | 9.4% placed, 18.0% final | 5.3% placed, 6.0% final | 5.4% placed, 6.6% final | `scripts/slvt_share.tcl` |
 | Die | A0: 3:2, 59,800 to 60,500 um2; fast, b0: A0's | 300.888 x 200.610 um, 1.4999:1, 60,361 um2 | frozen | 300.888 x 200.610 um, frozen to A0's | 300.888 x 200.610 um, frozen to A0's | 268.002 x 178.740 um, 1.4994:1, 47,903 um2 (at most 48,289 um2, 1.495 to 1.505) | goals, frozen |
-| Core, starting utilization | A0: 52%; fast, b0: reported | 296.568 x 196.290 um, 52.1% | frozen | A0's core, 52.2% | A0's core, 51.3% | 263.682 x 174.420 um, 65.0% (held to 65.0%); 69.9% final | `make check` |
-| Signal pins | fast, b0: A0's | | frozen | every pin and its order as A0's; LEF equal to A0's | every pin and its order as A0's; LEF equal to A0's | A0's sides and order (frozen `pin_order`); positions its own, west and east on M6 | frozen, `make VARIANT=fast lef-compare`, `make VARIANT=b0 lef-compare` |
+| Core, starting utilization | A0: 52%; fast, b0: reported | 296.568 x 196.290 um, 52.0% | frozen | A0's core, 52.2% | A0's core, 51.3% | 263.682 x 174.420 um, 65.0% (held to 65.0%) | `make check` |
+| Signal pins | A0: its released layout's; fast, b0: A0's | as release 1.0's (`flow/frc/a0_pins.def`) | frozen | every pin and its order as A0's; LEF equal to A0's | every pin and its order as A0's; LEF equal to A0's | A0's sides and order (frozen `pin_order`); positions its own, west and east on M6 | frozen, `make VARIANT=fast lef-compare`, `make VARIANT=b0 lef-compare` |
 | Keep-out 35 x 35 um, mid-north | no cell, no M1 to M7 wire | empty | frozen | empty | empty | empty, on the new north edge | `make check` |
-| Signal layers | M1 to M7 | M2 to M7 used | | M2 to M7 used | M2 to M7 used | none above M7 | routing |
-| Power on the workload, TT | b0: 130 mW | 174.6 mW | | 189.5 mW | **105.5 mW** | **104.5 mW** (goal 130) | power |
-| Cell power on the workload (`cell_power_mw`: `power_mw` less `macro_power_mw`) | b0: 38 mW | 46.5 mW | | | **25.5 mW** | **24.5 mW** (goal 38) | power, goals |
-| Static IR drop per rail | 2.5% | 2.12% VDD, 2.39% VSS | 2.12% VDD, 2.39% VSS | 2.31% VDD, 2.47% VSS | 1.15% VDD, 1.58% VSS | 1.11% VDD, 1.26% VSS | ir |
-| DRC | no marker | 0 (131 of 651 windows) | 0 (131 of 651 windows) | 0 (131 of 651 windows) | 0 (131 of 651 windows) | 0 (98 of 486 windows) | drc; a second draw of windows passes too on A0 (`runs/v1-grid-cuts.rst`) |
-| LVS | clean | clean | clean | clean | clean | clean | lvs |
-| RTL comparison | every register | 7 of 7 items | 7 of 7 items, against the patched RTL | 7 of 7 items, against fast's RTL | 7 of 7 items, against b0's RTL, on its first synthesis and its final netlist | 7 of 7 items, against compact's RTL copy | rtl (b0: `runs/b0-1-first-layout.rst`, `signoff-b0-1`) |
-| Equivalence with the RTL | proved | EQUIVALENT | tie, clip and both EQUIVALENT | placed and final EQUIVALENT | first synthesis, placed and final EQUIVALENT, clock gates as enables | placed and final EQUIVALENT | `make equivalence EQ_STAGE=final`, `make a1-equivalence` (`runs/a1-proof-chain.rst`), `make VARIANT=fast fast-checks`, `make VARIANT=b0 gate-equivalence` and `b0-checks` (`runs/b0-1-first-layout.rst`) |
-| Spare cells | 40 um, under 3% of cell area | 35.8 um, 0.72%, 33 clusters | 10 spares used, 1.1 to 25.3 um from the logic they join; no cell placed, moved or resized | 35.8 um, 0.72%, 33 clusters | 36.6 um, 0.75%, 33 clusters | 35.3 um, 0.61%, 27 clusters | `make check`; `make a1-spares` (`runs/a1-spares.rpt`); frozen and goals |
-| GDS XOR A0 against A1 | no device-layer difference | | none; 709 metal and via shapes changed | | |  | `make a1-xor` |
-| Scan | full scan, 100 MHz shift | 18 chains, 15,981 flops, flush passes | | 18 chains, 15,982 flops, flush passes | 18 chains, 15,982 flops, flush passes | 18 chains, 15,970 flops, flush passes | `make scan-flush` |
-| Coverage, mutants | 90%, bars | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | | 98.7% lines, 97.9% branches; mutants 96.7% and 85% in control | 98.7% lines, 98.0% branches; mutants 96.7% and 90% in control | 98.7% lines, 98.0% branches; mutants 96.7% and 90% in control | coverage, mutants |
-| Gate-level simulation | every run | 24 of 24 | 24 of 24, with both A1 switches | 24 of 24, at 765 ps | 24 of 24, with both A1 switches and the three power switches | 24 of 24, with both A1 switches and the three power switches | gatesim |
-| Tie rule off | fast and b0 pass the bench | | | 12 of 12 runs, 74 cycles | 12 of 12 runs, 74 cycles | 12 of 12 runs, 74 cycles (b0's RTL copy) | `make fast-bench-tie-off` (`runs/fast-bench-1.rst`); `make b0-bench-tie-off` |
-| Hold buffers in the final netlist | aim: A0's 4,742 | 4,742 | | | 7,117 | 2,196 | `scripts/hold_count.py`, `make hold-paths` (`runs/hold-1-cause.rst`, `runs/compact-1-first-layout.rst`) |
-| Final cell area | aim: b0's 14,761 um2 | 15,715.1 um2 | | | 14,761 um2 | 14,222 um2 | size, `runs/signoff.csv` |
-| Wire length | | | | | 728,640 um | 748,230 um | routing, `runs/signoff.csv` |
+| Signal layers | M1 to M7 | none above M7 | | none above M7 | none above M7 | none above M7 | routing, `make check` |
+| Power on the workload, TT | b0, compact: 130 mW | 172.5 mW | 172.5 mW |  | **106.7 mW** | **106.1 mW** (goal 130) | power |
+| Cell power on the workload (`cell_power_mw`: `power_mw` less `macro_power_mw`) | b0, compact: 38 mW | 44.4 mW | | | **26.8 mW** | **26.1 mW** (goal 38) | power, goals |
+| Static IR drop per rail | 2.5% | 2.11% VDD, 2.4999% VSS | 2.11% VDD, 2.4999% VSS |  | 1.23% VDD, 1.59% VSS | 1.28% VDD, 1.14% VSS | ir |
+| DRC | no marker | 0 (131 of 651 windows) | 0 (131 of 651 windows) |  | 0 (131 of 651 windows) | 0 (98 of 486 windows) | drc |
+| LVS | clean | clean | clean |  | clean | clean | lvs |
+| RTL comparison | every register | 7 of 7 items; 1,155 of 50,164 compare points on random cycles | 7 of 7 items, against the patched RTL; 2,795 of 46,878 compare points on random cycles |  | 7 of 7 items, against b0's RTL copy; 1,014 of 50,200 compare points on random cycles | 7 of 7 items, against compact's RTL copy; 1,025 of 50,180 compare points on random cycles | rtl |
+| Equivalence with the RTL | proved | placed and final EQUIVALENT | tie, clip and both EQUIVALENT | placed and final EQUIVALENT | placed and final EQUIVALENT | placed and final EQUIVALENT | `make equivalence EQ_STAGE=final`, `make a1-equivalence`, `fast-checks`, `b0-checks`, `compact-checks` |
+| Spare cells | 40 um, under 3% of cell area | 35.7 um, 0.72%, 33 clusters | 10 spares used, 1.1 to 16.6 um from the logic they join; no cell placed, moved or resized | 35.7 um, 0.72%, 33 clusters | 35.7 um, 0.74%, 33 clusters | 35.2 um, 0.61%, 27 clusters | `make check`; `make a1-spares`; frozen and goals |
+| GDS XOR A0 against A1 | no device-layer difference | | none; 561 metal and via shapes changed | | | | `make a1-xor` |
+| Scan | full scan, 100 MHz shift | 18 chains, 15,982 flops, flush passes | | 18 chains, 15,983 flops, flush passes | 18 chains, 15,983 flops, flush passes | 18 chains, 15,971 flops, flush passes | `make scan-flush` |
+| Coverage, mutants | 90%, bars | 98.9% lines, 98.1% branches; mutants 96.7% and 85% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 85% in control |  | 98.9% lines, 98.1% branches; mutants 96.7% and 95% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 95% in control | coverage, mutants |
+| Gate-level simulation | every run | 24 of 24 | 24 of 24, with both A1 switches |  | 24 of 24, with both A1 switches and the three power switches | 24 of 24, with both A1 switches and the three power switches | gatesim |
+| Tie rule off | fast and b0 pass the bench | | | 12 of 12 runs, 74 cycles | 12 of 12 runs, 74 cycles | 12 of 12 runs, 74 cycles (b0's RTL copy) | `make fast-bench-tie-off`; `make b0-bench-tie-off` |
+| Hold buffers in the final netlist | aim: fewer than b0 | 5,869 | | 6,131 | 7,614 | 2,559 | `scripts/hold_count.py` |
+| Final cell area | aim: b0's | 15,763.8 um2 | |  | 14,850.8 um2 | 14,400.8 um2 | size, `runs/signoff.csv` |
+| Wire length | | 738,389 um | |  | 734,207 um | 779,868 um | routing, `runs/signoff.csv` |
 
 Power on the workload at TT by part, in mW, from the power check's
-instances (`scripts/power_breakdown.py`; A0: `signoff-5`, the same netlist
-and layout as `signoff-4`, `runs/power/a0-signoff-5.txt`; b0:
-`signoff-b0-1`, `runs/power/b0-signoff-b0-1.txt`; compact:
-`signoff-compact-1`, `runs/power/signoff-compact-1.txt`):
+instances (`scripts/power_breakdown.py`; A0: `signoff-8`,
+`runs/power/a0-signoff-8.txt`; b0: `signoff-b0-4`,
+`runs/power/b0-signoff-b0-4.txt`; compact: `signoff-compact-3`,
+`runs/power/signoff-compact-3.txt`):
 
 | Part | A0 | b0 | compact | What changed it |
 |---|---|---|---|---|
 | Specification's macro power | 56.50 | 56.50 | 56.50 | nothing: the command adds it |
-| Macro models of the kit | 71.63 | 23.46 | 23.49 | the 22 macro clock gates |
-| Clock tree (buffers and gates) | 25.94 | 8.65 | 7.53 | b0: one gate for up to 64 registers, unit gates, the tree's limits at 40 ps skew and 80 ps slew; compact: 1,298 tree buffers on `clk_core` against b0's 1,882 |
-| Registers | 12.27 | 9.25 | 9.28 | unit gates; load enables on the SAD lanes' stages |
-| Logic | 8.29 | 7.62 | 7.74 | inputs of the SAD lanes and interpolators held still |
-| Total (`power_mw`) | 174.64 | 105.47 | 104.54 | goal 130; compact 0.9% under b0 |
-| Cells, no macro (`cell_power_mw`) | 46.51 | 25.51 | 24.55 | goal 38; compact 3.8% under b0 |
+| Macro models of the kit | 71.60 | 23.42 | 23.51 | the 22 macro clock gates |
+| Clock tree (buffers and gates) | 23.73 | 9.74 | 8.93 | b0: one gate for up to 64 registers, unit gates, the tree's limits at 40 ps skew and 80 ps slew; compact: 2,052 tree buffers against b0's 2,438 |
+| Registers | 12.16 | 9.25 | 9.29 | unit gates; load enables on the SAD lanes' stages |
+| Logic | 8.48 | 7.78 | 7.87 | inputs of the SAD lanes and interpolators held still |
+| Total (`power_mw`) | 172.48 | 106.69 | 106.10 | goal 130 |
+| Cells, no macro (`cell_power_mw`) | 44.38 | 26.78 | 26.10 | goal 38 |
 
 The macro models charge every clock edge; compiled memories gate their own
-clock, so 48.2 mW of b0's saving is the models' and would be less in
-silicon. The cells' 21.0 mW is not (`doc/integration.rst`, Revision B0).
+clock, so 48.2 mW of b0's saving of 65.8 mW is the models' and would be less
+in silicon. The cells' 17.6 mW is not (`doc/integration.rst`, Revision B0).
 
 ## Open items and limits of what was checked
 
 | Item | Figure | Cause | State |
 |---|---|---|---|
-| Sign-off bars of a release (`signoff run --release`) | A0: SIGNOFF PASS, 29 passed; A1: 30 passed; fast: 30 passed; b0: 30 passed; compact: 30 passed | Release 1.3's release run ran every part with `--release` in a fresh clone (`runs/signoff-7.rst`). compact's record comes from `signoff-compact-1` in the project tree, on a layout with the same final netlist and DEF. | all pass |
-| DRC coverage | 131 of 651 windows a run | The deck samples windows. Two draws on `full-10` (seeds 1 and 2) and the release run's draw on each revision pass; the other windows were not run. | listed |
-| Mutants | 4 survivors of 50 | Survivors 30, 95, 105 and 106 stay, each with its reason in `runs/mutants-1.rst`; the bars pass. | listed |
-| Hold margin at the next level | +8.9 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
+| Release run of the mended layouts | not made | The recorded sign-offs ran in the project tree. A `make signoff` with `--release` from a fresh clone, which rebuilds every part to its recorded digests (`runs/mend-1.rst` lists them), was not run. | open |
+| A0 and A1: VSS drop margin | 2.4999% against 2.5% (17.499 mV, 0.001 mV to spare) | The worst VSS point is `clkbuf_7_38__f_clk_core` at (252.261, 198.18) um, a clock buffer in the north edge's top row, the same place as fast's worst point. No current was moved for `full-13`, and A1 has the same drop; any change that adds current there needs margin first. | listed |
+| DRC coverage | 131 of 651 windows a run (compact 98 of 486) | The deck samples windows; the other windows were not run. | listed |
+| Mutants | A0: 4 survivors of 50 | 30, 95, 106 and 107, the four of `runs/mutants-1.rst` (there 30, 95, 105 and 106: the mended RTL moves the draw's numbers), each with its reason there; the bars pass. | listed |
+| Setup and hold through the macros | estimates | The macros' view is TT only, with a 10% derate at every corner; the kit's cells are 1.35 to 1.49 times slower at SS and 0.70 to 0.78 times as slow at FF (table means), and the macros' setup and hold requirements stay at TT (`doc/spec.rst`, Clocks and resets). | listed |
+| Hold margin at the next level | A0 +11.5 ps, A1 +11.5 ps, fast +10.9 ps (flow), b0 +9.6 ps, compact +9.2 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
+| CLIP read during quiesce | waits up to 235,009 `clk_core` cycles at 600 ns and 2 bursts | The read waits while the master fetches the lines of the vectors ahead (`runs/quiesce-clip-1.rst`). The harness runs the RTL only, not a netlist, and no reset during a waiting read. | listed |
+| Case `tallest` (16x4088) | runs in `make tall-cases` only | The bench allows twelve runs and 40 s together; `tall` (16x2072) runs in the sign-off's bench of every part. | listed |
 | A1 proof 1 | no counterexample seen | On two bad inputs the first proof of the A1 chain ran out of time rather than giving NOT EQUIVALENT; the rule still fails on them (`runs/a1-proof-chain.rst`). | listed |
-| fast: VSS drop margin | 2.47% against 2.5% (17.27 mV, 0.24 mV to spare) | The worst VSS point is a clock buffer in the north edge's top row, 48 um from the last VSS feed row. No current was moved for fast; a change that adds current there needs that margin first (`runs/fast-1-first-layout.rst`). | listed |
+| fast: VSS drop margin | not measured on `fast-2` | Release 1.1's layout read 2.47% on VSS at a clock buffer in the north edge's top row; `fast-2` awaits its sign-off. | listed |
 | fast: reads in flight | 216 beats, 36 bursts at 400 ns (est.) | The locked bench prints no reads in flight; the figures follow by Little's law from its totals and the 30.2 beats a block of a 3840-pixel picture (`doc/integration.rst`, `runs/fast-bench-1.rst`). | listed |
-| fast: hold margin at the next level | +8.1 ps at FF | As for A0, flat timing in the SoC can read hold a few ps worse. | listed |
-| Release 1.3 release run | A0, A1, fast, b0, compact: SIGNOFF PASS with `--release` | One run in a fresh clone at c61b117, every part built from synthesis, make's exit 0 (`runs/signoff-7.rst`). | all pass |
-| b0 and compact: mutants | 3 survivors of 50 | 17 (the compensator's unit gate enable stuck at 1: the gate stays open and no output changes; the command's proof left it undecided), 95 and 109 (A0's 95 and 105 in b0's RTL copy) (`runs/signoff-b0-1.rst`, `runs/signoff-compact-1.rst`). Mutant 17 fails the unit gate check of `make b0-unit-gate-cases` (`runs/b0-unit-gate-check-1.rst`); the command's design check refuses that check in the sign-off's bench (it reaches inside the design), and its mutants run a flat netlist, so the command still counts 17 as a survivor. | listed |
+| b0 and compact: mutants | 2 survivors of 50 each | 16 (the compensator's unit gate enable stuck at 1: the gate stays open and no output changes; the command's proof left it undecided) and 95 (A0's 95) (`signoff-b0-4`, `signoff-compact-3`). Mutant 16 fails the unit gate check of `make b0-unit-gate-cases` (`runs/b0-unit-gate-check-1.rst`, there numbered 17); the command's design check refuses that check in the sign-off's bench (it reaches inside the design), and its mutants run a flat netlist, so the command still counts it as a survivor. | listed |
 | compact: the luma row | north face 1.092 um below the core's north edge | Four rows above the row hold the luma macros' clock drivers and gates at their pins (review C-3; the plan had the row flush with the edge); the macro origin snaps to the 0.048 um grid. | listed |
 | compact: west and east pins | on M6, across the chroma columns | The columns cover the west and east edges but for 5.34 um; the abstract compare lists the layer change against A0's M4 (`runs/compact-checks-1.rst`). | listed |
-| compact: chroma arrangement | columns | Corners, with their pockets planned, had fewer edges in the reserve (360 against 432) but 97.8 ps less setup on the global routes (`runs/compact-fp-1.rst`). | listed |
-| compact: west strip congestion | 300 edges listed in the reserve at the strip's mouth, none over the full capacity | The west luma pairs' capture registers crowd the strip at density 0.80; density 0.72 cleared most of it but cost 45.5 ps of setup on the global routes (`runs/compact-fp-1.rst`). Detailed routing leaves 0 markers. | listed |
-| compact: band advance | 43.6 ps at SS (36.4 to 47.4), asked 50 ps | The tree builds the advance as skew within its 40 ps limit and gave 27.9 to 36.0 ps when asked for 40 ps (`runs/compact-1-first-layout.rst`). | listed |
-| compact: scan wires | inverter pairs on 6 of 18 scan inputs at placement | Chains ordered by clock gate start and end where their first and last gates' flops stand; repair buffers the long scan wires; flush passes. | listed |
-| compact: hold margin at the next level | +9.6 ps at FF | As for A0, flat timing in the SoC can read hold a few ps worse. | listed |
-| b0: the macro models' share | 48.2 mW of 69.2 mW saved | The kit's macro models charge every clock edge; compiled memories gate their own clock, so the macro gates save less in silicon than the models show. The cells' 21.0 mW does not rest on the models. | listed |
-| b0: hold buffers | 7,117 in the final netlist (A0 4,742) | 2,116 of the 2,375 over A0 hold paths whose clock branches part above a unit gate of the RTL, 1,648 of them scan links (`runs/hold-1-cause.rst`). b0's layout is released and stays; compact keeps each clock gate's flops together in its chains and has 2,196. | listed for b0 |
-| b0: RTL comparison | 1,028 of 50,197 compare points on random cycles | The command's register-by-register comparison proves the rest; eqcheck proves the netlists equivalent with clock gates as enables. | listed |
-| b0: hold margin at the next level | +9.2 ps at FF | As for A0, flat timing in the SoC can read hold a few ps worse. | listed |
+| compact: chroma arrangement | columns | Corners, with their pockets planned, had fewer edges in the reserve (360 against 432) but 97.8 ps less setup on the global routes (est., `runs/compact-fp-1.rst`). | listed |
+| compact: west strip congestion | 300 edges in the reserve at the strip's mouth on `compact-6`, none over the full capacity | The west luma pairs' capture registers crowd the strip at density 0.80; density 0.72 cleared most of it but cost 45.5 ps of setup on the global routes (est., `runs/compact-fp-1.rst`). Not measured again on `compact-7`, whose detailed routing leaves 0 markers. | listed |
+| compact: band advance | 41.3 ps at SS (37.7 to 43.7), asked 50 ps | The tree builds the advance as skew within its 40 ps limit (`runs/compact-1-first-layout.rst`; figure from `compact-7`'s clock report). | listed |
+| b0: the macro models' share | 48.2 mW of 69.2 mW saved (`b0-2`) | The kit's macro models charge every clock edge; compiled memories gate their own clock, so the macro gates save less in silicon than the models show. | listed |
+| b0: hold buffers | 7,614 in the final netlist (A0 5,869) | Hold paths whose clock branches part above a unit gate of the RTL, most of them scan links (`runs/hold-1-cause.rst`, on `b0-2`); compact keeps each clock gate's flops together in its chains and has 2,559. | listed for b0 |
+| b0 and compact: RTL comparison | b0: 1,014 of 50,200, compact: 1,025 of 50,180 compare points on random cycles | The command's register-by-register comparison proves the rest; eqcheck proves the netlists equivalent. | listed |
 
 What closed in this round (records in `runs/`):
 
-- Derivative compact: a flow variant into `build/frc-compact`
-  (`make VARIANT=compact`) on b0's RTL copy and synthesis, its outline as
-  numbers (`flow/frc/compact/floorplan.tcl`), the floorplan study of three
-  chroma arrangements (`runs/compact-fp-1.rst`, `make groute`,
-  `scripts/congestion_classes.py`), its own IR feed points, the macro clock
-  gates and drivers at their own pins, scan chains ordered by clock gate
-  against the hold buffers' cause (`runs/hold-1-cause.rst`,
-  `runs/compact-1-first-layout.rst`), its own checks at 65.0% starting
-  utilization with a failing case at 52% (`runs/compact-checks-1.rst`), and
-  the whole sign-off `signoff-compact-1` (`runs/signoff-compact-1.rst`).
-- The unit gate check of b0 and compact (`make b0-unit-gate-cases`,
-  `runs/b0-unit-gate-check-1.rst`).
-- The README opens with the table of the parts; the release history is in
-  the release notes; the luma row's sum reads 198.92 um.
+- Pictures taller than 2064 lines: the band fill's room is one bit wider
+  than the line numbers (commit 58c9f4b). Case `tall` (16x2072) runs in
+  every part's bench list; `make tall-cases` runs `tall` and `tallest`
+  (16x4088) on every part's RTL, and both fail on each with the fetch file
+  of before the mend (`runs/tall-1.rst`, with an audit of the RTL's other
+  differences).
+- A READ of CLIP during quiesce: while it waits, the fabric side fetches as
+  with quiesce at 0, and `axi_idle` reads 1 only after the wait
+  (`doc/interface.rst`). `make quiesce-clip-cases` hangs 5 of 60 CLIP reads
+  on every part before the mend and none after (`runs/quiesce-clip-1.rst`);
+  `make test` runs the harness on A0's and b0's RTL.
+- Every part laid out again from its RTL, A1 again from the new A0, and each
+  signed off with `--record` (`runs/mend-1.rst`). A0 keeps the pins of its
+  released layout (`flow/frc/a0_pins.def`), so fast and b0 stay drop-ins;
+  the parts' LEF comparison asks A0's make for a current abstract.
+- The setup and hold figures of paths through the macros are marked as
+  estimates on the macros' typical-only view, here, in the release notes,
+  the specification and the integration notes.
+- Nine statements of the interface, specification and integration notes
+  made exact against the RTL: replies waiting inside the block, the pixel
+  load of compact, the CLIP hold, a STATUS read after a quiesce write,
+  reset edges, the span over which a frame's planes are read, clock
+  ratios, the throughput's latency, and the AXI master's outstanding
+  bursts.
 
-The RTL of commit ae71c4e is revision A0's. Since the RTL freeze proposed at
-997480b, review findings changed it (`doc/design_review.rst`, R-1 and
-R-2): the tie rule's carry-in from a kept tie cell, and the band's place,
-replay and pair registers.
+Revision A0's RTL is `rtl/` at commit 58c9f4b with every switch of
+`rtl/frc_pkg.sv` at its default: the function of commit ae71c4e with the
+two mends above. Since the RTL freeze proposed at 997480b, review findings
+changed it (`doc/design_review.rst`, R-1 and R-2): the tie rule's carry-in
+from a kept tie cell, and the band's place, replay and pair registers.
 
 ## Sign-off
 
@@ -194,7 +201,7 @@ Excerpts of its reports are kept in `runs/`.
 
 | Command | Does |
 |---|---|
-| `make test` | lint, the unit benches, the model's self-test and the top-level bench with the crossing checks (CI's test command) |
+| `make test` | lint, the unit benches, the model's self-test, the quiesce harness on A0's and b0's RTL and the top-level bench with the crossing checks (CI's test command) |
 | `make place` | synthesis, floorplan, power grid and placement into `build/frc/` |
 | `make final` | the clock tree, routing, ECO and the GDS of A0 |
 | `make check` | the layout check against the floorplan and scan targets |
@@ -216,6 +223,8 @@ Excerpts of its reports are kept in `runs/`.
 | `make VARIANT=compact compact-checks` | compact's own checks: layout and floorplan at its 65.0% starting utilization, scan flush, four-state run, SLVT share, equivalence of the placed and final netlists, its abstract against A0's by side and order (`lef-compare`) |
 | `make VARIANT=compact groute` | global route of the placement, for floorplan studies: edges in the reserve, wire length, band macro path slack; `scripts/congestion_classes.py` sorts the edges |
 | `make b0-unit-gate-cases` | the unit gate check on b0's RTL copy (compact's is the same), and its three cases that must fail |
+| `make tall-cases` (`TALL_FETCH=FILE` for another `frc_fetch.sv`, and then every run must fail) | cases `tall` (16x2072) and `tallest` (16x4088) on the RTL of every part (`runs/tall-1.rst`) |
+| `make quiesce-clip`, `make quiesce-clip-cases`, `make quiesce-clip-sweep` | a CLIP read among the register words of a quiesce, on one part's RTL (`QCLIP_PART`, `QCLIP_CFG=old`, `QCLIP_MEMORY`), on every part before and after the mend, and at every k from 50 to 180 (`runs/quiesce-clip-1.rst`) |
 | `make signoff` | every stage of both revisions, of fast, b0 and compact, the project's own checks, then the sign-off command on each in turn: A0, A1, fast, b0, compact (`SIGNOFF_FLAGS=--record` renews the record; `SIGNOFF_FAST_FLAGS`, `SIGNOFF_B0_FLAGS` and `SIGNOFF_COMPACT_FLAGS` set one part's flags alone) |
 
 Each stage saves its database under `build/frc/STAGE/` (A1 under
@@ -223,18 +232,15 @@ Each stage saves its database under `build/frc/STAGE/` (A1 under
 Views are built, not committed. The flow needs the machine's tools:
 synthesis, place and route, simulation, equivalence and the `signoff`
 command. `tools/README.rst` lists them, their versions and the step each one
-runs. CI (`.ci/run`) runs the tests, the sign-off's lock, design, bench,
-coverage and mutants checks, the flow through placement, the equivalence
-proof of the placed netlist, the early sign-off, the layout checks and
-their cases, the four-state check, the crossing cases, the bench at A1,
-the sign-off's design and bench checks of fast, b0 and compact, and the
-unit gate check's cases. The design and bench steps add under a minute
-each (20 s each for fast and b0 in the CI run below); they run no second
-flow. The compact step and the unit gate cases are new since that run. A fresh clone of commit c8bd95e passed `.ci/run` with an
-empty HOME in 16.8 minutes on the shared machine (21:34 to 21:51 UTC),
-while a release run used the same machine; earlier runs took 23 to 33
-minutes, against an aim of 20. The sign-off's mutants and early checks and
-the crossing cases are most of it.
+runs. CI (`.ci/run`) runs the tests (with the quiesce harness on A0's and
+b0's RTL), the sign-off's lock, design, bench, coverage and mutants checks,
+the flow through placement, the equivalence proof of the placed netlist,
+the early sign-off, the layout checks and their cases, the four-state check
+and its case, the crossing cases, the bench at A1, the sign-off's design
+and bench checks of fast, b0 and compact, the unit gate check's cases and
+the tall picture cases. It runs no second flow. CI on commit 5dec424
+passed in 997 s (16.6 minutes); the quiesce harness (about 2.2 minutes in
+`make test`) and `make tall-cases` are new since.
 
 ## Documents
 
