@@ -119,6 +119,7 @@ A0       ``signoff-8`` (bb206ae)          PASS     28 passed  +5.8 ps     +11.5 
 b0       ``signoff-b0-4`` (7a46fee)       PASS     29 passed  +39.5 ps    +9.6 ps    106.69 mW   1.23% / 1.59%    44.7
 A1       ``signoff-a1-6`` (13eb294)       PASS     29 passed  +5.8 ps     +11.5 ps   172.49 mW   2.11% / 2.4999%  94.3
 compact  ``signoff-compact-3`` (13eb294)  PASS     29 passed  +24.7 ps    +9.2 ps    106.10 mW   1.28% / 1.14%    71.2
+fast     ``signoff-fast-5`` (fca7dea)     PASS     29 passed  +26.0 ps    +10.0 ps   184.59 mW   2.27% / 2.37%    99.3
 =======  ===============================  =======  =========  ==========  =========  ==========  ===============  =======
 
 Setup and hold of paths through the macros are estimates on the macros'
@@ -177,6 +178,16 @@ compact (``signoff-compact-3``):
 - Hold buffers 2,559 in the final netlist (b0 7,614, A0 5,869, fast 6,131;
   ``scripts/hold_count.py``); band macros 41.3 ps before the register mean
   at SS (37.7 to 43.7 ps; clock report of ``compact-7``).
+
+fast (``signoff-fast-5``, ``-j 4``):
+
+- Worst setup +26.0 ps (func, SS); worst hold +10.0 ps (FF, shift) and
+  +10.7 ps (FF, func); frozen 3 of 3 against A0's routed DEF; port skew
+  6.2 ps against 38.25 ps.
+- Power 184.59 mW; IR 2.27% VDD, 2.37% VSS at ``clkbuf_leaf_10_clk_core``
+  in the north edge's top row; DRC 0 in 131 of 651 windows; gatesim 24 of
+  24 at 765 ps; mutants as A0's; rtl 7 of 7 items, 1,162 of 50,168 compare
+  points on random cycles.
 
 6. Not run, and listed
 ----------------------

@@ -82,6 +82,7 @@ b0-3          79,585     routed     +32.6 ps      +268.6 ps    0            +9.8
 so-b0-4       79,585     sign-off   +39.5 ps      met          0            +9.6 ps   --        0       14,851      ``mend-1.rst``
 compact-7     79,585     routed     +18.1 ps      +273.3 ps    0            +10.0 ps  0         0       --          ``mend-1.rst``
 so-cmp-3      79,585     sign-off   +24.7 ps      met          0            +9.2 ps   --        0       14,401      ``mend-1.rst``
+so-fast-5     83,003     sign-off   +26.0 ps      met          0            +10.0 ps  --        0       16,054      ``mend-1.rst``
 ============  =========  =========  ============  ===========  ===========  ========  ========  ======  ==========  ==========================
 
 Rows ``fast-1`` onwards are the speed grade ``fast`` at 765 ps, built with

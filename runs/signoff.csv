@@ -61,16 +61,16 @@ frc-compact,synth_cells,79585
 frc-compact,timed_endpoints,68518
 frc-compact,wire_length_um,779868
 frc-fast,bench_cycles_per_block,74
-frc-fast,cell_area_um2,16085.1
+frc-fast,cell_area_um2,16053.6
 frc-fast,core_area_um2,58213.3
 frc-fast,die_area_um2,60361.1
 frc-fast,excepted_endpoints,416
 frc-fast,exceptions,32
-frc-fast,hold_slack_ns,0.008146
+frc-fast,hold_slack_ns,0.009953
 frc-fast,max_delays_ns,11.765
 frc-fast,period_ns,0.765
-frc-fast,power_mw,189.521
-frc-fast,setup_slack_ns,0.030636
-frc-fast,synth_cells,83146
-frc-fast,timed_endpoints,71514
-frc-fast,wire_length_um,747241
+frc-fast,power_mw,184.588
+frc-fast,setup_slack_ns,0.026037
+frc-fast,synth_cells,83003
+frc-fast,timed_endpoints,71518
+frc-fast,wire_length_um,745716

@@ -9,7 +9,7 @@ one flat level, `frc`, with 19 SRAM macros.
 |---|---|---|---|
 | A0 | revision A0, the first tape-out: the release RTL at 841.75 ps (1.188 GHz), laid out from RTL in the statement of work's outline, with the pins of its released layout (`flow/frc/a0_pins.def`) | signed off with the mends of commit 58c9f4b | `signoff-8`, SIGNOFF PASS, 28 passed; bb206ae; `full-13` |
 | A1 | revision A1, the metal-only respin of the routed A0 from spare cells: equal costs keep the last scored, and a sticky clip flag | made again from the new A0 and signed off | `signoff-a1-6`, SIGNOFF PASS, 29 passed, frozen among them; 13eb294; `full-13` with A1's two changes |
-| fast | speed grade: `frc` at 765 ps (1.307 GHz) with A1's function, laid out from RTL in A0's outline and pins (`doc/spec.rst`, Speed grade fast) | laid out again with the mends of commit 58c9f4b (`fast-2`); its sign-off `signoff-fast-5` had not ended when this was written | none yet on `fast-2` |
+| fast | speed grade: `frc` at 765 ps (1.307 GHz) with A1's function, laid out from RTL in A0's outline and pins (`doc/spec.rst`, Speed grade fast) | signed off with the mends of commit 58c9f4b | `signoff-fast-5`, SIGNOFF PASS, 29 passed; fca7dea; `fast-2` |
 | b0 | revision B0: `frc` at 841.75 ps with A1's function and three power switches, laid out from RTL in A0's outline and pins; 106.7 mW on the workload against the goal of 130 mW, 26.8 mW in the cells against 38 mW (`doc/spec.rst`, Revision B0) | signed off with the mends of commit 58c9f4b | `signoff-b0-4`, SIGNOFF PASS, 29 passed; 7a46fee; `b0-3` |
 | compact | derivative: b0's function, RTL and synthesis settings in a 3:2 die of 268.002 x 178.740 um (79.4% of A0's area), signal pins on A0's sides in A0's order; not a drop-in (`doc/spec.rst`, Derivative compact) | signed off with the mends of commit 58c9f4b | `signoff-compact-3`, SIGNOFF PASS, 29 passed; 13eb294; `compact-7` |
 
@@ -33,7 +33,7 @@ vector-row macros in the south on the lowest VSS feed row.
 ![Routed layout of fast](doc/layout-fast.png)
 
 Routed layout of the speed grade, run `fast-2` (signed off as
-`signoff-fast-5 (not ended)`), drawn by `scripts/layout_picture.tcl`: the same macros in
+`signoff-fast-5`), drawn by `scripts/layout_picture.tcl`: the same macros in
 the same places, with fast's own cells and wires.
 
 ![Routed layout of b0](doc/layout-b0.png)
@@ -63,18 +63,18 @@ SRAM macros are estimates: the kit's macros have a typical view only (TT,
 
 | Target | Limit | A0 result | A1 result | fast result | b0 result | compact result | Source |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | not yet | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff-8`, `signoff-a1-6`, `signoff-fast-5 (not ended)`, `signoff-b0-4`, `signoff-compact-3` |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | **SIGNOFF PASS** | `signoff-8`, `signoff-a1-6`, `signoff-fast-5`, `signoff-b0-4`, `signoff-compact-3` |
 | Core clock | A0, A1, b0, compact: 841.75 ps; fast: 765 ps | 841.75 ps | 841.75 ps | 765 ps | 841.75 ps | 841.75 ps | sdc |
-| Cycles per block, 200 ns read latency | 80 | 74 | 74 | 74 (`make fast-bench`) | 74 | 74 | bench |
+| Cycles per block, 200 ns read latency | 80 | 74 | 74 | 74 | 74 | 74 | bench |
 | Cycles per block, 400 ns read latency | 80 | | 73.26 | 73.26 | 73.26 | 73.26 (b0's RTL copy, equal to compact's) | stress run of the bench: `make fast-bench`, `make b0-switch-bench` |
 | Cycles per block over a 3840x2160 frame | 95 | 74.2 | | | | | `model/throughput.py 74 1700` |
 | Pictures up to 4088 lines | every block as the model gives it | case `tall` passes | case `tall` passes | case `tall` passes | case `tall` passes | case `tall` passes | bench and gatesim; `make tall-cases` (`runs/tall-1.rst`) |
 | CLIP read during quiesce | answered; the quiesce ends | 76 of 76 attempts | 76 of 76 | 76 of 76 | 76 of 76 | 76 of 76 | `make quiesce-clip-cases` (`runs/quiesce-clip-1.rst`) |
 | Block-to-block loop | 10 cycles | 10 | 10 | 10 | 10 | 10 | assertion in every bench run |
-| Setup, `clk_core`, SS with OCV, both modes (est. where a path passes a macro) | 0 ps | +5.8 ps | +5.8 ps | +21.9 ps (flow, eco stage) | +39.5 ps | +24.7 ps | slack |
+| Setup, `clk_core`, SS with OCV, both modes (est. where a path passes a macro) | 0 ps | +5.8 ps | +5.8 ps | +26.0 ps | +39.5 ps | +24.7 ps | slack |
 | Setup, compare stage of `frc_cmp` (est.) | 100 ps at A0 | +231.7 ps (flow) | +208.7 ps (flow) | no respin: not held | no respin: not held | no respin: not held | `make a1-timing` |
-| Hold, every corner and mode (est. where a path passes a macro) | 0 ps | +11.5 ps (FF, func and shift) | +11.5 ps (FF, func and shift) | +10.9 ps (flow, eco stage) | +9.6 ps (FF, func and shift) | +9.2 ps (FF, func and shift) | slack |
-| Port skew, `clk_core` at SS, func | 5% of the period: 42 ps, fast 38.25 ps | 4.4 ps | 4.4 ps |  | 14.1 ps | 12.8 ps | clocks |
+| Hold, every corner and mode (est. where a path passes a macro) | 0 ps | +11.5 ps (FF, func and shift) | +11.5 ps (FF, func and shift) | +10.0 ps (FF, shift), +10.7 ps (FF, func) | +9.6 ps (FF, func and shift) | +9.2 ps (FF, func and shift) | slack |
+| Port skew, `clk_core` at SS, func | 5% of the period: 42 ps, fast 38.25 ps | 4.4 ps | 4.4 ps | 6.2 ps | 14.1 ps | 12.8 ps | clocks |
 | Cells | 150,000 (1.5 x 100,000) | 81,584 | 82,134 synthesized from the patched RTL | 83,003 synthesized | 79,585 synthesized | 79,585 synthesized (b0's netlist) | size |
 | SLVT share of cells | 32% | 6.8% placed | A0's placed cells | 9.4% placed, 18.0% final | 5.3% placed, 6.0% final | 5.4% placed, 6.6% final | `scripts/slvt_share.tcl` |
 | Die | A0: 3:2, 59,800 to 60,500 um2; fast, b0: A0's | 300.888 x 200.610 um, 1.4999:1, 60,361 um2 | frozen | 300.888 x 200.610 um, frozen to A0's | 300.888 x 200.610 um, frozen to A0's | 268.002 x 178.740 um, 1.4994:1, 47,903 um2 (at most 48,289 um2, 1.495 to 1.505) | goals, frozen |
@@ -82,22 +82,22 @@ SRAM macros are estimates: the kit's macros have a typical view only (TT,
 | Signal pins | A0: its released layout's; fast, b0: A0's | as release 1.0's (`flow/frc/a0_pins.def`) | frozen | every pin and its order as A0's; LEF equal to A0's | every pin and its order as A0's; LEF equal to A0's | A0's sides and order (frozen `pin_order`); positions its own, west and east on M6 | frozen, `make VARIANT=fast lef-compare`, `make VARIANT=b0 lef-compare` |
 | Keep-out 35 x 35 um, mid-north | no cell, no M1 to M7 wire | empty | frozen | empty | empty | empty, on the new north edge | `make check` |
 | Signal layers | M1 to M7 | none above M7 | | none above M7 | none above M7 | none above M7 | routing, `make check` |
-| Power on the workload, TT | b0, compact: 130 mW | 172.5 mW | 172.5 mW |  | **106.7 mW** | **106.1 mW** (goal 130) | power |
+| Power on the workload, TT | b0, compact: 130 mW | 172.5 mW | 172.5 mW | 184.6 mW | **106.7 mW** | **106.1 mW** (goal 130) | power |
 | Cell power on the workload (`cell_power_mw`: `power_mw` less `macro_power_mw`) | b0, compact: 38 mW | 44.4 mW | | | **26.8 mW** | **26.1 mW** (goal 38) | power, goals |
-| Static IR drop per rail | 2.5% | 2.11% VDD, 2.4999% VSS | 2.11% VDD, 2.4999% VSS |  | 1.23% VDD, 1.59% VSS | 1.28% VDD, 1.14% VSS | ir |
-| DRC | no marker | 0 (131 of 651 windows) | 0 (131 of 651 windows) |  | 0 (131 of 651 windows) | 0 (98 of 486 windows) | drc |
-| LVS | clean | clean | clean |  | clean | clean | lvs |
-| RTL comparison | every register | 7 of 7 items; 1,155 of 50,164 compare points on random cycles | 7 of 7 items, against the patched RTL; 2,795 of 46,878 compare points on random cycles |  | 7 of 7 items, against b0's RTL copy; 1,014 of 50,200 compare points on random cycles | 7 of 7 items, against compact's RTL copy; 1,025 of 50,180 compare points on random cycles | rtl |
+| Static IR drop per rail | 2.5% | 2.11% VDD, 2.4999% VSS | 2.11% VDD, 2.4999% VSS | 2.27% VDD, 2.37% VSS | 1.23% VDD, 1.59% VSS | 1.28% VDD, 1.14% VSS | ir |
+| DRC | no marker | 0 (131 of 651 windows) | 0 (131 of 651 windows) | 0 (131 of 651 windows) | 0 (131 of 651 windows) | 0 (98 of 486 windows) | drc |
+| LVS | clean | clean | clean | clean | clean | clean | lvs |
+| RTL comparison | every register | 7 of 7 items; 1,155 of 50,164 compare points on random cycles | 7 of 7 items, against the patched RTL; 2,795 of 46,878 compare points on random cycles | 7 of 7 items, against fast's RTL copy; 1,162 of 50,168 compare points on random cycles | 7 of 7 items, against b0's RTL copy; 1,014 of 50,200 compare points on random cycles | 7 of 7 items, against compact's RTL copy; 1,025 of 50,180 compare points on random cycles | rtl |
 | Equivalence with the RTL | proved | placed and final EQUIVALENT | tie, clip and both EQUIVALENT | placed and final EQUIVALENT | placed and final EQUIVALENT | placed and final EQUIVALENT | `make equivalence EQ_STAGE=final`, `make a1-equivalence`, `fast-checks`, `b0-checks`, `compact-checks` |
 | Spare cells | 40 um, under 3% of cell area | 35.7 um, 0.72%, 33 clusters | 10 spares used, 1.1 to 16.6 um from the logic they join; no cell placed, moved or resized | 35.7 um, 0.72%, 33 clusters | 35.7 um, 0.74%, 33 clusters | 35.2 um, 0.61%, 27 clusters | `make check`; `make a1-spares`; frozen and goals |
 | GDS XOR A0 against A1 | no device-layer difference | | none; 561 metal and via shapes changed | | | | `make a1-xor` |
 | Scan | full scan, 100 MHz shift | 18 chains, 15,982 flops, flush passes | | 18 chains, 15,983 flops, flush passes | 18 chains, 15,983 flops, flush passes | 18 chains, 15,971 flops, flush passes | `make scan-flush` |
-| Coverage, mutants | 90%, bars | 98.9% lines, 98.1% branches; mutants 96.7% and 85% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 85% in control |  | 98.9% lines, 98.1% branches; mutants 96.7% and 95% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 95% in control | coverage, mutants |
-| Gate-level simulation | every run | 24 of 24 | 24 of 24, with both A1 switches |  | 24 of 24, with both A1 switches and the three power switches | 24 of 24, with both A1 switches and the three power switches | gatesim |
+| Coverage, mutants | 90%, bars | 98.9% lines, 98.1% branches; mutants 96.7% and 85% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 85% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 85% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 95% in control | 98.9% lines, 98.1% branches; mutants 96.7% and 95% in control | coverage, mutants |
+| Gate-level simulation | every run | 24 of 24 | 24 of 24, with both A1 switches | 24 of 24, at 765 ps | 24 of 24, with both A1 switches and the three power switches | 24 of 24, with both A1 switches and the three power switches | gatesim |
 | Tie rule off | fast and b0 pass the bench | | | 12 of 12 runs, 74 cycles | 12 of 12 runs, 74 cycles | 12 of 12 runs, 74 cycles (b0's RTL copy) | `make fast-bench-tie-off`; `make b0-bench-tie-off` |
 | Hold buffers in the final netlist | aim: fewer than b0 | 5,869 | | 6,131 | 7,614 | 2,559 | `scripts/hold_count.py` |
-| Final cell area | aim: b0's | 15,763.8 um2 | |  | 14,850.8 um2 | 14,400.8 um2 | size, `runs/signoff.csv` |
-| Wire length | | 738,389 um | |  | 734,207 um | 779,868 um | routing, `runs/signoff.csv` |
+| Final cell area | aim: b0's | 15,763.8 um2 | | 16,053.6 um2 | 14,850.8 um2 | 14,400.8 um2 | size, `runs/signoff.csv` |
+| Wire length | | 738,389 um | | 745,716 um | 734,207 um | 779,868 um | routing, `runs/signoff.csv` |
 
 Power on the workload at TT by part, in mW, from the power check's
 instances (`scripts/power_breakdown.py`; A0: `signoff-8`,
@@ -128,11 +128,11 @@ in silicon. The cells' 17.6 mW is not (`doc/integration.rst`, Revision B0).
 | DRC coverage | 131 of 651 windows a run (compact 98 of 486) | The deck samples windows; the other windows were not run. | listed |
 | Mutants | A0: 4 survivors of 50 | 30, 95, 106 and 107, the four of `runs/mutants-1.rst` (there 30, 95, 105 and 106: the mended RTL moves the draw's numbers), each with its reason there; the bars pass. | listed |
 | Setup and hold through the macros | estimates | The macros' view is TT only, with a 10% derate at every corner; the kit's cells are 1.35 to 1.49 times slower at SS and 0.70 to 0.78 times as slow at FF (table means), and the macros' setup and hold requirements stay at TT (`doc/spec.rst`, Clocks and resets). | listed |
-| Hold margin at the next level | A0 +11.5 ps, A1 +11.5 ps, fast +10.9 ps (flow), b0 +9.6 ps, compact +9.2 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
+| Hold margin at the next level | A0 +11.5 ps, A1 +11.5 ps, fast +10.0 ps, b0 +9.6 ps, compact +9.2 ps at FF | Flat timing of the block inside the SoC can read hold a few ps worse than the block alone (`doc/integration.rst`). | listed |
 | CLIP read during quiesce | waits up to 235,009 `clk_core` cycles at 600 ns and 2 bursts | The read waits while the master fetches the lines of the vectors ahead (`runs/quiesce-clip-1.rst`). The harness runs the RTL only, not a netlist, and no reset during a waiting read. | listed |
 | Case `tallest` (16x4088) | runs in `make tall-cases` only | The bench allows twelve runs and 40 s together; `tall` (16x2072) runs in the sign-off's bench of every part. | listed |
 | A1 proof 1 | no counterexample seen | On two bad inputs the first proof of the A1 chain ran out of time rather than giving NOT EQUIVALENT; the rule still fails on them (`runs/a1-proof-chain.rst`). | listed |
-| fast: VSS drop margin | not measured on `fast-2` | Release 1.1's layout read 2.47% on VSS at a clock buffer in the north edge's top row; `fast-2` awaits its sign-off. | listed |
+| fast: VSS drop margin | 2.37% against 2.5% (16.6 mV) | The worst VSS point is `clkbuf_leaf_10_clk_core` at (252.828, 198.18) um, a clock buffer in the north edge's top row, as A0's. No current was moved for `fast-2`. | listed |
 | fast: reads in flight | 216 beats, 36 bursts at 400 ns (est.) | The locked bench prints no reads in flight; the figures follow by Little's law from its totals and the 30.2 beats a block of a 3840-pixel picture (`doc/integration.rst`, `runs/fast-bench-1.rst`). | listed |
 | b0 and compact: mutants | 2 survivors of 50 each | 16 (the compensator's unit gate enable stuck at 1: the gate stays open and no output changes; the command's proof left it undecided) and 95 (A0's 95) (`signoff-b0-4`, `signoff-compact-3`). Mutant 16 fails the unit gate check of `make b0-unit-gate-cases` (`runs/b0-unit-gate-check-1.rst`, there numbered 17); the command's design check refuses that check in the sign-off's bench (it reaches inside the design), and its mutants run a flat netlist, so the command still counts it as a survivor. | listed |
 | compact: the luma row | north face 1.092 um below the core's north edge | Four rows above the row hold the luma macros' clock drivers and gates at their pins (review C-3; the plan had the row flush with the edge); the macro origin snaps to the 0.048 um grid. | listed |
