@@ -2,7 +2,7 @@ Brackley-FRC release 1.1
 ========================
 
 This note describes the release as it was made. Every layout of it has two
-faults of the shared RTL, mended at commit 58c9f4b: pictures taller than
+faults of the common RTL, mended at commit 58c9f4b: pictures taller than
 2064 lines give wrong pixels, and a READ of CLIP during quiesce can hang
 the block. From that commit the flow builds the mended layouts
 (``runs/mend-1.rst``), and ``make signoff`` no longer rebuilds this
